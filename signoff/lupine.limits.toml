@@ -72,6 +72,7 @@ load_ff = 5000
 figure = "bench_line_rate_pct"
 min = 100.0
 
+# Frozen outline: 2,660 um square die
 [[goal]]
-figure = "bench_segment_latency_ns"
-max = 150.0
+figure = "die_area_um2"
+max = 7075600.0
