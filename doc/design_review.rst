@@ -133,3 +133,75 @@ findings are checked by the first full sign-off run, signoff-1 (``runs/signoff-1
      - ``host_out`` always sends the announced length, fills the remaining words with zeros and sets the aborted bit
        in the final status word.
      - ``test=softreset`` (soft reset mid record transfer)
+
+Registers on long paths
+-----------------------
+
+The change that adds registers on the paths across the core (design specification, Registers on long paths; its
+reason is the setup miss of sign-off run signoff-2) was reviewed the same way before its RTL was written, by a
+reader who saw only the requirements and the two specifications. Findings A1 to A8 follow. Where a finding turned
+out to hold in the design as it stood, the specification now says so and the row names the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - serious
+     - With one shared set of header registers, a start that waits for the previous frame's header to clear S4
+       makes the six ports start in turn, about 21 cycles apart, and later starts slip past the stated 30 cycles.
+     - None needed in the design: a frame starts only into an empty FIFO, and its header words 1 to 3 take every
+       pick, so the header passes in four consecutive cycles. The specification now has the stage table and the
+       start rule.
+     - ``test=workload`` (six ports sending, frame spacing), assertion ``a_header_free``
+   * - A2
+     - serious
+     - A port reset during a frame's header leaves the header "in use" and stops every port.
+     - None needed: the header state is the context's word count, which the port's reset clears, and the pipeline
+       drains within eight cycles. Stated in the specification.
+     - ``test=softreset``, ``test=bist``
+   * - A3
+     - serious
+     - Events held back while a read is in flight could let ``CFG_DATA`` overtake an event caused by a request ahead
+       of the read.
+     - None needed: a read is taken only while no event is pending, and ``COMMAND`` writes still act at once, so such
+       an event is pending before the read is taken. The read and event rules are stated in the specification.
+     - ``test=swap``, ``test=softreset`` (event and answer order)
+   * - A4
+     - serious
+     - The new flops put about 2,900 flops in scan group 3 against about 2,300 in group 0, far outside the 5% chain
+       rule.
+     - Groups rebalanced on the synthesized counts: ``host_out`` to group 0, the transmit FIFO and ``rmii_tx`` of
+       port 3 to group 2, port 3's gate-command buffer stays in group 0 (design specification, Clocking).
+     - chain check of the next full run
+   * - A5
+     - serious
+     - A gate-command write directly behind a ``SOFT_RESET`` is judged before the port shows in reset, so it is
+       accepted.
+     - None needed: host_in judges a packet one cycle after its header, which is three cycles after the command's
+       write reached ``cfg_regs``, and the port shows in reset from the second. Unchanged by this change in func
+       mode.
+     - ``test=softreset`` (a write directly behind the command)
+   * - A6
+     - minor
+     - The reset of the new ``cfg_regs`` registers is not stated; cleared by a soft reset or BIST they would lose a
+       write or an answer.
+     - Stated: they are reset by ``RST_N`` only.
+     - ``test=softreset``, ``test=bist``
+   * - A7
+     - minor
+     - "Three register stages" against one does not add up to "one cycle later".
+     - The read is now described by its cycles: the answer reaches the response slot two cycles after the read is
+       taken, one more than before.
+     - ``test=registers``
+   * - A8
+     - minor
+     - The encoder stages S0 to S6 are not defined, and a paragraph under the cell estimate gives an old group
+       assignment.
+     - Stage table added; the paragraph now refers to Clocking.
+     - none (documentation)

@@ -315,7 +315,10 @@ A host-in packet with another type, a port of 6 to 14 (15 for a ``GC_WRITE``), a
 a ``CFG_READ`` whose length is not 0 or a ``GC_WRITE`` of length 0 or over 256 is consumed with its payload, has no
 effect and is counted in ``HOST_IN_ERR``. Every
 ``CFG_READ`` is answered by one ``CFG_DATA`` packet, in the order of the reads. Reads of unused addresses return 0
-and writes to them are ignored.
+and writes to them are ignored. The register block takes a read only while no event is waiting, and its answer is
+ready for host_out three core cycles after host_in has handed over the read. A configuration write reaches its
+register two core cycles after host_in has handed it over, and a read handed over in the next cycle already
+returns the new value.
 
 host_out sends records of the six ports in round-robin order, and configuration data and events between
 packets, alternating with records when both wait (see Requests that meet). Each port has one pending flag per event

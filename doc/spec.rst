@@ -165,9 +165,75 @@ active bank of the port's gate-command buffer, replaces bits 31:16 of every four
 appends the FCS. Bank swaps are taken only at a frame start and are acknowledged with an event on host-out. A port
 starts no frame until it has been armed by a taken swap.
 
+.. list-table:: Encoder pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - pick one context (round robin), take ``TX_SEGMENTS`` and the bank at a frame start
+   * - S1
+     - buffer request, address and write data for each gate-command buffer, header port select
+   * - S2
+     - header registers load (first header word), buffer access
+   * - S3
+     - buffer read register
+   * - S4
+     - word select: a header word or the buffer word
+   * - S5
+     - segment CRC-16
+   * - S6
+     - frame CRC-32 and FCS, transmit FIFO write
+
+A frame starts only into an empty transmit FIFO and only while S2 holds no header word. Its header words 1 to 3
+then take every pick, so the four header words pass in consecutive cycles and one set of header registers serves
+all six contexts. The header state is the context's word count, which the port's reset clears, so a port reset during a header frees the pipeline within eight cycles.
+
 Host. ``host_in`` parses packets and writes gate commands straight into the shadow banks. A write to a port that
 is in reset or has a swap pending is refused as a whole, so the stream never waits on one port. ``host_out`` reads
 each record's status slot first to learn its length, then sends the segment words and the status word last.
+
+Registers on long paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Units that serve all six ports stand in the middle of the core or in the north band, while the ports, their
+registers and their buffers are spread over the whole core. The first full layout (sign-off run signoff-2) missed
+setup by 2.09 ns at the slow corner on paths that crossed the core twice, through a multiplexer placed between its
+inputs and its output, and 914 of its nets were over 1 mm. Every path that crosses the core therefore starts at a
+register and ends at a register with at most one long wire between them, and a register that feeds one port's
+logic sits with that port:
+
+- ``cfg_regs`` reads through a bank stage. A taken ``CFG_READ`` loads a read request (a select bit and the 8-bit
+  address) into each port bank and into the global bank. In the next cycle each bank loads its own 32-bit read
+  register, which holds 0 unless the bank was selected, and in the cycle after that the response slot takes the OR
+  of the seven read registers into ``resp_data``. The answer reaches the slot two cycles after the read was taken,
+  one cycle later than before. ``cfg_regs`` has one response slot for answers and events. A read is taken only
+  while no event is pending and the slot is empty, and an event is not taken into the slot while a read is on its
+  way to it, so the answer and the events keep their order. An event that a request ahead of the read causes is
+  pending before the read can be taken, because ``COMMAND`` writes act at once.
+- The new registers in ``cfg_regs`` (write registers, read requests, read registers) are reset by ``RST_N`` only,
+  like the rest of ``cfg_regs``. A port's soft reset or BIST clears none of them, so a configuration write taken
+  during a soft reset reaches its register.
+- ``cfg_regs`` writes the port configuration registers (``CONTROL``, both MAC addresses, ``ETHERTYPE``,
+  ``TX_SEGMENTS``, ``TX_PERIOD``) through a write register in each port bank (valid bit, address, 32-bit data),
+  one core cycle after the write is taken. ``COMMAND`` writes keep their timing, because ``host_in`` judges the next
+  gate-command write on the swap and reset state they set. A read taken in the cycle after a write still returns
+  the new value, because the read request takes a cycle before the bank is read.
+- The frame encoder's buffer-access registers (request, write enable, address and write data) exist once for each
+  gate-command buffer instead of once for all six. They load in S1 as before, so reads and writes keep their cycles.
+- The encoder's header registers (both MAC addresses and the EtherType) load in S2 instead of S1, through a one-hot
+  port select registered in S1 and an AND-OR of the six ports' configuration. The last header word of a frame
+  reads them in S4. A start needs S2 free of header words, so the next frame's first word reaches S2 no earlier
+  than the cycle after the previous frame's last header word has left S4, and the header registers never change
+  under a word that still needs them.
+- ``host_out`` keeps a one-hot copy of its record port beside the binary one, loaded in the same cycles and reset
+  to port 0 like the binary one, and takes the sample-buffer read data through an AND-OR of the six read registers.
+- ``cfg_regs`` takes the port-in-reset state from the port release register in ``clk_rst_ctrl``, ahead of the
+  test-mode reset bypass. In func mode the two are the same. In test mode ``RST_N`` then reaches only reset pins, not
+  the counter logic behind the swap refusal.
+
+The change adds about 750 scan flops, mostly in ``cfg_regs`` (about 530) and the frame encoder (about 200), and
+moves the scan groups as given under Clocking.
 
 Frame layout
 ------------
@@ -742,11 +808,8 @@ an enable mux (``sg13g2_mux2_1`` on every flop) and a full drain mux would put o
 ``HOLD_SEGMENTS`` = 1 with gated word registers, to be confirmed by trial synthesis. The estimate of about 29,500 cells
 lies below the planned 33,000. The planned size will be corrected to the synthesized count, never padded.
 
-The same count gives the scan groups as the core module assigns them today (two ports each in groups 0 to 2,
-``host_in`` in 0, ``host_out`` in 1, ``mbist`` in 2, encoder and ``cfg_regs`` in 3). They come to 25.6%, 26.1%, 21.0%
-and 27.2% of about 7,900 scan flops. That is within the 30% limit, but chains of 417 to 538 flops break the 5% rule.
-Whole units are too coarse to balance, so the assignment after trial synthesis will need a finer grain. One
-option is to clock each port's register bank in ``cfg_regs`` from its port's group.
+Whole units are too coarse to balance the scan groups on this estimate, so the groups are assigned from placed
+counts (see Clocking).
 
 Die, core and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~
