@@ -36,9 +36,9 @@ set_load -pin_load 5.0 [all_outputs]  ;# pF
 # Every port is timed against the group clock of the unit behind it, in the groups that lupine.sv assigns. The
 # budgets are pin timing, counted from the CORE_CLK pin.
 set port_rx_group {2 2 2 0 0 0}
-set port_tx_group {1 1 1 0 1 1}
+set port_tx_group {1 1 1 2 1 1}
 set host_in_group 2
-set host_out_group 3
+set host_out_group 0
 set mbist_group 0
 
 set inputs [dict create]

@@ -90,7 +90,6 @@ module cfg_regs #(
   logic [5:0] swap_refuse;
   logic [5:0] swap_accept;
   logic [5:0] shadow_written;
-  logic [6:0] segments_clamped;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -102,21 +101,46 @@ module cfg_regs #(
     end
   end
 
-  always_comb begin
-    if (|cfg_wdata[31:7] || cfg_wdata[6:0] > 7'(MAX_SEGMENTS))
-      segments_clamped = 7'(MAX_SEGMENTS);
-    else if (cfg_wdata[6:0] < 7'(MIN_SEGMENTS))
-      segments_clamped = 7'(MIN_SEGMENTS);
+  function automatic logic [6:0] clamp_segments(logic [31:0] data);
+    if (|data[31:7] || data[6:0] > 7'(MAX_SEGMENTS))
+      return 7'(MAX_SEGMENTS);
+    else if (data[6:0] < 7'(MIN_SEGMENTS))
+      return 7'(MIN_SEGMENTS);
     else
-      segments_clamped = cfg_wdata[6:0];
-  end
+      return data[6:0];
+  endfunction
 
   // PORT REGISTERS
   logic [5:0][COUNTERS-1:0]       counter_event;
   logic [5:0][COUNTERS-1:0][15:0] counter;
+  logic [5:0]                     config_write;
+  logic [5:0][7:0]                config_addr;
+  logic [5:0][31:0]               config_data;
+  logic [5:0]                     bank_select;
+  logic [5:0][7:0]                bank_addr;
+  logic [5:0][31:0]               bank_data;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic [4:0] soft_reset_count;
+
+    // write register
+    // Configuration writes reach the bank a cycle after host_in, so that the
+    // broadcast from host_in ends at a register placed with the bank. COMMAND
+    // writes act at once, because host_in judges the next gate-command write on
+    // the swap and reset state they set.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        config_write[p] <= 1'b0;
+        config_addr[p]  <= '0;
+        config_data[p]  <= '0;
+      end else begin
+        config_write[p] <= port_write[p] && cfg_addr != ADDR_COMMAND;
+        if (port_write[p]) begin
+          config_addr[p] <= cfg_addr;
+          config_data[p] <= cfg_wdata;
+        end
+      end
+    end
 
     // configuration
     always_ff @(posedge clk or negedge rst_n) begin
@@ -128,19 +152,19 @@ module cfg_regs #(
         ethertype[p]   <= '0;
         tx_segments[p] <= 7'(MIN_SEGMENTS);
         tx_period[p]   <= '0;
-      end else if (port_write[p]) begin
-        case (cfg_addr)
+      end else if (config_write[p]) begin
+        case (config_addr[p])
           ADDR_CONTROL: begin
-            rx_enable[p] <= cfg_wdata[0];
-            tx_enable[p] <= cfg_wdata[1];
+            rx_enable[p] <= config_data[p][0];
+            tx_enable[p] <= config_data[p][1];
           end
-          ADDR_LOCAL_MAC_LO: local_mac[p][31:0]  <= cfg_wdata;
-          ADDR_LOCAL_MAC_HI: local_mac[p][47:32] <= cfg_wdata[15:0];
-          ADDR_PEER_MAC_LO:  peer_mac[p][31:0]   <= cfg_wdata;
-          ADDR_PEER_MAC_HI:  peer_mac[p][47:32]  <= cfg_wdata[15:0];
-          ADDR_ETHERTYPE:    ethertype[p]        <= cfg_wdata[15:0];
-          ADDR_TX_SEGMENTS:  tx_segments[p]      <= segments_clamped;
-          ADDR_TX_PERIOD:    tx_period[p]        <= cfg_wdata[23:0];
+          ADDR_LOCAL_MAC_LO: local_mac[p][31:0]  <= config_data[p];
+          ADDR_LOCAL_MAC_HI: local_mac[p][47:32] <= config_data[p][15:0];
+          ADDR_PEER_MAC_LO:  peer_mac[p][31:0]   <= config_data[p];
+          ADDR_PEER_MAC_HI:  peer_mac[p][47:32]  <= config_data[p][15:0];
+          ADDR_ETHERTYPE:    ethertype[p]        <= config_data[p][15:0];
+          ADDR_TX_SEGMENTS:  tx_segments[p]      <= clamp_segments(config_data[p]);
+          ADDR_TX_PERIOD:    tx_period[p]        <= config_data[p][23:0];
           default: ;
         endcase
       end
@@ -227,19 +251,23 @@ module cfg_regs #(
       host_in_errors <= host_in_errors + 16'd1;
   end
 
-  // READ MUX
-  // A read is taken into read_port and read_addr first and answered a cycle
-  // later, so the address from host_in does not drive the wide multiplexer.
-  logic             read_pending;
-  logic [3:0]       read_port;
-  logic [7:0]       read_addr;
+  // READ STAGES
+  // A taken read loads a request into every bank, each bank loads its own read
+  // register, and resp_data takes the OR of the seven. Only one read is in
+  // flight, so read_port and read_addr hold for the response header.
+  logic        read_request;      // banks load their read registers
+  logic        read_loaded;       // read registers hold the answer
+  logic [3:0]  read_port;
+  logic [7:0]  read_addr;
+  logic        global_select;
+  logic [31:0] global_data;
   logic [5:0][31:0] port_read;
-  logic [31:0]      global_read;
-  logic [31:0]      read_data;
+  logic [31:0] global_read;
+  logic [31:0] read_data;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_read
     always_comb begin
-      case (read_addr)
+      case (bank_addr[p])
         ADDR_CONTROL:      port_read[p] = {30'd0, tx_enable[p], rx_enable[p]};
         ADDR_LOCAL_MAC_LO: port_read[p] = local_mac[p][31:0];
         ADDR_LOCAL_MAC_HI: port_read[p] = {16'd0, local_mac[p][47:32]};
@@ -251,12 +279,25 @@ module cfg_regs #(
         ADDR_STATUS:       port_read[p] = {27'd0, armed[p], shadow_written[p], port_in_reset[p], active_bank[p],
                                            swap_pending[p]};
         default: begin
-          if (read_addr[7:4] == ADDR_COUNTER_PAGE && read_addr[3:0] < 4'(COUNTERS))
-            port_read[p] = {16'd0, counter[p][read_addr[3:0]]};
+          if (bank_addr[p][7:4] == ADDR_COUNTER_PAGE && bank_addr[p][3:0] < 4'(COUNTERS))
+            port_read[p] = {16'd0, counter[p][bank_addr[p][3:0]]};
           else
             port_read[p] = '0;
         end
       endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_select[p] <= 1'b0;
+        bank_addr[p]   <= '0;
+        bank_data[p]   <= '0;
+      end else begin
+        bank_select[p] <= read_take && cfg_port == 4'(p);
+        if (read_take)
+          bank_addr[p] <= cfg_addr;
+        bank_data[p] <= bank_select[p] ? port_read[p] : '0;
+      end
     end
   end
 
@@ -271,11 +312,9 @@ module cfg_regs #(
   end
 
   always_comb begin
-    read_data = global_read;
-    for (int p = 0; p < PORTS; p++) begin
-      if (read_port == 4'(p))
-        read_data = port_read[p];
-    end
+    read_data = global_data;
+    for (int p = 0; p < PORTS; p++)
+      read_data |= bank_data[p];
   end
 
   // EVENTS
@@ -287,7 +326,7 @@ module cfg_regs #(
 
   assign event_any   = |event_pending;
   assign event_grant = event_pending & (~event_pending + 12'd1);
-  assign event_take  = event_any && !resp_valid && !read_pending;
+  assign event_take  = event_any && !resp_valid && !read_request && !read_loaded;
 
   always_comb begin
     event_port = '0;
@@ -312,20 +351,26 @@ module cfg_regs #(
   logic [3:0] resp_port;
   logic [7:0] resp_addr;
 
-  assign cfg_ready = !cfg_rd_valid || (!resp_valid && !event_any && !read_pending);
+  assign cfg_ready = !cfg_rd_valid || (!resp_valid && !event_any && !read_request && !read_loaded);
   assign read_take = cfg_rd_valid && cfg_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pending <= 1'b0;
-      read_port    <= '0;
-      read_addr    <= '0;
+      read_request  <= 1'b0;
+      read_loaded   <= 1'b0;
+      read_port     <= '0;
+      read_addr     <= '0;
+      global_select <= 1'b0;
+      global_data   <= '0;
     end else begin
-      read_pending <= read_take;
+      read_request  <= read_take;
+      read_loaded   <= read_request;
+      global_select <= read_take && cfg_port >= 4'(PORTS);
       if (read_take) begin
-        read_port <= cfg_port;
-        read_addr <= cfg_addr;
+        read_port   <= cfg_port;
+        read_addr   <= cfg_addr;
       end
+      global_data <= global_select ? global_read : '0;
     end
   end
 
@@ -339,7 +384,7 @@ module cfg_regs #(
     end else if (resp_valid) begin
       if (resp_ready)
         resp_valid <= 1'b0;
-    end else if (read_pending) begin
+    end else if (read_loaded) begin
       resp_valid    <= 1'b1;
       resp_has_data <= 1'b1;
       resp_port     <= read_port;

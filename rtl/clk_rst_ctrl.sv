@@ -112,7 +112,8 @@ module clk_rst_ctrl (
     );
   end
 
-  assign port_in_reset = ~port_core_rst_n;
+  // Taken ahead of the bypass, so that in test mode RST_N reaches reset pins only.
+  assign port_in_reset = ~port_release;
 
   // HOST INTERFACE RESETS
   always_ff @(posedge core_gclk[0] or negedge core_rst_n) begin

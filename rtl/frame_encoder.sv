@@ -129,9 +129,12 @@ module frame_encoder (
   stage_t      s5;
   stage_t      s6;
   logic [5:0]  gc_read;
-  logic [8:0]  read_address;
-  logic [8:0]  write_address;
-  logic [31:0] write_data;
+  logic [5:0][8:0]  buffer_address;   // one register set per gate-command buffer
+  logic [5:0][31:0] buffer_data;
+  logic [5:0]  header_select;         // S2: port whose header loads
+  logic [47:0] header_peer_next;
+  logic [47:0] header_local_next;
+  logic [15:0] header_ethertype_next;
   logic [47:0] header_peer_mac;
   logic [47:0] header_local_mac;
   logic [15:0] header_ethertype;
@@ -271,44 +274,69 @@ module frame_encoder (
     end
   end
 
-  // S1: BUFFER ACCESS AND HEADER
+  // S1: BUFFER ACCESS AND HEADER SELECT
   // A host write waits in any cycle where this pick reads the same buffer.
+  // Each buffer has its own address and data registers, placed at the macro,
+  // so that no register drives all six buffers across the core.
   assign s1_segment = s1.valid && !s1.header && !s1.fcs;
   assign gcw_ready  = !(s1_segment && s1.port == gcw_port);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gc_read          <= 6'd0;
-      gc_we            <= 6'd0;
-      read_address     <= 9'd0;
-      write_address    <= 9'd0;
-      write_data       <= 32'd0;
-      header_peer_mac  <= 48'd0;
-      header_local_mac <= 48'd0;
-      header_ethertype <= 16'd0;
-      s2               <= '0;
+      gc_read        <= 6'd0;
+      gc_we          <= 6'd0;
+      buffer_address <= '0;
+      buffer_data    <= '0;
+      header_select  <= 6'd0;
+      s2             <= '0;
     end else begin
       for (int p = 0; p < 6; p++) begin
-        gc_read[p] <= s1_segment && s1.port == 3'(p);
-        gc_we[p]   <= gcw_valid && gcw_ready && gcw_port == 3'(p);
+        gc_read[p]       <= s1_segment && s1.port == 3'(p);
+        gc_we[p]         <= gcw_valid && gcw_ready && gcw_port == 3'(p);
+        buffer_address[p] <= (gcw_valid && gcw_ready && gcw_port == 3'(p)) ? gcw_addr
+                                                                            : {frame_bank[s1.port], s1_word - 8'd4};
+        if (gcw_valid && gcw_ready && gcw_port == 3'(p))
+          buffer_data[p] <= gcw_data;
+        header_select[p] <= s1.valid && s1.header && s1.position == 2'd0 && s1.port == 3'(p);
       end
       a_read_or_write : assert ((gc_read & gc_we) == 6'd0);
-      read_address  <= {frame_bank[s1.port], s1_word - 8'd4};
-      write_address <= gcw_addr;
-      write_data    <= gcw_data;
-      if (s1.valid && s1.header && s1.position == 2'd0) begin
-        header_peer_mac  <= peer_mac[s1.port];
-        header_local_mac <= local_mac[s1.port];
-        header_ethertype <= ethertype[s1.port];
-      end
       s2 <= s1;
     end
   end
 
   for (genvar p = 0; p < 6; p++) begin : g_buffer
     assign gc_req[p]   = gc_read[p] || gc_we[p];
-    assign gc_addr[p]  = gc_we[p] ? write_address : read_address;
-    assign gc_wdata[p] = write_data;
+    assign gc_addr[p]  = buffer_address[p];
+    assign gc_wdata[p] = buffer_data[p];
+  end
+
+  // S2: HEADER
+  // The header registers load from the selected port's configuration. The last
+  // header word of the frame before has left S4 by then, because a start waits
+  // while S2 holds a header word.
+  always_comb begin
+    header_peer_next      = 48'd0;
+    header_local_next     = 48'd0;
+    header_ethertype_next = 16'd0;
+    for (int p = 0; p < 6; p++) begin
+      header_peer_next      |= {48{header_select[p]}} & peer_mac[p];
+      header_local_next     |= {48{header_select[p]}} & local_mac[p];
+      header_ethertype_next |= {16{header_select[p]}} & ethertype[p];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_peer_mac  <= 48'd0;
+      header_local_mac <= 48'd0;
+      header_ethertype <= 16'd0;
+    end else if (header_select != 6'd0) begin
+      a_one_select  : assert ((header_select & (header_select - 6'd1)) == 6'd0);
+      a_header_free : assert (!(s3.valid && s3.header));
+      header_peer_mac  <= header_peer_next;
+      header_local_mac <= header_local_next;
+      header_ethertype <= header_ethertype_next;
+    end
   end
 
   // S2, S3: BUFFER READ

@@ -37,7 +37,7 @@ module host_out (
   // CORE CLOCK: PORT CHOICE
   logic [2:0] port;       // port of the record in transfer
   logic [2:0] last_port;  // round-robin position
-  logic [5:0] port_select;
+  logic [5:0] port_select;  // one-hot copy of port
   logic [5:0] after_last;
   logic [5:0] candidates;
   logic [2:0] next_port;
@@ -46,7 +46,6 @@ module host_out (
   logic       port_resetting;
   logic [31:0] port_data;
 
-  assign port_select    = 6'b1 << port;
   assign record_waiting = |rec_avail;
   assign port_resetting = |(port_select & port_in_reset);
 
@@ -62,12 +61,12 @@ module host_out (
     next_select = 6'b1 << next_port;
   end
 
+  // The one-hot copy gates each read register where it stands, so the port
+  // choice does not have to reach the six buffers before the multiplexer.
   always_comb begin
     port_data = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      if (port_select[p])
-        port_data = rd_data[p];
-    end
+    for (int p = 0; p < PORTS; p++)
+      port_data |= {32{port_select[p]}} & rd_data[p];
   end
 
   // CORE CLOCK: TRANSFER CONTROL
@@ -106,6 +105,7 @@ module host_out (
     if (!core_rst_n) begin
       state         <= S_IDLE;
       port          <= '0;
+      port_select   <= 6'd1;
       last_port     <= 3'(PORTS - 1);
       last_was_resp <= 1'b0;
       read_left     <= '0;
@@ -120,6 +120,7 @@ module host_out (
       push_valid    <= 1'b0;
       push_data     <= '0;
     end else begin
+      a_port_select : assert (port_select == 6'b1 << port);
       issued     <= 1'b0;
       read_taken <= |rd_ack;
       data_due   <= read_taken;
@@ -155,6 +156,7 @@ module host_out (
               issued        <= 1'b1;
               rd_req        <= next_select;
               port          <= next_port;
+              port_select   <= next_select;
               last_port     <= next_port;
               last_was_resp <= 1'b0;
               read_left     <= 9'd1;

@@ -24,13 +24,14 @@ module lupine #(
 );
 
   // Scan group of each unit. Each group holds a quarter of the scan flops
-  // (2,290 to 2,360 at the first synthesis) and is clocked in its own quarter
-  // of the shift period. A port's receive units and its transmit units are
+  // and is clocked in its own quarter of the shift period. A port's receive
+  // units, its gate-command buffer and the rest of its transmit units are
   // assigned separately, two bits a port, port 5 first.
   localparam logic [11:0] PORT_RX_GROUP = {2'd0, 2'd0, 2'd0, 2'd2, 2'd2, 2'd2};
-  localparam logic [11:0] PORT_TX_GROUP = {2'd1, 2'd1, 2'd0, 2'd1, 2'd1, 2'd1};
+  localparam logic [11:0] PORT_TX_GROUP = {2'd1, 2'd1, 2'd2, 2'd1, 2'd1, 2'd1};
+  localparam logic [11:0] PORT_GC_GROUP = {2'd1, 2'd1, 2'd0, 2'd1, 2'd1, 2'd1};
   localparam int HOST_IN_GROUP  = 2;
-  localparam int HOST_OUT_GROUP = 3;
+  localparam int HOST_OUT_GROUP = 0;
   localparam int MBIST_GROUP    = 0;
   localparam int ENCODER_GROUP  = 1;
   localparam int CFG_GROUP      = 3;
@@ -284,6 +285,7 @@ module lupine #(
     logic        rx_ref_clk;
     logic        tx_core_clk;
     logic        tx_ref_clk;
+    logic        gc_core_clk;
     logic        rx_wr_valid;
     logic [33:0] rx_wr_data;
     logic        rx_wr_ready;
@@ -315,6 +317,7 @@ module lupine #(
     assign rx_core_clk = core_gclk[PORT_RX_GROUP[2*p +: 2]];
     assign rx_ref_clk  = ref_gclk[PORT_RX_GROUP[2*p +: 2]];
     assign tx_core_clk = core_gclk[PORT_TX_GROUP[2*p +: 2]];
+    assign gc_core_clk = core_gclk[PORT_GC_GROUP[2*p +: 2]];
     assign tx_ref_clk  = ref_gclk[PORT_TX_GROUP[2*p +: 2]];
 
     // receive
@@ -435,7 +438,7 @@ module lupine #(
 
     // transmit
     sram_512x32 u_gc_buf (
-      .clk         (tx_core_clk),
+      .clk         (gc_core_clk),
       .rst_n       (core_rst_n),
       .req         (gc_req[p]),
       .we          (gc_we[p]),
