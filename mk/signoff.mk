@@ -89,3 +89,18 @@ check-scan-enable:
 test-checks:
 	SYNTH_DB=$(SYNTH_DB) START_DB=$(START_DB) LAYOUT_DB=$(or $(FINAL_DB),$(DB)/3_2_detail_place.odb) ROUTED_DB=$(FINAL_DB) \
 	  CHECK_THREADS=$(CHECK_THREADS) PYTHON_EXE=$(PYTHON_EXE) tests/own_checks.sh
+
+# Nets over LONG_MIN_UM on timed paths, from a routed database and its
+# extracted parasitics (review aid for the closure; not a sign-off check).
+LONG_MODE ?= func
+LONG_CORNER ?= slow
+LONG_MIN_UM ?= 1000
+LONG_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+.PHONY: long-nets
+long-nets:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call need_file,$(FINAL_DB),long_nets)
+	openroad -exit -no_init -python scripts/net_lengths.py $(FINAL_DB) $(LONG_MIN_UM) $(CHECKS_DIR)/long_nets.lengths
+	LONG_LENGTHS=$(CHECKS_DIR)/long_nets.lengths LONG_DB=$(FINAL_DB) LONG_SPEF=$(LONG_SPEF) LONG_MODE=$(LONG_MODE) LONG_CORNER=$(LONG_CORNER) \
+	  LONG_MIN_UM=$(LONG_MIN_UM) LONG_OUT=$(CHECKS_DIR)/long_nets_$(LONG_MODE)_$(LONG_CORNER).txt \
+	  $(CHECK_OPENROAD) scripts/long_nets.tcl 2>&1 | tail -20

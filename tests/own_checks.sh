@@ -84,6 +84,11 @@ mkdir -p "$work/ir_fault"
 IR_LOAD=shift IR_OUT=$work/ir_fault openroad_run -db "$work/ir_fault.odb" scripts/checks/ir_drop.tcl > "$work/ir_fault.log" 2>&1
 expect "shift IR drop, VDD straps on TopMetal2 taken out" FAIL "limit 2.0% per rail" "$work/ir_fault.log" $?
 
+plant "$layout_db" tests/cases/ir_fault.tcl ir_fault_narrow
+mkdir -p "$work/ir_fault_narrow"
+IR_LOAD=shift IR_OUT=$work/ir_fault_narrow openroad_run -db "$work/ir_fault_narrow.odb" scripts/checks/ir_drop.tcl > "$work/ir_fault_narrow.log" 2>&1
+expect "shift IR drop, VDD straps on TopMetal2 taken out and on TopMetal1 narrowed to an eighth" FAIL "limit 2.0% per rail" "$work/ir_fault_narrow.log" $?
+
 plant "$layout_db" tests/cases/ir_fault.tcl ir_fault_top
 mkdir -p "$work/ir_fault_top"
 IR_LOAD=shift IR_OUT=$work/ir_fault_top openroad_run -db "$work/ir_fault_top.odb" scripts/checks/ir_drop.tcl > "$work/ir_fault_top.log" 2>&1
