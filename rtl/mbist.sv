@@ -112,17 +112,19 @@ module mbist (
             if (last_address) begin
               element <= element_next;
               address <= down_next ? 9'd511 : 9'd0;
-              if (element == 3'd5) begin
-                state     <= LEAVE;
-                bist_mode <= 1'b0;
-              end
+              if (element == 3'd5)
+                state <= LEAVE;
             end
           end
         end
 
         LEAVE: begin
-          // wait for the last compare and for A_BIST_EN to fall
+          // The last request goes out on the edge into LEAVE, so the collars
+          // are released one cycle later, and the last compare and the fall of
+          // A_BIST_EN follow within the eight cycles.
           wait_count <= wait_count + 3'd1;
+          if (wait_count == 3'd0)
+            bist_mode <= 1'b0;
           if (wait_count == 3'd7) begin
             state      <= IDLE;
             bist_busy  <= 1'b0;
@@ -164,5 +166,12 @@ module mbist (
 
   assign bist_wdata  = {32{write_bit}};
   assign bist_expect = {32{expect_bit}};
+
+  // CHECK RULE
+  // Every read is compared exactly two cycles after its request, the latency
+  // of the collar's input register and of the macro into the read register.
+  a_check_after_read : assert property (@(posedge clk)
+    !rst_n || !$past(rst_n) || !$past(rst_n, 2) || bist_check == $past(bist_req && !bist_we, 2)
+  );
 
 endmodule

@@ -133,4 +133,25 @@ module sram_512x32 (
     (!macro_men && !macro_bist_men && !$past(macro_men) && !$past(macro_bist_men))
   );
 
+  // ACCESS RULE
+  // A request that comes while its port is switched off never reaches the
+  // macro, so neither port may request outside its own window.
+  a_bist_request_open : assert property (@(posedge clk) !rst_n || !req_q || bist_open);
+  a_port_request_open : assert property (@(posedge clk) !rst_n || !req || port_open);
+
+  // WRITE-THROUGH RULE
+  // The read register takes A_DOUT in every cycle and relies on it holding the
+  // last read. A read enable in a write cycle makes the write a write-through,
+  // which drives the written word onto A_DOUT.
+  a_no_write_through : assert property (@(posedge clk)
+    !rst_n || !(macro_men && we && macro_ren) && !(macro_bist_men && we_q && macro_bist_ren)
+  );
+
+  // FAIL FLAG RULE
+  // mbist samples the flag once, after the last compare of the run, so a
+  // miscompare must stay recorded until the next clear.
+  a_fail_sticky : assert property (@(posedge clk)
+    !rst_n || !$past(rst_n) || $past(clear_q) || bist_fail == ($past(bist_fail) || $past(check_q && rdata != expect_q))
+  );
+
 endmodule
