@@ -1,145 +1,38 @@
 Integration notes
 =================
 
-Lupine-RTE is a complete chip in IHP SG13G2, with the core ``lupine`` inside a ring of 100 pads (``lupine_chip``)
-on a die of 2,660 um by 2,660 um. Each edge carries 25 I/O cells of 80 um by 180 um between two 180 um corner cells,
-with I/O fillers beside the supply pads. A 70 um bond pad sits outside every I/O cell, at the same 80 um pitch,
-and the seal ring surrounds the bond pads. The core, its timing and its floorplan are described in the design
-specification, and everything seen at the pins in the interface specification.
+Lupine-RTE is a complete chip in IHP SG13G2: the core ``lupine`` inside a ring of 100 pads (``lupine_chip``) on a
+die of 2,660 um by 2,660 um. Each side carries 25 I/O cells of 80 um by 180 um between two 180 um corner cells.
+A 70 um bond pad on TopMetal2 sits outside every I/O cell at the same 80 um pitch, with its centre 105 um from the
+die edge, and the kit's seal ring surrounds the bond pads. The document "Lupine-RTE pinout" gives every pad with
+its side, position, cell, signal, use in each mode and bond-pad centre. It is generated from the final database,
+so it replaces any hand-made list.
 
-The design is in progress and not signed off. The notes below give what the board and the package need now and
-list what is still open.
+**The design is not signed off.** The last full sign-off run, signoff-2 (commit 881dda3), ended in SIGNOFF FAIL,
+and the items that keep it from passing are listed under Open items below. Every figure in these notes comes from
+signoff-2's final database or its reports unless another source is named. A later full run replaces them.
 
-Pinout
-------
+Supplies and pads
+-----------------
 
-Positions count from the south end on the west and east edges and from the west end on the south and north edges.
-The cells are the kit's ``sg13g2_io`` cells. RMII outputs use the 30 mA driver, which the ``REF_CLK`` output window
-requires, and the other outputs the 16 mA driver.
-
-.. csv-table::
-   :header: Edge, Position, Signal, Instance, Cell
-   :widths: 8, 8, 26, 30, 28
-
-   west, 1, ``VSS``, ``u_pad_VSS_W0``, ``sg13g2_IOPadVss``
-   west, 2, ``REF_CLK``, ``u_pad_REF_CLK``, ``sg13g2_IOPadIn``
-   west, 3, ``RMII0_RXD[0]``, ``u_pad_RMII0_RXD0``, ``sg13g2_IOPadIn``
-   west, 4, ``RMII0_RXD[1]``, ``u_pad_RMII0_RXD1``, ``sg13g2_IOPadIn``
-   west, 5, ``RMII0_CRS_DV``, ``u_pad_RMII0_CRS_DV``, ``sg13g2_IOPadIn``
-   west, 6, ``RMII0_TXD[0]``, ``u_pad_RMII0_TXD0``, ``sg13g2_IOPadOut30mA``
-   west, 7, ``RMII0_TXD[1]``, ``u_pad_RMII0_TXD1``, ``sg13g2_IOPadOut30mA``
-   west, 8, ``RMII0_TX_EN``, ``u_pad_RMII0_TX_EN``, ``sg13g2_IOPadOut30mA``
-   west, 9, ``VDD``, ``u_pad_VDD_W0``, ``sg13g2_IOPadVdd``
-   west, 10, ``IOVDD``, ``u_pad_IOVDD_W0``, ``sg13g2_IOPadIOVdd``
-   west, 11, ``RMII1_RXD[0]``, ``u_pad_RMII1_RXD0``, ``sg13g2_IOPadIn``
-   west, 12, ``RMII1_RXD[1]``, ``u_pad_RMII1_RXD1``, ``sg13g2_IOPadIn``
-   west, 13, ``RMII1_CRS_DV``, ``u_pad_RMII1_CRS_DV``, ``sg13g2_IOPadIn``
-   west, 14, ``RMII1_TXD[0]``, ``u_pad_RMII1_TXD0``, ``sg13g2_IOPadOut30mA``
-   west, 15, ``RMII1_TXD[1]``, ``u_pad_RMII1_TXD1``, ``sg13g2_IOPadOut30mA``
-   west, 16, ``RMII1_TX_EN``, ``u_pad_RMII1_TX_EN``, ``sg13g2_IOPadOut30mA``
-   west, 17, ``VSS``, ``u_pad_VSS_W1``, ``sg13g2_IOPadVss``
-   west, 18, ``IOVSS``, ``u_pad_IOVSS_W0``, ``sg13g2_IOPadIOVss``
-   west, 19, ``RMII2_RXD[0]``, ``u_pad_RMII2_RXD0``, ``sg13g2_IOPadIn``
-   west, 20, ``RMII2_RXD[1]``, ``u_pad_RMII2_RXD1``, ``sg13g2_IOPadIn``
-   west, 21, ``RMII2_CRS_DV``, ``u_pad_RMII2_CRS_DV``, ``sg13g2_IOPadIn``
-   west, 22, ``RMII2_TXD[0]``, ``u_pad_RMII2_TXD0``, ``sg13g2_IOPadOut30mA``
-   west, 23, ``RMII2_TXD[1]``, ``u_pad_RMII2_TXD1``, ``sg13g2_IOPadOut30mA``
-   west, 24, ``RMII2_TX_EN``, ``u_pad_RMII2_TX_EN``, ``sg13g2_IOPadOut30mA``
-   west, 25, ``VDD``, ``u_pad_VDD_W1``, ``sg13g2_IOPadVdd``
-   south, 1, ``RMII3_RXD[0]``, ``u_pad_RMII3_RXD0``, ``sg13g2_IOPadIn``
-   south, 2, ``RMII3_RXD[1]``, ``u_pad_RMII3_RXD1``, ``sg13g2_IOPadIn``
-   south, 3, ``RMII3_CRS_DV``, ``u_pad_RMII3_CRS_DV``, ``sg13g2_IOPadIn``
-   south, 4, ``RMII3_TXD[0]``, ``u_pad_RMII3_TXD0``, ``sg13g2_IOPadOut30mA``
-   south, 5, ``RMII3_TXD[1]``, ``u_pad_RMII3_TXD1``, ``sg13g2_IOPadOut30mA``
-   south, 6, ``RMII3_TX_EN``, ``u_pad_RMII3_TX_EN``, ``sg13g2_IOPadOut30mA``
-   south, 7, ``VDD``, ``u_pad_VDD_S0``, ``sg13g2_IOPadVdd``
-   south, 8, ``IOVSS``, ``u_pad_IOVSS_S0``, ``sg13g2_IOPadIOVss``
-   south, 9, ``RMII4_RXD[0]``, ``u_pad_RMII4_RXD0``, ``sg13g2_IOPadIn``
-   south, 10, ``RMII4_RXD[1]``, ``u_pad_RMII4_RXD1``, ``sg13g2_IOPadIn``
-   south, 11, ``RMII4_CRS_DV``, ``u_pad_RMII4_CRS_DV``, ``sg13g2_IOPadIn``
-   south, 12, ``RMII4_TXD[0]``, ``u_pad_RMII4_TXD0``, ``sg13g2_IOPadOut30mA``
-   south, 13, ``RMII4_TXD[1]``, ``u_pad_RMII4_TXD1``, ``sg13g2_IOPadOut30mA``
-   south, 14, ``RMII4_TX_EN``, ``u_pad_RMII4_TX_EN``, ``sg13g2_IOPadOut30mA``
-   south, 15, ``VSS``, ``u_pad_VSS_S0``, ``sg13g2_IOPadVss``
-   south, 16, ``IOVDD``, ``u_pad_IOVDD_S0``, ``sg13g2_IOPadIOVdd``
-   south, 17, ``RMII5_RXD[0]``, ``u_pad_RMII5_RXD0``, ``sg13g2_IOPadIn``
-   south, 18, ``RMII5_RXD[1]``, ``u_pad_RMII5_RXD1``, ``sg13g2_IOPadIn``
-   south, 19, ``RMII5_CRS_DV``, ``u_pad_RMII5_CRS_DV``, ``sg13g2_IOPadIn``
-   south, 20, ``RMII5_TXD[0]``, ``u_pad_RMII5_TXD0``, ``sg13g2_IOPadOut30mA``
-   south, 21, ``RMII5_TXD[1]``, ``u_pad_RMII5_TXD1``, ``sg13g2_IOPadOut30mA``
-   south, 22, ``RMII5_TX_EN``, ``u_pad_RMII5_TX_EN``, ``sg13g2_IOPadOut30mA``
-   south, 23, ``BIST_START``, ``u_pad_BIST_START``, ``sg13g2_IOPadIn``
-   south, 24, ``BIST_DONE``, ``u_pad_BIST_DONE``, ``sg13g2_IOPadOut16mA``
-   south, 25, ``BIST_FAIL``, ``u_pad_BIST_FAIL``, ``sg13g2_IOPadOut16mA``
-   east, 1, ``TEST_MODE``, ``u_pad_TEST_MODE``, ``sg13g2_IOPadIn``
-   east, 2, ``SCAN_EN``, ``u_pad_SCAN_EN``, ``sg13g2_IOPadIn``
-   east, 3, ``VDD``, ``u_pad_VDD_E0``, ``sg13g2_IOPadVdd``
-   east, 4, ``IOVDD``, ``u_pad_IOVDD_E0``, ``sg13g2_IOPadIOVdd``
-   east, 5, ``HOST_IN_DATA[0]``, ``u_pad_HOST_IN_DATA0``, ``sg13g2_IOPadIn``
-   east, 6, ``HOST_IN_DATA[1]``, ``u_pad_HOST_IN_DATA1``, ``sg13g2_IOPadIn``
-   east, 7, ``HOST_IN_DATA[2]``, ``u_pad_HOST_IN_DATA2``, ``sg13g2_IOPadIn``
-   east, 8, ``HOST_IN_DATA[3]``, ``u_pad_HOST_IN_DATA3``, ``sg13g2_IOPadIn``
-   east, 9, ``HOST_IN_DATA[4]``, ``u_pad_HOST_IN_DATA4``, ``sg13g2_IOPadIn``
-   east, 10, ``HOST_IN_DATA[5]``, ``u_pad_HOST_IN_DATA5``, ``sg13g2_IOPadIn``
-   east, 11, ``HOST_IN_DATA[6]``, ``u_pad_HOST_IN_DATA6``, ``sg13g2_IOPadIn``
-   east, 12, ``HOST_IN_DATA[7]``, ``u_pad_HOST_IN_DATA7``, ``sg13g2_IOPadIn``
-   east, 13, ``VSS``, ``u_pad_VSS_E0``, ``sg13g2_IOPadVss``
-   east, 14, ``IOVSS``, ``u_pad_IOVSS_E0``, ``sg13g2_IOPadIOVss``
-   east, 15, ``HOST_IN_DATA[8]``, ``u_pad_HOST_IN_DATA8``, ``sg13g2_IOPadIn``
-   east, 16, ``HOST_IN_DATA[9]``, ``u_pad_HOST_IN_DATA9``, ``sg13g2_IOPadIn``
-   east, 17, ``HOST_IN_DATA[10]``, ``u_pad_HOST_IN_DATA10``, ``sg13g2_IOPadIn``
-   east, 18, ``HOST_IN_DATA[11]``, ``u_pad_HOST_IN_DATA11``, ``sg13g2_IOPadIn``
-   east, 19, ``HOST_IN_DATA[12]``, ``u_pad_HOST_IN_DATA12``, ``sg13g2_IOPadIn``
-   east, 20, ``HOST_IN_DATA[13]``, ``u_pad_HOST_IN_DATA13``, ``sg13g2_IOPadIn``
-   east, 21, ``HOST_IN_DATA[14]``, ``u_pad_HOST_IN_DATA14``, ``sg13g2_IOPadIn``
-   east, 22, ``HOST_IN_DATA[15]``, ``u_pad_HOST_IN_DATA15``, ``sg13g2_IOPadIn``
-   east, 23, ``HOST_IN_VALID``, ``u_pad_HOST_IN_VALID``, ``sg13g2_IOPadIn``
-   east, 24, ``HOST_OUT_READY``, ``u_pad_HOST_OUT_READY``, ``sg13g2_IOPadIn``
-   east, 25, ``HOST_CLK``, ``u_pad_HOST_CLK``, ``sg13g2_IOPadIn``
-   north, 1, ``HOST_OUT_DATA[0]``, ``u_pad_HOST_OUT_DATA0``, ``sg13g2_IOPadOut16mA``
-   north, 2, ``HOST_OUT_DATA[1]``, ``u_pad_HOST_OUT_DATA1``, ``sg13g2_IOPadOut16mA``
-   north, 3, ``HOST_OUT_DATA[2]``, ``u_pad_HOST_OUT_DATA2``, ``sg13g2_IOPadOut16mA``
-   north, 4, ``HOST_OUT_DATA[3]``, ``u_pad_HOST_OUT_DATA3``, ``sg13g2_IOPadOut16mA``
-   north, 5, ``HOST_OUT_DATA[4]``, ``u_pad_HOST_OUT_DATA4``, ``sg13g2_IOPadOut16mA``
-   north, 6, ``HOST_OUT_DATA[5]``, ``u_pad_HOST_OUT_DATA5``, ``sg13g2_IOPadOut16mA``
-   north, 7, ``HOST_OUT_DATA[6]``, ``u_pad_HOST_OUT_DATA6``, ``sg13g2_IOPadOut16mA``
-   north, 8, ``HOST_OUT_DATA[7]``, ``u_pad_HOST_OUT_DATA7``, ``sg13g2_IOPadOut16mA``
-   north, 9, ``VDD``, ``u_pad_VDD_N0``, ``sg13g2_IOPadVdd``
-   north, 10, ``IOVDD``, ``u_pad_IOVDD_N0``, ``sg13g2_IOPadIOVdd``
-   north, 11, ``RST_N``, ``u_pad_RST_N``, ``sg13g2_IOPadIn``
-   north, 12, ``CORE_CLK``, ``u_pad_CORE_CLK``, ``sg13g2_IOPadIn``
-   north, 13, ``IOVSS``, ``u_pad_IOVSS_N0``, ``sg13g2_IOPadIOVss``
-   north, 14, ``HOST_OUT_DATA[8]``, ``u_pad_HOST_OUT_DATA8``, ``sg13g2_IOPadOut16mA``
-   north, 15, ``HOST_OUT_DATA[9]``, ``u_pad_HOST_OUT_DATA9``, ``sg13g2_IOPadOut16mA``
-   north, 16, ``HOST_OUT_DATA[10]``, ``u_pad_HOST_OUT_DATA10``, ``sg13g2_IOPadOut16mA``
-   north, 17, ``HOST_OUT_DATA[11]``, ``u_pad_HOST_OUT_DATA11``, ``sg13g2_IOPadOut16mA``
-   north, 18, ``HOST_OUT_DATA[12]``, ``u_pad_HOST_OUT_DATA12``, ``sg13g2_IOPadOut16mA``
-   north, 19, ``HOST_OUT_DATA[13]``, ``u_pad_HOST_OUT_DATA13``, ``sg13g2_IOPadOut16mA``
-   north, 20, ``HOST_OUT_DATA[14]``, ``u_pad_HOST_OUT_DATA14``, ``sg13g2_IOPadOut16mA``
-   north, 21, ``HOST_OUT_DATA[15]``, ``u_pad_HOST_OUT_DATA15``, ``sg13g2_IOPadOut16mA``
-   north, 22, ``VSS``, ``u_pad_VSS_N0``, ``sg13g2_IOPadVss``
-   north, 23, ``IOVDD``, ``u_pad_IOVDD_N1``, ``sg13g2_IOPadIOVdd``
-   north, 24, ``HOST_OUT_VALID``, ``u_pad_HOST_OUT_VALID``, ``sg13g2_IOPadOut16mA``
-   north, 25, ``HOST_IN_READY``, ``u_pad_HOST_IN_READY``, ``sg13g2_IOPadOut16mA``
-
-Supplies
---------
+The core has one supply, fed only by its five VDD and five VSS pads. The IOVDD and IOVSS pads feed the pad ring
+alone. The IR analysis feeds the core grid at all ten core supply pads, so each of them must be bonded.
 
 .. list-table::
    :header-rows: 1
 
    * - Net
-     - Nominal (range)
+     - Nominal (corners)
      - Pads
      - Feeds
    * - VDD
      - 1.2 V (1.08 to 1.32 V)
      - 5: west 9 and 25, south 7, east 3, north 9
-     - core ring and grid, the only core supply entry
+     - core grid and pad ring
    * - VSS
      - 0 V
      - 5: west 1 and 17, south 15, east 13, north 22
-     - core ring and grid
+     - core grid and pad ring
    * - IOVDD
      - 3.3 V (3.0 to 3.6 V)
      - 5: west 10, south 16, east 4, north 10 and 23
@@ -149,12 +42,23 @@ Supplies
      - 4: west 18, south 8, east 14, north 13
      - pad ring only
 
-The core draws an estimated 39 mW (32.5 mA) at the typical corner with all six ports at line rate and the host
-streaming, and about 12 mW in scan shift. Static drop on the core grid is held within 1.6% of VDD per rail at that
-power. Both figures are estimates until sign-off measures the routed design.
+The sign-off's power analysis of signoff-2, at the typical corner on the bench workload (all six ports at line rate
+in both directions, host streaming), gives 96.4 mW: 77.8 mW in the core and 18.6 mW in the pads. Its activity
+comes from a simulation without cell delays, so glitch power is left out. The static drop of the core grid is given
+under Static IR drop.
+
+The signal pads are the kit's ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut30mA`` for the 18 RMII outputs, which
+the ``REF_CLK`` output window requires, and ``sg13g2_IOPadOut16mA`` for the other 20 outputs. Every output was timed
+into 5 pF. That load is above the output pads' Liberty limit for capacitance (2.1 pF at 16 mA, 2.6 pF at 30 mA) but
+within their delay tables, which reach 15 pF, so the board must keep each output net at or below 5 pF.
 
 Clocks
 ------
+
+The three clocks are asynchronous to each other, and the chip assumes nothing about their phase. ``REF_CLK`` times
+the RMII pins of all six ports, so the six PHYs and the chip must share one reference clock. The insertion below
+runs from the clock pin to the register clock pins, with signoff-2's extracted parasitics and without derate, as
+the project's clock report of signoff-2 measured it.
 
 .. list-table::
    :header-rows: 1
@@ -162,128 +66,227 @@ Clocks
    * - Pin
      - Frequency
      - Source on the board
+     - Insertion, slow (ns)
+     - Insertion, fast (ns)
    * - ``CORE_CLK``
-     - 120 MHz in operation, 100 MHz test clock in scan
+     - 120 MHz, 100 MHz test clock in shift and capture
      - oscillator, or the tester
+     - 1.211 to 4.947
+     - 0.522 to 2.372
    * - ``REF_CLK``
      - 50 MHz
-     - the RMII reference clock common to the six PHYs
+     - the RMII reference clock of the six PHYs
+     - 1.873 to 3.715
+     - 0.798 to 1.964
    * - ``HOST_CLK``
      - 50 MHz
      - the host, which also times ``HOST_IN_*`` and ``HOST_OUT_*`` on it
+     - 2.051 to 2.129
+     - 0.867 to 0.902
 
-The three clocks are asynchronous to each other, and the chip makes no assumption about their phase. ``REF_CLK``
-times the RMII pins of all six ports, so the PHYs and the chip must share one reference clock.
+The board sees the insertion at the port registers. The 18 RMII transmit registers hang on one balanced branch of
+1.449 to 1.509 ns from the ``REF_CLK`` pad cell's output at the slow corner (0.624 to 0.642 ns fast), and the 36 RMII
+registers lie within 0.382 ns of the tree's mean of 2.256 ns. The 43 host-port registers lie within 0.045 ns of
+their tree's mean of 2.084 ns. In operation no data pin is timed against ``CORE_CLK``, since the BIST pins are
+asynchronous.
 
-Pin timing on the board
+Pin timing at the board
 -----------------------
 
-Delays are at the package pins, against the rising edge of the named clock at its own pin. Each output drives
-5 pF, and each input is assumed to be driven as by an ``sg13g2_buf_4``.
+Delays are at the package pins, against the rising edge of the named clock at its own pin, and were signed off with
+each output driving 5 pF and each input driven as by an ``sg13g2_buf_4``. A maximum output delay is the time that
+the board takes from the pin to the receiver's setup, so the chip drives the pin that long before the next edge.
+The RMII minimum output delay of -2.0 ns means that the PHY needs the old value for 2.0 ns after the edge. The RMII
+budgets leave 35% of the period on the chip, because the PHY's timing and the short traces take the rest.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Clock
-     - Input delay (max, min)
-     - Output delay (max, min)
-   * - ``RMII<n>_RXD[1:0]``, ``RMII<n>_CRS_DV``
+     - Delay (max, min)
+     - Worst setup slack
+     - Worst hold slack
+   * - ``RMII<n>_RXD[1:0]``, ``RMII<n>_CRS_DV`` (in)
      - ``REF_CLK``
      - 13.0 ns, 2.0 ns
-     -
-   * - ``RMII<n>_TXD[1:0]``, ``RMII<n>_TX_EN``
+     - 6.475 ns (fast)
+     - 0.487 ns (slow)
+   * - ``RMII<n>_TXD[1:0]``, ``RMII<n>_TX_EN`` (out)
      - ``REF_CLK``
-     -
      - 13.0 ns, -2.0 ns
-   * - ``HOST_IN_DATA[15:0]``, ``HOST_IN_VALID``, ``HOST_OUT_READY``
+     - 0.081 ns (slow)
+     - 0.044 ns (fast)
+   * - ``HOST_IN_DATA[15:0]``, ``HOST_IN_VALID``, ``HOST_OUT_READY`` (in)
      - ``HOST_CLK``
      - 8.0 ns, 2.0 ns
-     -
-   * - ``HOST_OUT_DATA[15:0]``, ``HOST_OUT_VALID``, ``HOST_IN_READY``
+     - 9.948 ns (slow)
+     - 0.471 ns (slow)
+   * - ``HOST_OUT_DATA[15:0]``, ``HOST_OUT_VALID``, ``HOST_IN_READY`` (out)
      - ``HOST_CLK``
-     -
      - 8.0 ns, 0 ns
+     - 4.065 ns (slow)
+     - 2.111 ns (fast)
 
-A maximum output delay is the time the board takes from the pin to the receiver's setup, so the chip drives the pin
-that long before the next edge. The RMII minimum of -2.0 ns means the PHY needs the old value for 2.0 ns after the
-edge, which the chip's own clock insertion and output pad delay cover. The RMII figures leave 35% of the period on
-chip, because the PHY's timing and the short traces take the rest.
+The slacks are the worst of signoff-2's func-mode timing over the slow, typical and fast corners, with extracted
+parasitics and 5% OCV. Every port path passes. The RMII outputs have little room either way (0.081 ns of setup
+against 13.0 ns, 0.044 ns of hold against -2.0 ns), so the board must not add skew between ``REF_CLK`` at the chip
+and at the PHYs beyond what these budgets already hold.
 
-Reset and test pins
--------------------
+``RST_N`` and ``BIST_START`` are asynchronous and reach only synchronizers in operation. ``BIST_DONE`` and
+``BIST_FAIL`` are levels, to be read after ``BIST_DONE`` has risen. ``TEST_MODE`` and ``SCAN_EN`` are tied low in
+operation.
+
+Reset
+-----
+
+``RST_N`` asserts asynchronously in every register and is released in each clock through a two-stage synchronizer.
+The interface specification, section Resets, gives the whole sequence. In short:
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
-     - Use in operation
-     - Use in test
-   * - ``RST_N``
-     - asynchronous reset, active low, at least 100 ns
-     - resets every register directly, and starts the phase counter
-   * - ``TEST_MODE``
-     - tie low
-     - high in shift and capture
-   * - ``SCAN_EN``
-     - tie low
-     - high in shift, low in capture
-   * - ``BIST_START``
-     - rising edge starts the memory BIST, held high for at least two core cycles
-     - as in operation (BIST runs in functional mode)
-   * - ``BIST_DONE``, ``BIST_FAIL``
-     - static results, read once ``BIST_DONE`` is high
-     - as in operation
-   * - ``HOST_IN_DATA[k]``, ``HOST_OUT_DATA[k]``
-     - host data
-     - scan in and scan out of chain k (0 to 15)
+   * - Reset
+     - Minimum length
+     - Release
+   * - ``RST_N`` low
+     - 100 ns
+     - core logic on the third ``CORE_CLK`` edge after ``RST_N`` rises (the releasing edge), then each port's
+       ``REF_CLK`` logic on the third ``REF_CLK`` edge and ``HOST_IN_READY`` on the fifth ``HOST_CLK`` edge after the
+       releasing edge
+   * - Port soft reset (``COMMAND.SOFT_RESET``)
+     - self-timed, 32 core cycles
+     - the port's ``REF_CLK`` logic on the third ``REF_CLK`` edge after its core side
+   * - BIST, from a rising ``BIST_START``
+     - until ``BIST_DONE`` rises
+     - as after ``RST_N``, counted from the ``CORE_CLK`` edge after the one on which ``BIST_DONE`` rises
 
-In the test modes every register runs from the 100 MHz clock at ``CORE_CLK``, and the four chain groups pulse in
-turn, each in its own quarter of a 40 ns period. A shift cycle therefore moves every chain by one bit in 40 ns, and
-the tester applies ``RST_N`` first to align with the phase counter. The memory BIST takes about 43 us at 120 MHz.
-While it runs, every port and the host port are held in reset (``TX_EN`` and ``HOST_IN_READY`` low). Afterwards the
-buffers are empty and the host must write and swap a bank before a port transmits again.
+All three clocks should run while ``RST_N`` is released, because each domain leaves reset on edges of its own
+clock. The first host transfer can be taken on the sixth ``HOST_CLK`` edge after the core's releasing edge.
+
+Test
+----
+
+``TEST_MODE``, ``SCAN_EN`` and ``RST_N`` are static in the test constraints. The tester changes them only while
+``CORE_CLK`` is stopped low, and we ask it to keep the clock stopped for at least two test clock periods (20 ns)
+around each change. At the slow corner, without derate, they reach the last register input 10.88 ns
+(``TEST_MODE``), 9.02 ns (``SCAN_EN``) and 10.55 ns (``RST_N``) after the pin, as measured on signoff-2's final
+database with its slow-corner parasitics. ``RST_N`` misses its 10 ns bound in the test modes by 1.424 ns (Open
+items), which the stopped clock covers.
+
+Shift. The tester sets ``TEST_MODE`` and ``SCAN_EN`` high, pulses ``RST_N`` low for at least 100 ns and releases
+it, all with the clock stopped. It then runs ``CORE_CLK`` at 100 MHz. The phase counter starts at 0 with ``RST_N``,
+so the first rising edge pulses group 0, the second group 1 and so on, each group once in every 40 ns shift cycle.
+Chain k (group k/4) enters at ``HOST_IN_DATA[k]`` and leaves at ``HOST_OUT_DATA[k]``.
+
+- Each scan input changes between 2 and 8 ns after the rising ``CORE_CLK`` edge of its group's quarter and holds
+  for the whole 40 ns shift cycle.
+- Each scan output is strobed in the last 8 ns before its group's next edge.
+- The chains hold 570 to 594 flops, 9,306 in all, so a full load takes 594 shift cycles (23.76 us). The other
+  inputs are held at 0 while shifting.
+
+Capture. With the clock stopped, the tester sets ``SCAN_EN`` low, runs four test clock edges (one capture pulse
+per group, in the same order), stops the clock and sets ``SCAN_EN`` high again. In capture the host data pins are
+host data again, timed against the host-port group clocks as the pinout's capture column names them.
+
+Memory BIST. BIST runs in operation (``TEST_MODE`` and ``SCAN_EN`` low) with ``CORE_CLK`` at 120 MHz, after
+``RST_N`` has been released. A rising edge of ``BIST_START``, held high for at least two core cycles, starts March
+C- on all twelve memories at once. ``BIST_DONE`` and ``BIST_FAIL`` are low while it runs, and ``BIST_FAIL`` is valid
+once ``BIST_DONE`` is high. Every port, ``host_in`` and ``host_out`` are held in reset meanwhile, so ``TX_EN`` and
+``HOST_IN_READY`` stay low, and afterwards the memories are empty and the ports unarmed.
+
+Both procedures were simulated on signoff-2's final netlist with the testbenches of this checkout (``make
+sim-shift``, ``make sim-bist``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulation
+     - Result
+   * - Shift, every chain loaded and unloaded, every flop and lockup latch compared after each shift cycle
+     - 16 chains, 9,306 flops, 30 lockup latches, 1,188 shift cycles, no wrong bit
+   * - Shift with one chain link broken, and with one lockup latch held open
+     - both rejected
+   * - BIST from ``BIST_START``
+     - ``BIST_DONE`` after 5,140 core cycles (42.8 us) with ``BIST_FAIL`` low, ``HOST_IN_READY`` low throughout, every
+       word 0 afterwards, but the last read of each memory not made (Open items)
+   * - BIST with one memory data bit tied low
+     - ``BIST_FAIL`` high
+
+Static IR drop
+--------------
+
+The limit is 2% of the supply per rail at 1.25 times the power of each of two loads, peak traffic and shift at 50%
+toggle. The project's IR checks of signoff-2 measured, at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Core power
+     - VDD drop at 1.25 times
+     - VSS drop at 1.25 times
+   * - Peak traffic (bench workload activity)
+     - 79.0 mW
+     - 13.74 mV (1.14%)
+     - 13.27 mV (1.11%)
+   * - Shift, 50% toggle at 25 MHz per group
+     - 57.0 mW
+     - 5.54 mV (0.46%)
+     - 6.30 mV (0.52%)
+
+The sign-off's own IR analysis of signoff-2 found 7.2 mV (0.60%) on VDD and 0.49% on VSS at 77.8 mW. Both loads
+pass. The pad ring's own drop on IOVDD and IOVSS was not analysed.
 
 Hand-off views
 --------------
 
-The Makefile will build every view from a clean checkout. None exists yet.
+``make views`` builds every view from the final database into the build folder, and ``make pinout`` writes the
+pinout document. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
-     - State
-   * - GDS
+   * - ``lupine_chip.gds``
      - the chip with pad ring, bond pads, seal ring and metal fill
-     - to come
-   * - LEF
+   * - ``lupine_chip.lef``
      - abstract of the chip
-     - to come
-   * - Liberty
-     - timing model at the slow, typical and fast corners, one session per corner
-     - to come
-   * - Netlist
-     - final Verilog netlist with scan
-     - to come
-   * - SPEF
-     - extracted parasitics, one file per corner
-     - to come
-   * - SDC
-     - constraints by mode (func, shift, capture)
-     - to come
-   * - Simulations
-     - scan shift through every chain and memory BIST, both on the final netlist
-     - to come
+   * - ``lupine_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the chip's pins in func mode, one corner per session
+   * - ``lupine_chip.v``, ``lupine_chip_pg.v``
+     - final netlist, without and with supply pins
+   * - ``lupine_chip_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted parasitics, one file per corner from the kit's single extraction table
+   * - ``lupine_chip_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - the constraints of each mode as the sign-off reads them, with propagated clocks
 
-Status
-------
+Open items
+----------
 
-The design is in progress. The following is not yet done or signed off:
+These stand in the pending list with signoff-2's figures, except the BIST read, which the BIST simulation of this
+checkout found on signoff-2's netlist.
 
-- RTL, testbench and reference model are being written, and no bench run has been made.
-- Trial synthesis has not run, so the cell count, ``HOLD_SEGMENTS`` and the scan group balance are estimates.
-- Floorplan, power grid, clock trees, routing and fill have not been built. The ``REF_CLK`` output window and the
-  macro clock lead are derived from the kit's tables but not yet measured.
-- No sign-off run has been made. Timing, IR drop, DRC and LVS of the chip are open.
+- Core setup. ``core_clk`` misses setup by 2.090 ns at the slow corner in func mode on 122 endpoints of the
+  ``cfg_regs`` read multiplexer and other long single-driver nets, so the chip is not yet good for 120 MHz at
+  1.08 V and 125 C. At the typical corner every setup check passes (worst 2.186 ns). The fix planned is an RTL read
+  stage per port and a write-address copy per memory row.
+- Test-mode reset. In shift and capture ``RST_N`` misses its 10 ns bound by 1.424 ns on 25 ``cfg_regs`` counter
+  bits, which the tester's stopped clock covers.
+- Slew and load. 670 pins over the slew limit and 268 over the 300 fF load limit at the slow corner, on the same
+  long nets.
+- Clock tree. ``REF_CLK`` reaches its last sink 3.715 ns after the pin at the slow corner, over the 3.5 ns limit.
+  Two gate-command memories take their clock 0.921 and 0.914 ns ahead of their registers (window 0.7 to 0.9 ns),
+  clock pins of ``core_clk`` group 0 see up to 0.260 ns of slew (limit 0.150 ns at the typical corner), and six
+  lockup-latch clock pins see up to 1.870 ns. Nine RMII transmit registers of ports 1, 2 and 5 sit up to 0.021 ns
+  below the 1.47 ns branch window at the slow corner, although their pin timing above passes.
+- Segment latency. The bench bounds it at 241.3 ns at the pins, over the 150 ns limit, because the pins also hold
+  the end-of-frame detection, the status write and the host-out path. The internal figure of 130.2 ns stands in for
+  it.
+- Memory BIST. The final read of March C- (word 511 in the last ascending read element) never reaches the
+  memories, because the BIST mode ends together with that request. The run still ends with ``BIST_DONE`` and a
+  correct ``BIST_FAIL`` for every other access, but a fault seen only by that read goes undetected.
+- Test quality. The mutation analysis catches 22 of 30 mutants, four fewer than required.
+- The sign-off's routing check counts the 81 ports on the bond pads as signal nets above Metal5, a fault of the
+  check. No signal wire or via lies above Metal5 outside the bond pads.

@@ -81,4 +81,9 @@ if {$corner ne ""} {
     }
   }
   write_verilog -remove_cells $physical $view_dir/$design.v
+
+  # The supply pads stay in the netlist with supply pins, so that it shows
+  # where VDD, VSS, IOVDD and IOVSS enter.
+  set physical [lmap master $physical {expr {$master in $supply_pad_masters ? [continue] : $master}}]
+  write_verilog -include_pwr_gnd -remove_cells $physical $view_dir/${design}_pg.v
 }

@@ -73,7 +73,7 @@ FINAL_GDS_FILE := $(GDS_DIR)/lupine_chip.gds
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 $(GDS_DIR)/sealring.gds: $(DB)/6_1_eco.odb
-	mkdir -p $(GDS_DIR)
+	mkdir -p $(GDS_DIR) $(LOGS) $(FLOW_ABS)/reports
 	read -r width height <<< "$$(awk '/^DIEAREA/ {print $$7 / 1000, $$8 / 1000; exit}' $(DB)/6_1_eco.def)"; \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$$width -rd height=$$height -rd output=$@ 2>&1 | tee $(LOGS)/sealring.log
@@ -92,25 +92,26 @@ $(FINAL_GDS_FILE): $(DB)/6_1_eco.odb $(GDS_DIR)/sealring.gds flow/gds.py
 
 # VIEWS
 # Liberty and SPEF one corner a session, the SDC one mode a session, then the
-# abstract and the netlist.
+# abstract and the netlists without and with supply pins.
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift capture
 VIEW_FILES := $(VIEWS_DIR)/lupine_chip.gds $(VIEWS_DIR)/lupine_chip.lef $(VIEWS_DIR)/lupine_chip.v \
+  $(VIEWS_DIR)/lupine_chip_pg.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/lupine_chip_$(corner).lib $(VIEWS_DIR)/lupine_chip_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/lupine_chip_$(mode).sdc)
 
 $(VIEWS_DIR)/lupine_chip_%.lib $(VIEWS_DIR)/lupine_chip_%.spef: $(DB)/6_1_eco.odb flow/views.tcl $(STAGE_TCL) $(SDC_PATH)
-	mkdir -p $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR) $(LOGS)
 	LUPINE_VIEW_DB=$< LUPINE_VIEW_DIR=$(VIEWS_DIR) LUPINE_VIEW_CORNER=$* LUPINE_VIEW_LIBERTY=1 \
 	  $(call VIEW_SESSION,views_$*)
 
 $(VIEWS_DIR)/lupine_chip_%.sdc: $(DB)/6_1_eco.odb flow/views.tcl $(STAGE_TCL) constraints/%.sdc
-	mkdir -p $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR) $(LOGS)
 	LUPINE_VIEW_DB=$< LUPINE_VIEW_DIR=$(VIEWS_DIR) LUPINE_VIEW_MODE=$* LUPINE_SDC=$(abspath constraints/$*.sdc) \
 	  $(call VIEW_SESSION,views_$*)
 
-$(VIEWS_DIR)/lupine_chip.lef $(VIEWS_DIR)/lupine_chip.v &: $(DB)/6_1_eco.odb flow/views.tcl $(STAGE_TCL)
-	mkdir -p $(VIEWS_DIR)
+$(VIEWS_DIR)/lupine_chip.lef $(VIEWS_DIR)/lupine_chip.v $(VIEWS_DIR)/lupine_chip_pg.v &: $(DB)/6_1_eco.odb flow/views.tcl $(STAGE_TCL)
+	mkdir -p $(VIEWS_DIR) $(LOGS)
 	LUPINE_VIEW_DB=$< LUPINE_VIEW_DIR=$(VIEWS_DIR) $(call VIEW_SESSION,views_abstract)
 
 $(VIEWS_DIR)/lupine_chip.gds: $(FINAL_GDS_FILE)

@@ -169,6 +169,8 @@ own_check clock_report clock-report views ""
 own_check check_chains check-chains views ""
 own_check sim_shift sim-shift views ""
 own_check sim_bist sim-bist views ""
+own_check pinout pinout views ""
+own_check latency latency none ""
 own_check xcheck xcheck none ""
 own_check check_tests test-checks views ""
 

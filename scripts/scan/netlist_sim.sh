@@ -30,7 +30,9 @@ sed -n 's/^ *\([A-Za-z0-9_]*\) [^ ]* ();$/\1/p' "$netlist" | sort -u | while rea
 done > "$work/empty_cells.v"
 
 # BUILD
-verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL --top-module "$top" \
+# A testbench include generated for this netlist, if any, sits in the work
+# folder.
+verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL --top-module "$top" -I"$work" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -O1 --output-split 20000 \
   --build-jobs "${NUM_CORES:-4}" --Mdir "$work/obj" -o "$top" \
   "$work/liberty_cells.v" "$root/tests/scan/cell_models.v" "$work/empty_cells.v" \

@@ -1,4 +1,4 @@
-// Memory BIST on the chip netlist in functional mode.
+// Memory BIST of all twelve macros from the test pins of the chip netlist, in functional mode.
 `timescale 1ns/1ps
 
 module bist_tb;
@@ -9,6 +9,11 @@ module bist_tb;
   localparam int  RUN_MAX = 5150;
   localparam int  GIVE_UP = 8000;
 
+  localparam int WORDS = 512;
+  localparam int WRITES = 5;             // March C- per word: w0, w1, w0, w1, w0
+  localparam int READS = 5;              // r0, r1, r0, r1, r0
+  localparam int READY_CYCLES = 20;      // core cycles for HOST_IN_READY to follow BIST
+
   logic core_clk = 1'b0;
   logic ref_clk = 1'b0;
   logic host_clk = 1'b0;
@@ -16,6 +21,7 @@ module bist_tb;
   logic bist_start = 1'b0;
   wire  bist_done;
   wire  bist_fail;
+  wire  host_in_ready;
 
   lupine_chip dut (
     .REF_CLK        (ref_clk),
@@ -53,18 +59,44 @@ module bist_tb;
     .RMII5_TX_EN    (),
     .HOST_IN_DATA   (16'h0000),
     .HOST_IN_VALID  (1'b0),
-    .HOST_IN_READY  (),
+    .HOST_IN_READY  (host_in_ready),
     .HOST_OUT_DATA  (),
     .HOST_OUT_VALID (),
     .HOST_OUT_READY (1'b1)
   );
 
+  // Macro names, a probe on each macro's BIST port and macro_word() to read
+  // its array, generated from the netlist.
+  `include "macros.svh"
+
   always #(CORE_PERIOD / 2) core_clk = !core_clk;
   always #(PORT_PERIOD / 2) ref_clk = !ref_clk;
   initial #3.1 forever #(PORT_PERIOD / 2) host_clk = !host_clk;
 
+  // BIST PORT ACCESSES
+  // Every macro must see each word written and read as often as March C-
+  // asks, through its own BIST port.
+  int writes [MACROS][WORDS];
+  int reads [MACROS][WORDS];
+
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_count
+    always @(posedge macro_clk[macro]) begin
+      if (macro_enable[macro] === 1'b1 && macro_select[macro] === 1'b1) begin
+        if (macro_write[macro] === 1'b1) begin
+          writes[macro][macro_address[macro]]++;
+        end else if (macro_read[macro] === 1'b1) begin
+          reads[macro][macro_address[macro]]++;
+        end
+      end
+    end
+  end
+
   int  cycles;
   bit  failed;
+  bit  ready_seen;
+  int  wrong_words;
+  int  wrong_counts;
+  int  operations;
 
   task automatic finish(string message);
     $display("%s", message);
@@ -73,6 +105,12 @@ module bist_tb;
 
   initial begin
     failed = 0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      for (int word = 0; word < WORDS; word++) begin
+        writes[macro][word] = 0;
+        reads[macro][word] = 0;
+      end
+    end
 
     // RESET
     #200;
@@ -80,6 +118,9 @@ module bist_tb;
     #1000;
     if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
       finish($sformatf("BIST FAIL BIST_DONE %b BIST_FAIL %b after RST_N, before BIST_START", bist_done, bist_fail));
+    end
+    if (host_in_ready !== 1'b1) begin
+      finish($sformatf("BIST FAIL HOST_IN_READY %b before BIST_START", host_in_ready));
     end
 
     // START
@@ -94,12 +135,16 @@ module bist_tb;
     join_none
 
     // RUN
+    // host_in is held in reset while BIST runs, so HOST_IN_READY stays low.
     cycles = 0;
     while (bist_done !== 1'b1 && cycles < GIVE_UP) begin
       @(posedge core_clk);
       cycles++;
       if (bist_fail !== 1'b0) begin
         failed = 1;
+      end
+      if (cycles > READY_CYCLES && host_in_ready !== 1'b0) begin
+        finish($sformatf("BIST FAIL HOST_IN_READY %b in core cycle %0d of BIST", host_in_ready, cycles));
       end
     end
     #1;
@@ -114,12 +159,48 @@ module bist_tb;
       finish($sformatf("BIST FAIL the run took %0d core cycles, outside %0d to %0d", cycles, RUN_MIN, RUN_MAX));
     end
 
-    // Both flags hold until the next start or reset.
-    repeat (100) @(posedge core_clk);
+    // Both flags hold until the next start or reset, and host_in leaves reset.
+    ready_seen = 0;
+    repeat (100) begin
+      @(posedge core_clk);
+      ready_seen |= host_in_ready === 1'b1;
+    end
     if (bist_done !== 1'b1 || bist_fail !== 1'b0) begin
       finish($sformatf("BIST FAIL BIST_DONE %b BIST_FAIL %b 100 cycles after the end", bist_done, bist_fail));
     end
-    finish($sformatf("BIST PASS in %0d core cycles", cycles));
+    if (!ready_seen) begin
+      finish("BIST FAIL HOST_IN_READY did not rise after BIST");
+    end
+
+    // MACROS
+    // March C- leaves every word at 0.
+    operations = 0;
+    wrong_counts = 0;
+    wrong_words = 0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      for (int word = 0; word < WORDS; word++) begin
+        if (writes[macro][word] != WRITES || reads[macro][word] != READS) begin
+          if (wrong_counts < 5) begin
+            $display("  %s word %0d: %0d writes, %0d reads", MACRO_NAME[macro], word, writes[macro][word],
+              reads[macro][word]);
+          end
+          wrong_counts++;
+        end
+        if (macro_word(macro, word) !== 32'h0) begin
+          if (wrong_words < 5) begin
+            $display("  %s word %0d holds %h after BIST", MACRO_NAME[macro], word, macro_word(macro, word));
+          end
+          wrong_words++;
+        end
+        operations += writes[macro][word] + reads[macro][word];
+      end
+    end
+    if (wrong_counts > 0 || wrong_words > 0) begin
+      finish($sformatf("BIST FAIL %0d words with wrong access counts, %0d not 0 after BIST", wrong_counts,
+        wrong_words));
+    end
+    finish($sformatf("BIST PASS %0d macros, %0d operations each, %0d core cycles", MACROS, operations / MACROS,
+      cycles));
   end
 
 endmodule

@@ -1,12 +1,11 @@
-// Scan shift through all 16 chains of the chip netlist.
+// Scan shift through every flop and lockup latch of the 16 chains of the chip netlist.
 `timescale 1ns/1ps
 
 module shift_tb;
 
   localparam int CHAINS = 16;
-  localparam real TEST_PERIOD = 10.0;   // 100 MHz test clock
-  localparam int SHIFT_CLOCKS = 4;      // one pulse per group in each shift cycle
-  localparam int EXTRA_CYCLES = 64;
+  localparam int GROUPS = 4;
+  localparam real TEST_PERIOD = 10.0;   // 100 MHz test clock, one quarter of the shift period
 
   logic        core_clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -55,14 +54,15 @@ module shift_tb;
     .HOST_OUT_READY (1'b0)
   );
 
+  // Chain order from the final database: FLOPS, LATCHES, the parity steps and
+  // a probe on every flop's Q and every latch's Q and GATE_N.
+  `include "chains.svh"
+
   always #(TEST_PERIOD / 2) core_clk = !core_clk;
 
   // PATTERNS
-  // Each chain gets its own xorshift sequence, so no two chains carry the
-  // same bits and a crossed chain shows up as well as a broken one.
-  int          length [CHAINS];
-  logic [15:0] inverted;
-  bit          sent [CHAINS][$];
+  // Each chain gets its own xorshift sequence, so a crossed chain shows up as
+  // well as a broken one.
   logic [31:0] state [CHAINS];
 
   function automatic bit next_bit(int chain);
@@ -74,67 +74,170 @@ module shift_tb;
     return value[0];
   endfunction
 
+  // MODEL
+  logic model [CHAINS][LONGEST];
+  bit   seen_zero [CHAINS][LONGEST];
+  bit   seen_one [CHAINS][LONGEST];
+  int   latch_holds [LATCHES];
+  logic latch_before [LATCHES];
+
+  int flop_errors [CHAINS];
+  int latch_errors [CHAINS];
+  int out_errors [CHAINS];
+  int reported;
   int cycles;
-  int errors [CHAINS];
-  int total_errors;
-  bit expected;
+
+  task automatic complain(string message);
+    if (reported < 12) begin
+      $display("  %s", message);
+    end
+    reported++;
+  endtask
+
+  // Every flop against the model, and every open latch against the flop ahead
+  // of it.
+  task automatic check_state(string when);
+    logic expected;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = 0; position < FLOPS[chain]; position++) begin
+        if (flop_q[chain][position] !== model[chain][position]) begin
+          complain($sformatf("%s: chain %0d flop %0d holds %b, expected %b", when, chain, position,
+            flop_q[chain][position], model[chain][position]));
+          flop_errors[chain]++;
+        end
+        seen_zero[chain][position] |= flop_q[chain][position] === 1'b0;
+        seen_one[chain][position] |= flop_q[chain][position] === 1'b1;
+      end
+    end
+    for (int latch = 0; latch < LATCHES; latch++) begin
+      expected = model[LATCH_CHAIN[latch]][LATCH_AFTER[latch]] ^ LATCH_STEP[latch];
+      if (latch_gate_n[latch] !== 1'b0 || latch_q[latch] !== expected) begin
+        complain($sformatf("%s: latch %0d of chain %0d (GATE_N %b) holds %b, expected %b", when, latch,
+          LATCH_CHAIN[latch], latch_gate_n[latch], latch_q[latch], expected));
+        latch_errors[LATCH_CHAIN[latch]]++;
+      end
+    end
+  endtask
+
+  // LOCKUP LATCHES
+  // In the middle of a group's pulse its latches are closed and must still
+  // hold what the flop ahead of them held before the edge. The check counts
+  // only where that flop has changed, so a latch that is open during the
+  // pulse is caught.
+  always @(negedge core_clk) begin
+    for (int latch = 0; latch < LATCHES; latch++) begin
+      latch_before[latch] = flop_q[LATCH_CHAIN[latch]][LATCH_AFTER[latch]];
+    end
+  end
+
+  always @(posedge core_clk) begin
+    logic now;
+    #(TEST_PERIOD / 4);
+    for (int latch = 0; latch < LATCHES; latch++) begin
+      now = flop_q[LATCH_CHAIN[latch]][LATCH_AFTER[latch]];
+      if (rst_n && latch_gate_n[latch] === 1'b1 && now !== latch_before[latch]) begin
+        if (latch_q[latch] !== (latch_before[latch] ^ LATCH_STEP[latch])) begin
+          complain($sformatf("cycle %0d: latch %0d of chain %0d passed a new value while closed", cycles, latch,
+            LATCH_CHAIN[latch]));
+          latch_errors[LATCH_CHAIN[latch]]++;
+        end else begin
+          latch_holds[latch]++;
+        end
+      end
+    end
+  end
+
+  // SHIFT CYCLE
+  // Inputs change on a falling edge and everything is read four test clocks
+  // later, so every group has taken exactly one shift pulse in between.
+  task automatic shift_cycle();
+    logic expected;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      host_in_data[chain] = next_bit(chain);
+    end
+    repeat (GROUPS) @(negedge core_clk);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      for (int position = FLOPS[chain] - 1; position > 0; position--) begin
+        model[chain][position] = model[chain][position - 1] ^ FLOP_STEP[chain][position];
+      end
+      model[chain][0] = host_in_data[chain] ^ FLOP_STEP[chain][0];
+      expected = model[chain][FLOPS[chain] - 1] ^ OUT_STEP[chain];
+      if (host_out_data[chain] !== expected) begin
+        complain($sformatf("cycle %0d: HOST_OUT_DATA[%0d] %b, expected %b", cycles, chain,
+          host_out_data[chain], expected));
+        out_errors[chain]++;
+      end
+    end
+    cycles++;
+    check_state($sformatf("cycle %0d", cycles));
+  endtask
+
+  int flops;
+  int errors;
+  int unseen;
+  int idle_latches;
 
   initial begin
     cycles = 0;
-    inverted = '0;
+    reported = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("chain%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
-        $display("SHIFT FAIL no length for chain %0d (+chain%0d=N)", chain, chain);
-        $finish;
-      end
-      cycles = length[chain] > cycles ? length[chain] : cycles;
       state[chain] = 32'h9E37_79B9 * (chain + 1);
-      errors[chain] = 0;
+      flop_errors[chain] = 0;
+      latch_errors[chain] = 0;
+      out_errors[chain] = 0;
+      for (int position = 0; position < LONGEST; position++) begin
+        model[chain][position] = 1'b0;
+        seen_zero[chain][position] = 1'b0;
+        seen_one[chain][position] = 1'b0;
+      end
     end
-    void'($value$plusargs("inverted=%h", inverted));
-    cycles += EXTRA_CYCLES;
+    for (int latch = 0; latch < LATCHES; latch++) begin
+      latch_holds[latch] = 0;
+    end
 
     // RESET
-    // Every flop starts at 0, which is what leaves each chain before the
-    // first pattern bit arrives.
+    // Every flop starts at 0, and every latch, open while the clock is low,
+    // follows the flop ahead of it.
     #(10 * TEST_PERIOD);
     rst_n = 1'b1;
     #(4 * TEST_PERIOD);
     @(negedge core_clk);
+    check_state("after reset");
 
-    // SHIFT
-    // Inputs change on a falling edge and outputs are read four test clocks
-    // later, so every group takes exactly one shift pulse in between. A bit
-    // applied in cycle n is at the chain's output at the end of cycle
-    // n + length - 1.
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        sent[chain].push_back(next_bit(chain));
-        host_in_data[chain] = sent[chain][cycle];
-      end
-      repeat (SHIFT_CLOCKS) @(negedge core_clk);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        expected = cycle >= length[chain] - 1 ? sent[chain][cycle - length[chain] + 1] ^ inverted[chain] : 1'b0;
-        if (host_out_data[chain] !== expected) begin
-          if (errors[chain] < 3) begin
-            $display("  chain %0d cycle %0d: HOST_OUT_DATA %b, expected %b", chain, cycle,
-              host_out_data[chain], expected);
-          end
-          errors[chain]++;
-        end
-      end
-    end
+    // LOAD AND UNLOAD
+    // The first pass fills every chain with its pattern, the second shifts it
+    // out at HOST_OUT_DATA while the next pattern comes in.
+    repeat (2 * LONGEST) shift_cycle();
 
     // VERDICT
-    total_errors = 0;
+    flops = 0;
+    errors = 0;
+    unseen = 0;
+    idle_latches = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %2d length %4d: %0d wrong bits in %0d shift cycles", chain, length[chain], errors[chain], cycles);
-      total_errors += errors[chain];
+      for (int position = 0; position < FLOPS[chain]; position++) begin
+        unseen += !(seen_zero[chain][position] && seen_one[chain][position]);
+      end
+      $display("chain %2d group %0d: %4d flops, %0d lockup latches, %0d wrong flop states, %0d wrong latch states, %0d wrong outputs",
+        chain, chain / (CHAINS / GROUPS), FLOPS[chain], CHAIN_LATCHES[chain], flop_errors[chain],
+        latch_errors[chain], out_errors[chain]);
+      flops += FLOPS[chain];
+      errors += flop_errors[chain] + latch_errors[chain] + out_errors[chain];
     end
-    if (total_errors == 0) begin
-      $display("SHIFT PASS %0d chains, %0d shift cycles", CHAINS, cycles);
+    for (int latch = 0; latch < LATCHES; latch++) begin
+      if (latch_holds[latch] == 0) begin
+        $display("  latch %0d of chain %0d was never seen holding", latch, LATCH_CHAIN[latch]);
+        idle_latches++;
+      end
+    end
+    if (unseen > 0) begin
+      $display("  %0d flops were not seen at both 0 and 1", unseen);
+    end
+    if (errors == 0 && unseen == 0 && idle_latches == 0) begin
+      $display("SHIFT PASS %0d chains, %0d flops, %0d lockup latches, %0d cycles", CHAINS, flops, LATCHES, cycles);
     end else begin
-      $display("SHIFT FAIL %0d wrong bits", total_errors);
+      $display("SHIFT FAIL %0d wrong states or outputs, %0d flops not toggled, %0d latches never holding in %0d shift cycles",
+        errors, unseen, idle_latches, cycles);
     end
     $finish;
   end
