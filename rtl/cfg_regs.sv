@@ -255,6 +255,7 @@ module cfg_regs #(
   // A taken read loads a request into every bank, each bank loads its own read
   // register, and resp_data takes the OR of the seven. Only one read is in
   // flight, so read_port and read_addr hold for the response header.
+  logic        read_take;
   logic        read_request;      // banks load their read registers
   logic        read_loaded;       // read registers hold the answer
   logic [3:0]  read_port;
@@ -347,7 +348,6 @@ module cfg_regs #(
 
   // RESPONSE SLOT
   // Events go first, so a read waits for the slot and for every pending event.
-  logic       read_take;
   logic [3:0] resp_port;
   logic [7:0] resp_addr;
 

@@ -84,6 +84,8 @@ module lupine_tb;
   bit bist_quiet;          // BIST surely holds ports, host_in and host_out
   bit host_out_cut;        // host_out was reset since the last sample
   bit reset_window;        // a reset of host_out may act any moment now
+  bit test_clock;          // the test-mode sequence drives CORE_CLK
+  bit pins_taken;          // the test-mode sequence drives the host pins
 
   bit rx_busy [PORTS];
   bit rx_stream [PORTS];
@@ -167,11 +169,11 @@ module lupine_tb;
     forever begin
       now_ps = t;
       core_edge_ps = t;
-      CORE_CLK = 1;
+      if (!test_clock) CORE_CLK = 1;
       #(high / 1000.0);
       t += high;
       now_ps = t;
-      CORE_CLK = 0;
+      if (!test_clock) CORE_CLK = 0;
       #((core_period_ps - high) / 1000.0);
       t += core_period_ps - high;
     end
@@ -313,7 +315,10 @@ module lupine_tb;
     low_cycles = 0;
     forever begin
       @(ref_sample);
-      if (!checking) continue;
+      if (!checking) begin
+        in_frame = 0;
+        continue;
+      end
       if (tx_en[port] && (rst_low || bist_quiet)) begin
         `LUPINE_FAIL(("BENCH FAIL port %0d: TX_EN high at %0.3f us while the chip is held in reset", port, ref_edge_ps / 1.0e6))
       end
@@ -355,6 +360,7 @@ module lupine_tb;
     half = 0;
     forever begin
       @(host_sample);
+      if (pins_taken) continue;
       fire = HOST_IN_VALID && HOST_IN_READY && !rst_low;
       @(posedge HOST_CLK);
       t = host_edge_ps;
@@ -441,6 +447,7 @@ module lupine_tb;
     forever begin
       @(posedge HOST_CLK);
       #1;
+      if (pins_taken) continue;
       HOST_OUT_READY = (host_out_ready_pct >= 100) ? 1'b1 : chance(host_out_ready_pct);
     end
   endtask
@@ -1473,6 +1480,269 @@ module lupine_tb;
     read_all_counters();
   endtask
 
+  // TEST MODE
+  // In capture mode every clock tree runs from the test clock at the CORE_CLK
+  // pad, and each scan group takes every fourth rising edge, counted from the
+  // release of RST_N. The bench learns the quarter of each output from its
+  // first change and holds it to that quarter afterwards. It drives and reads
+  // the host pins on those edges itself, without the model.
+  localparam int PIN_SETS = 3 + PORTS;
+
+  int test_edges;
+  int set_quarter [PIN_SETS];
+  int test_in_half;
+  bit test_out_have_low;
+  logic [15:0] test_out_low;
+  logic [31:0] test_in_words[$];
+  logic [31:0] test_out_words[$];
+  logic [31:0] test_expected[$];
+  logic [1:0] test_dibits [PORTS][80];
+  int test_dibit_count [PORTS];
+
+  // output pins that change together
+  function automatic logic [16:0] pin_set(int set);
+    case (set)
+      0: return {15'd0, BIST_DONE, BIST_FAIL};
+      1: return {16'd0, HOST_IN_READY};
+      2: return {HOST_OUT_VALID, HOST_OUT_DATA};
+      default: return {14'd0, tx_en[set - 3], txd[set - 3]};
+    endcase
+  endfunction
+
+  function automatic string set_name(int set);
+    case (set)
+      0: return "BIST_DONE and BIST_FAIL";
+      1: return "HOST_IN_READY";
+      2: return "HOST_OUT_VALID and HOST_OUT_DATA";
+      default: return $sformatf("TX_EN and TXD of port %0d", set - 3);
+    endcase
+  endfunction
+
+  // One 10 ns period of the test clock, rising edge first
+  task automatic test_cycle();
+    logic [16:0] old_pins [PIN_SETS];
+    logic [16:0] new_pins [PIN_SETS];
+    logic [15:0] out_data;
+    bit in_take;
+    bit out_take;
+    int quarter;
+    for (int s = 0; s < PIN_SETS; s++) old_pins[s] = pin_set(s);
+    in_take = HOST_IN_VALID && HOST_IN_READY;
+    out_take = HOST_OUT_VALID && HOST_OUT_READY;
+    out_data = HOST_OUT_DATA;
+    quarter = test_edges % 4;
+    CORE_CLK = 1;
+    test_edges++;
+    #1;
+    for (int s = 0; s < PIN_SETS; s++) begin
+      new_pins[s] = pin_set(s);
+      if (new_pins[s] === old_pins[s]) continue;
+      if (set_quarter[s] < 0) set_quarter[s] = quarter;
+      else if (set_quarter[s] != quarter) begin
+        `LUPINE_FAIL(("BENCH FAIL test mode: %s changed at test clock edge %0d (quarter %0d), before in quarter %0d",
+                      set_name(s), test_edges, quarter, set_quarter[s]))
+      end
+    end
+
+    // host-in transfers in the quarter of HOST_IN_READY
+    if (quarter == set_quarter[1]) begin
+      if (in_take) begin
+        test_in_half = 1 - test_in_half;
+        if (test_in_half == 0) void'(test_in_words.pop_front());
+      end
+      HOST_IN_VALID = test_in_words.size() > 0;
+      if (HOST_IN_VALID) HOST_IN_DATA = test_in_half ? test_in_words[0][31:16] : test_in_words[0][15:0];
+    end
+
+    // host-out transfers in the quarter of HOST_OUT_VALID
+    if (quarter == set_quarter[2] && out_take) begin
+      if (test_out_have_low) test_out_words.push_back({out_data, test_out_low});
+      test_out_low = out_data;
+      test_out_have_low = !test_out_have_low;
+    end
+
+    for (int p = 0; p < PORTS; p++)
+      if (quarter == set_quarter[3 + p] && tx_en[p] && test_dibit_count[p] < 80) begin
+        test_dibits[p][test_dibit_count[p]] = txd[p];
+        test_dibit_count[p]++;
+      end
+    #4;
+    CORE_CLK = 0;
+    #1;
+    for (int s = 0; s < PIN_SETS; s++)
+      if (pin_set(s) !== new_pins[s]) begin
+        `LUPINE_FAIL(("BENCH FAIL test mode: %s changed at a falling test clock edge", set_name(s)))
+      end
+    #4;
+  endtask
+
+  function automatic void test_read(int port, int address, logic [31:0] value);
+    test_in_words.push_back(header_word(PKT_CFG_READ, port, address, 0));
+    test_expected.push_back(header_word(PKT_CFG_DATA, port, address, 1));
+    test_expected.push_back(value);
+  endfunction
+
+  function automatic void test_write(int port, int address, logic [31:0] value);
+    test_in_words.push_back(header_word(PKT_CFG_WRITE, port, address, 1));
+    test_in_words.push_back(value);
+  endfunction
+
+  // Run the test clock until the expected host-out words are in.
+  task automatic test_answers(string what);
+    for (int i = 0; i < 4000 && test_out_words.size() < test_expected.size(); i++) test_cycle();
+    repeat (40) test_cycle();
+    if (test_out_words.size() != test_expected.size()) begin
+      `LUPINE_FAIL(("BENCH FAIL test mode, %s: %0d host-out words, %0d expected", what, test_out_words.size(), test_expected.size()))
+    end
+    for (int i = 0; i < test_expected.size() && i < test_out_words.size(); i++)
+      if (test_out_words[i] !== test_expected[i]) begin
+        `LUPINE_FAIL(("BENCH FAIL test mode, %s: host-out word %0d is %h, expected %h", what, i, test_out_words[i], test_expected[i]))
+      end
+    test_out_words.delete();
+    test_expected.delete();
+  endtask
+
+  task automatic test_capture_mode();
+    read_request status [PORTS];
+    logic [16:0] held [PIN_SETS];
+    bit all_set;
+    longint t;
+
+    // every port armed on bank 1, then transmit stopped
+    quiet_all();
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      for (int p = 0; p < PORTS; p++) status[p] = cfg_read(p, REG_STATUS);
+      wait_reads(20_000_000);
+      all_set = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (status[p].value[STATUS_ACTIVE_BANK] !== 1'b1) begin
+          all_set = 0;
+          void'(gc_write(p, 0, gc_words[p]));
+          void'(swap(p));
+        end
+      if (all_set) break;
+      settle_configuration();
+      quiet_all();
+    end
+    for (int p = 0; p < PORTS; p++) void'(cfg_write(p, REG_CONTROL, 32'h1));
+    settle_configuration();
+    for (int quiet = 0; quiet < 200; quiet++) begin
+      @(ref_sample);
+      for (int p = 0; p < PORTS; p++) if (tx_en[p]) quiet = 0;
+    end
+    wait_reads(20_000_000);
+    while (HOST_OUT_VALID || now_ps < last_host_out_ps + 2_000_000) @(posedge HOST_CLK);
+
+    // capture mode entered, and RST_N pulsed, with the test clock stopped
+    step("capture mode, RST_N with the test clock stopped");
+    checking = 0;
+    pins_taken = 1;
+    HOST_IN_VALID = 0;
+    HOST_OUT_READY = 1;
+    @(negedge CORE_CLK);
+    test_clock = 1;
+    #20;
+    TEST_MODE = 1;
+    #20;
+    RST_N = 0;
+    rst_low = 1;
+    #1;
+    for (int s = 0; s < PIN_SETS; s++) held[s] = pin_set(s);
+    if (held[0] !== '0 || held[1] !== '0 || held[2][16] !== 1'b0 || held[3] !== '0 || held[4] !== '0 || held[5] !== '0
+        || held[6] !== '0 || held[7] !== '0 || held[8] !== '0) begin
+      `LUPINE_FAIL(("BENCH FAIL test mode: outputs not at their reset values while RST_N is low and the test clock stopped"))
+    end
+    #99;
+    RST_N = 1;
+    rst_low = 0;
+
+    // REF_CLK and HOST_CLK run on, and nothing may move without the test clock
+    for (int s = 0; s < PIN_SETS; s++) held[s] = pin_set(s);
+    wait_ns(300);
+    for (int s = 0; s < PIN_SETS; s++)
+      if (pin_set(s) !== held[s]) begin
+        `LUPINE_FAIL(("BENCH FAIL test mode: %s changed with the test clock stopped", set_name(s)))
+      end
+
+    // registers read their reset values, and the first read goes in at once
+    test_edges = 0;
+    test_in_half = 0;
+    test_out_have_low = 0;
+    for (int s = 0; s < PIN_SETS; s++) set_quarter[s] = -1;
+    test_in_words.delete();
+    test_out_words.delete();
+    test_expected.delete();
+    for (int p = 0; p < PORTS; p++) test_dibit_count[p] = 0;
+    test_read(GLOBAL_PORT, REG_ID, ID_VALUE);
+    for (int p = 0; p < PORTS; p++) begin
+      test_read(p, REG_STATUS, 32'h0);
+      test_read(p, REG_CONTROL, 32'h0);
+      test_read(p, REG_ETHERTYPE, 32'h0);
+      test_read(p, REG_TX_SEGMENTS, 32'd3);
+      test_read(p, REG_COUNTERS + CNT_TX_FRAMES, 32'h0);
+    end
+    test_read(GLOBAL_PORT, REG_BIST_STATUS, 32'h0);
+    test_read(GLOBAL_PORT, REG_HOST_IN_ERR, 32'h0);
+    test_answers("reads after RST_N");
+
+    // frames on ports 0 and 3, one di-bit per pulse of their group
+    step("capture mode, transmit");
+    for (int p = 0; p < 4; p += 3) begin
+      test_in_words.push_back(header_word(PKT_GC_WRITE, p, 0, 12));
+      for (int i = 0; i < 12; i++) test_in_words.push_back({8'(p), 8'(i), 16'hA5C3});
+      test_write(p, REG_CONTROL, 32'h2);
+      test_write(p, REG_COMMAND, 32'h1);
+    end
+    test_expected.push_back(header_word(PKT_EVENT, 0, EVENT_SWAP_DONE, 0));
+    test_expected.push_back(header_word(PKT_EVENT, 3, EVENT_SWAP_DONE, 0));
+    for (int i = 0; i < 6000 && (test_dibit_count[0] < 80 || test_dibit_count[3] < 80); i++) test_cycle();
+    if (test_out_words.size() == 2 && test_out_words[0] == test_expected[1]) test_out_words.reverse();
+    test_answers("swaps");
+    for (int p = 0; p < 4; p += 3) begin
+      if (test_dibit_count[p] < 80) begin
+        `LUPINE_FAIL(("BENCH FAIL test mode: port %0d sent %0d di-bits", p, test_dibit_count[p]))
+        continue;
+      end
+
+      // preamble and SFD, then both MAC addresses, which RST_N cleared
+      for (int i = 0; i < 80; i++)
+        if (test_dibits[p][i] !== (i < 31 ? 2'b01 : i == 31 ? 2'b11 : 2'b00)) begin
+          `LUPINE_FAIL(("BENCH FAIL test mode: port %0d di-bit %0d is %b", p, i, test_dibits[p][i]))
+          break;
+        end
+    end
+    for (int s = 0; s < PIN_SETS; s++)
+      if (set_quarter[s] >= 0) $display("    %s in quarter %0d", set_name(s), set_quarter[s]);
+
+    // back to functional mode, through RST_N with the clocks running
+    step("functional mode again");
+    t = longint'($realtime * 1000.0);
+    RST_N = 0;
+    rst_low = 1;
+    now_ps = t;
+    model.chip_reset(t);
+    model.host_out_reset();
+    forget_recent(t);
+    host_in_hold = 1;
+    host_in_epoch++;
+    host_queue.delete();
+    #20;
+    TEST_MODE = 0;
+    test_clock = 0;
+    pins_taken = 0;
+    checking = 1;
+    wait_ns(150);
+    RST_N = 1;
+    rst_low = 0;
+    host_out_cut = 1;
+    host_in_hold = 0;
+    fork check_ready_rises("RST_N after test mode"); join_none
+    status[0] = cfg_read(GLOBAL_PORT, REG_ID);
+    for (int p = 0; p < PORTS; p++) void'(cfg_read(p, REG_STATUS));
+    wait_answer(status[0], 5_000_000);
+    wait_reads(10_000_000);
+  endtask
+
   // TEST: RESETS
   task automatic test_resets();
     read_request request;
@@ -1515,6 +1785,7 @@ module lupine_tb;
     wait_ns(10_000);
     drain(40_000_000);
     read_all_counters();
+    test_capture_mode();
   endtask
 
   // TEST: REGISTERS
@@ -1742,6 +2013,8 @@ module lupine_tb;
     rst_low = 0;
     bist_quiet = 0;
     host_out_cut = 0;
+    test_clock = 0;
+    pins_taken = 0;
     host_in_hold = 0;
     host_in_epoch = 0;
     host_in_idle_pct = 0;
