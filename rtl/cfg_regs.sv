@@ -294,8 +294,10 @@ module cfg_regs #(
         bank_addr[p]   <= '0;
         bank_data[p]   <= '0;
       end else begin
+        // Loaded for this bank's own reads only, which also keeps synthesis
+        // from merging the six copies into one register.
         bank_select[p] <= read_take && cfg_port == 4'(p);
-        if (read_take)
+        if (read_take && cfg_port == 4'(p))
           bank_addr[p] <= cfg_addr;
         bank_data[p] <= bank_select[p] ? port_read[p] : '0;
       end

@@ -61,13 +61,6 @@ module host_out (
     next_select = 6'b1 << next_port;
   end
 
-  // The one-hot copy gates each read register where it stands, so the port
-  // choice does not have to reach the six buffers before the multiplexer.
-  always_comb begin
-    port_data = '0;
-    for (int p = 0; p < PORTS; p++)
-      port_data |= {32{port_select[p]}} & rd_data[p];
-  end
 
   // CORE CLOCK: TRANSFER CONTROL
   typedef enum logic [1:0] {
@@ -101,6 +94,25 @@ module host_out (
   assign take_resp  = resp_valid && (!record_waiting || !last_was_resp);
   assign stored     = status[6:0];
 
+  // A second one-hot copy, high only in the cycle that a read word is due,
+  // gates each read register where it stands, so the port choice does not have
+  // to reach the six buffers ahead of the multiplexer. It is loaded from other
+  // logic than port_select, so synthesis keeps it apart.
+  logic [5:0] data_select;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      data_select <= '0;
+    else
+      data_select <= read_taken ? port_select : '0;
+  end
+
+  always_comb begin
+    port_data = '0;
+    for (int p = 0; p < PORTS; p++)
+      port_data |= {32{data_select[p]}} & rd_data[p];
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state         <= S_IDLE;
@@ -121,6 +133,7 @@ module host_out (
       push_data     <= '0;
     end else begin
       a_port_select : assert (port_select == 6'b1 << port);
+      a_data_select : assert (data_select == (data_due ? port_select : 6'd0));
       issued     <= 1'b0;
       read_taken <= |rd_ack;
       data_due   <= read_taken;
