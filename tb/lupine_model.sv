@@ -207,6 +207,8 @@ package lupine_model_pkg;
     bit skipped;
     bit outcome_open;       // may meet the end of a soft reset: resolved by a read
     bit behind_read;        // a read sits between it and the last soft reset
+    int idle_before;        // HOST_CLK edges with HOST_IN_VALID low ahead of it
+    int timed_reset_state;  // 1 or 0: its timing puts it inside or past the last soft reset
     int tag;
     read_request request;
 
@@ -215,6 +217,7 @@ package lupine_model_pkg;
       this.port = port;
       this.address = address;
       this.length = length;
+      timed_reset_state = -1;
       words.push_back(header_word(kind, port, address, length));
     endfunction
   endclass
@@ -1559,6 +1562,7 @@ package lupine_model_pkg;
       port = ports[packet.port];
       packet.behind_read = last_read_time > port.last_reset_command();
       reset_state = reset_state_at(port, packet.t_header);
+      if (packet.timed_reset_state >= 0) reset_state = packet.timed_reset_state;
       if (packet.outcome_open) return;
       if (reset_state == 2 || (port.pending && !port.pending_sure(packet.t_header))) begin
         `LUPINE_FAIL(("BENCH FAIL bench: write to port %0d at %0.3f us lands where the outcome cannot be told (reset %0d, pending %0d)",

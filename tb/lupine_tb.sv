@@ -352,12 +352,14 @@ module lupine_tb;
     int index;
     int half;
     int epoch;
+    int idle;
     bit fire;
     longint t;
     busy = 0;
     epoch = 0;
     index = 0;
     half = 0;
+    idle = 0;
     forever begin
       @(host_sample);
       if (pins_taken) continue;
@@ -390,6 +392,7 @@ module lupine_tb;
         busy = 1;
         index = 0;
         half = 0;
+        idle = packet.idle_before;
         if (packet.only_if_pending && !model.ports[packet.port].pending_sure(now_ps + 1_000_000)) begin
           packet.skipped = 1;
           busy = 0;
@@ -397,7 +400,10 @@ module lupine_tb;
       end
       if (!busy) HOST_IN_VALID = 0;
       else if (HOST_IN_VALID && !fire) ;
-      else if (host_in_idle_pct > 0 && chance(host_in_idle_pct)) HOST_IN_VALID = 0;
+      else if (idle > 0) begin
+        idle--;
+        HOST_IN_VALID = 0;
+      end else if (host_in_idle_pct > 0 && chance(host_in_idle_pct)) HOST_IN_VALID = 0;
       else begin
         HOST_IN_VALID = 1;
         HOST_IN_DATA = half ? packet.words[index][31:16] : packet.words[index][15:0];
@@ -1447,6 +1453,50 @@ module lupine_tb;
       model.ports[victim].send(new_frame(victim, 3));
       rx_stream[victim] = 1;
     end
+
+    // The hold starts two core cycles after host_in hands the command over
+    // and lasts 32 cycles. A write is judged as its header leaves host_in.
+    // That header and the command's data word take the same path from the
+    // pins, so their distance carries over to the core, rounded to a whole
+    // cycle by the pointer synchronizer. Headers 12 and 20 HOST_CLK cycles
+    // behind the command (28.8 and 48 core cycles) are therefore judged in
+    // cycle 27 or 28 of the hold and about 15 cycles after it. The interface
+    // leaves open how much longer host_in takes over a header than over a
+    // data word, and four cycles more would still meet the hold. A hold of
+    // 26 cycles or fewer lets the first write through.
+    step("gate-command writes timed inside and after a soft reset, on every port");
+    for (int port = 0; port < PORTS; port++) begin
+      host_packet command;
+      host_packet early_write;
+      host_packet late_write;
+      read_request request;
+      wait_reads(20_000_000);
+      host_in_hold = 1;
+      command = soft_reset(port);
+      early_write = gc_write(port, 0, 1);
+      early_write.idle_before = 10;
+      early_write.timed_reset_state = 1;
+      early_write.expect_refused = 1;
+      late_write = gc_write(port, 0, gc_words[port]);
+      late_write.idle_before = 4;
+      late_write.timed_reset_state = 0;
+      host_in_hold = 0;
+      wait_sent(late_write);
+      if (early_write.t_header - command.t_last != 12 * host_period_ps || late_write.t_header - command.t_last != 20 * host_period_ps) begin
+        `LUPINE_FAIL(("BENCH FAIL bench: port %0d writes %0.0f and %0.0f ns behind the soft reset, not 240 and 400", port,
+                      (early_write.t_header - command.t_last) / 1000.0, (late_write.t_header - command.t_last) / 1000.0))
+      end
+      wait_out_of_reset(port);
+      request = cfg_read(port, REG_COUNTERS + CNT_GC_REFUSED);
+      wait_answer(request, 20_000_000);
+      if (request.answered && request.value != 1) begin
+        `LUPINE_FAIL(("BENCH FAIL port %0d: GC_REFUSED %0d after writes 240 and 400 ns behind a soft reset, 1 expected", port, request.value))
+      end
+      packet = swap(port);
+      packet.expect_accepted = 1;
+      wait_sent(packet);
+    end
+    quiet_all();
 
     // A write swept across the end of the reset is either refused and
     // counted or written whole; the count read afterwards tells which.
