@@ -348,7 +348,8 @@ Trees. Each functional clock has its own tree from its pad. The ``ref`` and ``ho
 ``clock_mux`` (``sg13g2_mux2_2``) selected by ``TEST_MODE``, which passes the ``CORE_CLK`` pad clock in both test
 modes. Each of the three trees then splits into four group branches, each behind a ``clock_gate``
 (``sg13g2_lgcp_1``) with enable ``!test_mode | (phase == k)``. In func mode every group gate is open. Units are
-assigned to groups in the core module, balanced on the scan flop counts of the first placed run (9,305 scan flops):
+assigned to groups in the core module, balanced on the scan flop counts of the placed netlist after the change
+under Registers on long paths (run route-4, 9,981 scan flops):
 
 .. list-table:: Scan groups
    :header-rows: 1
@@ -357,21 +358,21 @@ assigned to groups in the core module, balanced on the scan flop counts of the f
      - Units
      - Scan flops
    * - 0
-     - receive units of ports 3 to 5, transmit units of port 3, mbist, clock and reset control
-     - 2,288
+     - receive units of ports 3 to 5, gate-command buffer of port 3, host_out, mbist, clock and reset control
+     - 2,514
    * - 1
      - frame_encoder, transmit units of ports 0, 1, 2, 4 and 5
-     - 2,326
+     - 2,530
    * - 2
-     - receive units of ports 0 to 2, host_in
-     - 2,331
+     - receive units of ports 0 to 2, transmit FIFO and rmii_tx of port 3, host_in
+     - 2,495
    * - 3
-     - cfg_regs, host_out
-     - 2,360
+     - cfg_regs
+     - 2,442
 
 A port's receive units are rmii_rx, the receive FIFO, seg_decoder, hold_buffer, sample_writer and the sample
-buffer; its transmit units are the gate-command buffer, the transmit FIFO and rmii_tx. The groups differ by 3.1%,
-inside the 5% that the chain lengths are allowed.
+buffer; its transmit units are the gate-command buffer, the transmit FIFO and rmii_tx. The groups differ by 3.6%
+and the 16 chains hold 610 to 633 flops (3.8%), inside the 5% that the chain lengths are allowed.
 
 Phase counter. A 2-bit counter on the ``CORE_CLK`` pad clock, ahead of every gate, selects the group that pulses. It
 is reset by ``RST_N`` and is not scanned, so the tester knows the phase from reset.
