@@ -16,13 +16,15 @@ proc read_libraries {} {
   }
 }
 
+set rc_file [file join [file dirname [info script]] rc.tcl]
+
 proc load_stage {db_file} {
   read_libraries
   read_db $db_file
   foreach cell [concat $::env(DONT_USE_CELLS) $::fixed_flops] {
     set_dont_use [get_lib_cells -quiet */$cell]
   }
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  source $::rc_file
 }
 
 # CONSTRAINTS

@@ -82,7 +82,7 @@ report_slacks $report_dir/cts_repair_before.txt "Before repair, propagated clock
 foreach port $case_ports {
   unset_case_analysis [get_ports $port]
 }
-repair_design
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 read_constraints
 set_propagated_clock [all_clocks]
 

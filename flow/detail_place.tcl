@@ -13,7 +13,7 @@ estimate_parasitics -placement
 foreach port $case_ports {
   unset_case_analysis [get_ports $port]
 }
-repair_design
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 read_constraints
 
 # LEGALIZATION

@@ -50,20 +50,55 @@ if {$overflow > 0} {
 }
 
 # ELECTRICAL REPAIR
-# Slew and capacitance are repaired on the routed lengths. The test inputs are
-# set free as at placement, so that their trees are repaired too.
-estimate_parasitics -global_routing
-foreach port $case_ports {
-  unset_case_analysis [get_ports $port]
+# Slew, capacitance and fanout are repaired on the routed lengths, with the test
+# inputs set free as at placement so that their trees are repaired too. The
+# buffers that repair_design adds are judged on Steiner trees until they are
+# routed, and their routes detour around the macro rows by up to four times
+# that length, so each pass is routed and estimated again before the next.
+# Pad pins are not counted, since their slew and load come from the board.
+proc free_case_ports {} {
+  foreach port $::case_ports {
+    unset_case_analysis [get_ports $port]
+  }
 }
-repair_design
-read_constraints
-if {$clock_tree_built} {
-  set_propagated_clock [all_clocks]
+
+proc restore_constraints {} {
+  read_constraints
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+
+proc electrical_violations {} {
+  estimate_parasitics -global_routing
+  free_case_ports
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  restore_constraints
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[string match *VIOLATED* $line] && ![regexp {^u_pad_\S+/pad\s} $line]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc repair_on_routes {label} {
+  global report_dir
+  for {set pass 1} {$pass <= $::route_repair_passes} {incr pass} {
+    set violations [electrical_violations]
+    puts "electrical repair $label, pass $pass: $violations pins over a limit"
+    if {$violations == 0} break
+    free_case_ports
+    repair_design -slew_margin $::design_slew_margin -cap_margin $::design_cap_margin
+    restore_constraints
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/route_congestion_${label}_$pass.rpt
+  }
+}
+
+repair_on_routes route
 
 # TIMING REPAIR
 # Setup and hold are repaired on the global routes, at both corners, with a
@@ -81,6 +116,14 @@ if {$clock_tree_built} {
 
 # ANTENNAS
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+
+# ELECTRICAL REPAIR AFTER THE LAST CELLS
+# Hold buffers and rerouted nets change loads, and each antenna diode is one
+# more load, so that a net of eight sinks can reach twelve. Antennas on the
+# nets of this last repair are mended by jumpers only, which add no load.
+repair_on_routes final
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -jumper_only
 check_placement -verbose
 check_antennas -report_file $report_dir/route_global_antennas.txt
 global_connect

@@ -188,3 +188,9 @@ set grt_setup_margin 0.1    ;# ns, setup and hold margins of the repair on the g
 set grt_hold_margin 0.08
 set eco_setup_margin 0.05   ;# ns, margins of the ECO, which runs on a negative slack only
 set eco_hold_margin 0.05
+
+# PARASITICS
+# Per-layer R and C are in flow/rc.tcl.
+set design_slew_margin 20   ;# % below the slew and load limits in every repair_design
+set design_cap_margin 20
+set route_repair_passes 3   ;# repair and reroute rounds on the global routes

@@ -1,0 +1,40 @@
+# LAYERS
+# Fitted to the sign-off's extraction of the routed database of run signoff-2
+# (run record rc-1), in ohm and fF per um at the typical corner. The platform's
+# own values put Metal5 C at less than half of the extraction and via
+# resistance at a tenth, so the resizer passed nets that the sign-off finds over
+# the slew and load limits. Signals are not routed on Metal1, which takes the
+# kit's R and the C of Metal2.
+set layer_rc {
+  Metal1 {0.688 0.114}
+  Metal2 {0.438 0.114}
+  Metal3 {0.441 0.151}
+  Metal4 {0.438 0.164}
+  Metal5 {0.441 0.199}
+}
+set via_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0}   ;# ohm a cut, as the sign-off sets them
+
+# Estimates before global routing see Steiner trees, not routes. Their R and C
+# per um of tree are those of the extracted nets with trees of 100 to 500 um,
+# vias and detours included.
+set signal_wire_rc {2.29 0.188}
+set clock_wire_rc {2.00 0.163}
+
+# CORNERS
+# The kit has one extraction table, and the sign-off scales its capacitance by
+# 1.12 at the slow corner and 0.88 at the fast one. A session that loads one
+# corner only skips the other.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  if {[sta::find_scene $corner] eq "NULL"} continue
+  foreach {layer values} $layer_rc {
+    lassign $values ohm ff
+    set_layer_rc -corner $corner -layer $layer -resistance [expr {$ohm * 1e-3}] -capacitance [expr {$ff * $scale * 1e-3}]
+  }
+  foreach {via ohm} $via_resistance {
+    set_layer_rc -corner $corner -via $via -resistance [expr {$ohm * 1e-3}]
+  }
+  lassign $signal_wire_rc ohm ff
+  set_wire_rc -corner $corner -signal -resistance [expr {$ohm * 1e-3}] -capacitance [expr {$ff * $scale * 1e-3}]
+  lassign $clock_wire_rc ohm ff
+  set_wire_rc -corner $corner -clock -resistance [expr {$ohm * 1e-3}] -capacitance [expr {$ff * $scale * 1e-3}]
+}
