@@ -176,8 +176,10 @@ set hold_margin          0.1
 
 # ROUTING STAGES
 # Global-route capacity is cut hardest on Metal2, where the cell pins and the
-# SRAM pin edges crowd, so that detailed routing finds room there.
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# SRAM pin edges crowd, so that detailed routing finds room there. Metal3 to
+# Metal5 keep a little more since the register change, whose header and read
+# buses left 16 overflow in the middle channel (run signoff-3, first attempt).
+set route_layer_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.1 Metal5 0.1}
 set route_congestion_iterations 50
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
