@@ -46,7 +46,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONF
 # Each stage is an OpenROAD session that reads the database of the stage before.
 # Its stamp holds the checksums of its inputs, so a stage reruns only when the
 # content of a script, a setting or the database before it has changed.
-STAGE_TCL := flow/common.tcl flow/settings.tcl
+STAGE_TCL := flow/common.tcl flow/settings.tcl flow/rc.tcl
 OPENROAD_STAGE = /usr/bin/time -f "STAGE $(1) elapsed %e s peak %M kB" \
 	openroad -exit -no_init -threads $(NUM_CORES) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 

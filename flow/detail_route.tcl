@@ -22,6 +22,10 @@ while {[check_antennas] > 0 && $round < $antenna_iterations} {
 check_antennas -report_file $report_dir/route_antennas.txt
 global_connect
 
+# Each diode of the antenna rounds is one more load on a net that no repair
+# sees again before the ECO, so the nets over the fanout limit are listed here.
+tee -quiet -file $report_dir/route_fanout.txt {report_check_types -max_fanout -violators}
+
 # CHECKS
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {

@@ -53,8 +53,9 @@ if {$overflow > 0} {
 # Slew, capacitance and fanout are repaired on the routed lengths, with the test
 # inputs set free as at placement so that their trees are repaired too. The
 # buffers that repair_design adds are judged on Steiner trees until they are
-# routed, and their routes detour around the macro rows by up to four times
-# that length, so each pass is routed and estimated again before the next.
+# routed, and the incremental route detours them through the channels between
+# the macro rows by several times that length, so each pass is routed and
+# estimated again before the next.
 # Pad pins are not counted, since their slew and load come from the board.
 proc free_case_ports {} {
   foreach port $::case_ports {
@@ -120,9 +121,34 @@ check_placement -verbose
 
 # ELECTRICAL REPAIR AFTER THE LAST CELLS
 # Hold buffers and rerouted nets change loads, and each antenna diode is one
-# more load, so that a net of eight sinks can reach twelve. Antennas on the
-# nets of this last repair are mended by jumpers only, which add no load.
+# more load, so that a net of eight sinks can reach twelve.
 repair_on_routes final
+
+# SRAM INPUTS
+# The SRAM inputs allow 0.595 ns at slow. A gate with no larger size (the
+# o21ai_1 on the gate-command address) cannot meet that over the channel, and
+# repair_design leaves it, so a buffer goes in front of such a pin.
+# insert_buffer crashes unless the legalizer is set up, which
+# detailed_placement does.
+detailed_placement
+estimate_parasitics -global_routing
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] > $macro_input_slew} {
+      insert_buffer -load_pins $pin -buffer_cell $macro_input_buffer -buffer_name macro_input_buffer -net_name macro_input
+      puts "buffered [get_full_name $pin]"
+    }
+  }
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_macro_inputs.rpt
+
+# Antennas on the nets of these last repairs are mended by jumpers only, which
+# add no load.
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -jumper_only
 check_placement -verbose
 check_antennas -report_file $report_dir/route_global_antennas.txt

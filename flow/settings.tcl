@@ -196,3 +196,5 @@ set eco_hold_margin 0.05
 set design_slew_margin 20   ;# % below the slew and load limits in every repair_design
 set design_cap_margin 20
 set route_repair_passes 3   ;# repair and reroute rounds on the global routes
+set macro_input_slew 0.476  ;# ns at slow, 80% of the SRAM inputs' limit
+set macro_input_buffer sg13g2_buf_4

@@ -104,3 +104,15 @@ long-nets:
 	LONG_LENGTHS=$(CHECKS_DIR)/long_nets.lengths LONG_DB=$(FINAL_DB) LONG_SPEF=$(LONG_SPEF) LONG_MODE=$(LONG_MODE) LONG_CORNER=$(LONG_CORNER) \
 	  LONG_MIN_UM=$(LONG_MIN_UM) LONG_OUT=$(CHECKS_DIR)/long_nets_$(LONG_MODE)_$(LONG_CORNER).txt \
 	  $(CHECK_OPENROAD) scripts/long_nets.tcl 2>&1 | tail -20
+
+# Resizer parasitics against the sign-off's extraction (run record rc-1): the
+# routed database first, then its global routes with the platform's RC and with
+# flow/rc.tcl. Not a sign-off check.
+RC_DIR := build/rc
+.PHONY: rc-correlation
+rc-correlation:
+	@mkdir -p $(RC_DIR)
+	@$(call need_file,$(FINAL_DB),rc_correlation)
+	RC_STAGE=routed RC_DB=$(FINAL_DB) RC_SPEF=$(LONG_SPEF) RC_OUT=$(RC_DIR)/routed.txt $(CHECK_OPENROAD) scripts/rc_correlation.tcl
+	RC_STAGE=global RC_DB=$(DB)/5_1_global_route.odb RC_TABLE=$(RC_DIR)/routed.txt RC_OUT=$(RC_DIR)/global_platform.txt $(CHECK_OPENROAD) scripts/rc_correlation.tcl
+	RC_STAGE=global RC_LAYER_RC=flow/rc.tcl RC_DB=$(DB)/5_1_global_route.odb RC_TABLE=$(RC_DIR)/routed.txt RC_OUT=$(RC_DIR)/global_rc.txt $(CHECK_OPENROAD) scripts/rc_correlation.tcl

@@ -143,3 +143,23 @@ floor plan). A later RTL change names the report, review finding or failing test
      - 0 violations
      - 1,122,372
      - `signoff-2 <signoff-2.rst>`__
+   * - route-4
+     - 3da1b9b (flow of signoff-2)
+     - global route
+     - -0.329 (estimated, platform RC)
+     - -0.647
+     - +0.074 (fast, after the tree)
+     - 0
+     - --
+     - 1,075,912 at placement
+     - `route-4 <route-4.rst>`__
+   * - rc-1
+     - 881dda3 database, flow of 4e9c10a
+     - detailed route (side folder, from signoff-2's tree)
+     - -0.839 (extracted, slow)
+     - --
+     - -0.021 (fast, before the ECO)
+     - 0
+     - --
+     - 55.1% utilization
+     - `rc-1 <rc-1.rst>`__
