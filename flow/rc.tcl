@@ -38,3 +38,10 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
   lassign $clock_wire_rc ohm ff
   set_wire_rc -corner $corner -clock -resistance [expr {$ohm * 1e-3}] -capacitance [expr {$ff * $scale * 1e-3}]
 }
+
+# EXTRACTION
+# The views and the ECO extract as the sign-off does: the kit's rules, these
+# cut resistances in ohm, and C scaled per corner in the SPEF header.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set extraction_cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set extraction_scale {slow 1.12 typ 1.0 fast 0.88}

@@ -22,10 +22,33 @@ set clock_tree_built $::env(LUPINE_CLOCK_TREE)
 
 if {$corner ne ""} {
   # PARASITICS
-  # The kit has one extraction table, so every corner's SPEF comes from it.
+  # The kit has one extraction table, so every corner's SPEF comes from it,
+  # with the corner's C scale in its header as the sign-off writes it.
+  # rc.tcl loops over the corners itself, so it is read inside a proc.
+  proc extraction_settings {} {
+    source $::rc_file
+    return [list $extraction_rules $extraction_cuts $extraction_scale]
+  }
+  lassign [extraction_settings] extraction_rules extraction_cuts extraction_scale
+  set technology [ord::get_db_tech]
+  dict for {layer ohms} $extraction_cuts {
+    [$technology findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 $library_corner
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $view_dir/${design}_$corner.spef
+  extract_parasitics -ext_model_file $extraction_rules
+  set raw $view_dir/${design}_$corner.spef.raw
+  write_spef $raw
+  set stream [open $raw]
+  set text [read $stream]
+  close $stream
+  if {[regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT [dict get $extraction_scale $corner] PF\n" text] != 1} {
+    error "no *C_UNIT 1 PF line in $raw"
+  }
+  set stream [open $view_dir/${design}_$corner.spef w]
+  puts -nonewline $stream $text
+  close $stream
+  file delete $raw
+  read_spef $view_dir/${design}_$corner.spef
 
   if {[info exists ::env(LUPINE_VIEW_LIBERTY)]} {
     # TIMING MODEL
