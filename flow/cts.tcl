@@ -109,6 +109,10 @@ proc blocked_length {path} {
   return $total
 }
 
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 proc path_length {path} {
   set total 0.0
   foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
@@ -177,13 +181,16 @@ proc buffer_route {loads from to prefix {leaf_master ""}} {
 }
 
 # The tree builder skips a net that already holds one of its buffer masters
-# from a timing tool, so the hand-built cells are marked as the user's.
+# from a timing tool, so the hand-built cells are marked as the user's. Fixed
+# cells that were resized since are legalized and fixed again with them.
+set resized_cells {}
 proc legalize_and_fix {cells} {
   detailed_placement
-  foreach inst $cells {
+  foreach inst [concat $cells $::resized_cells] {
     $inst setPlacementStatus FIRM
     $inst setSourceType USER
   }
+  set ::resized_cells {}
 }
 
 # Takes a buffer out again. remove_buffers with no name at all would strip
@@ -196,10 +203,16 @@ proc drop_buffer {inst} {
   remove_buffers $name
 }
 
+# The size changes through odb, since the resizer's replace_cell refuses to run
+# once the estimator is inconsistent (EST-0104), as it is after the early taps.
 proc resize {inst master} {
   if {[[$inst getMaster] getName] ne $master} {
-    replace_cell [instance_name $inst] $master
+    $inst swapMaster [[ord::get_db] findMaster $master]
     refresh $inst
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend ::resized_cells $inst
+    }
   }
 }
 
@@ -232,17 +245,21 @@ proc trim_leaf {leaf measure prefix {sizes ""}} {
     lappend cells $cell
   }
   if {$sizes ne ""} {
-    set best ""
-    foreach master $sizes {
-      resize $leaf $master
-      set error [expr {abs([{*}$measure])}]
-      if {$best eq "" || $error < [lindex $best 1]} {
-        set best [list $master $error]
-      }
-    }
-    resize $leaf [lindex $best 0]
+    best_size $leaf $measure $sizes
   }
   return $cells
+}
+
+proc best_size {leaf measure sizes} {
+  set best ""
+  foreach master $sizes {
+    resize $leaf $master
+    set error [expr {abs([{*}$measure])}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $master $error]
+    }
+  }
+  resize $leaf [lindex $best 0]
 }
 
 # CLOCK CELLS
@@ -293,6 +310,76 @@ proc core_point {point} {
   lassign $point x y
   return [list [expr {min(max($x, $core_x0 + $clock_cell_inset), $core_x1 - $clock_cell_inset)}] \
     [expr {min(max($y, $core_y0 + $clock_cell_inset), $core_y1 - $clock_cell_inset)}]]
+}
+
+# FREE AREAS
+# The macro rows leave bands across the core, strips beside the rows and the
+# gaps between macros. A tree over one of these areas needs no wire over a
+# macro, where the router finds no free upward layer and detours through the
+# gaps. In run signoff-2 such nets read up to 0.94 ns of slew, extracted.
+proc merge_spans {spans} {
+  set merged {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span low high
+    if {[llength $merged] > 0 && $low - [lindex $merged end 1] < $::clock_channel_width} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  return $merged
+}
+
+set macro_rows_y [merge_spans [lmap box $macro_boxes {list [lindex $box 1] [lindex $box 3]}]]
+set macro_west [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
+set macro_east [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]]
+
+proc area_key {point} {
+  lassign $point x y
+  set band 0
+  foreach span $::macro_rows_y {
+    lassign $span low high
+    if {$y < $low} {
+      break
+    }
+    if {$y <= $high} {
+      if {$x < $::macro_west} {
+        return west$band
+      }
+      if {$x > $::macro_east} {
+        return east$band
+      }
+      foreach middle $::channels_x {
+        if {abs($x - $middle) < $::clock_channel_width} {
+          return gap${band}_[format %.0f $middle]
+        }
+      }
+      return band[expr {$y - $low < $high - $y ? $band : $band + 1}]
+    }
+    incr band
+  }
+  return band$band
+}
+
+proc crosses_macro {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [pin_point $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc load_centre_of {iterms} {
@@ -369,7 +456,8 @@ foreach {tree entry} $clock_trees {
 # GATE BUFFERS
 # A group gate (sg13g2_lgcp_1) drives a single buffer beside it, which fans
 # out to the branches and roots. Driving seven trunk heads itself, a gate took
-# 0.7 ns with a 0.8 ns slew.
+# 0.7 ns with a 0.8 ns slew, and even one sg13g2_buf_16 left it at 0.152 ns
+# at the slow corner, so this buffer is a size smaller.
 set gate_buffers [dict create]
 dict for {tree groups} $gates {
   dict for {group gate} $groups {
@@ -378,7 +466,7 @@ dict for {tree groups} $gates {
       continue
     }
     set buffer [db_inst [insert_buffer -net [get_nets -of_objects [sta_pin [output_iterm $gate]]] \
-      -buffer_cell $clock_buffer -location [pin_point [output_iterm $gate]] -buffer_name ${tree}_group${group}_gate_out \
+      -buffer_cell $clock_gate_buffer -location [pin_point [output_iterm $gate]] -buffer_name ${tree}_group${group}_gate_out \
       -net_name ${tree}_group${group}_gate_out]]
     dict set gate_buffers $gate $buffer
     lappend clock_cells $buffer
@@ -423,15 +511,52 @@ proc pad_iterm {net} {
   return ""
 }
 
+# Where a transmit register was placed far from its pad, placement repair put
+# buffers between them. The register moves to the pad, so they go.
+proc buffers_to_pad {net depth} {
+  if {[pad_iterm $net] ne ""} {
+    return [list 1 {}]
+  }
+  if {$depth == 0} {
+    return [list 0 {}]
+  }
+  foreach iterm [loads_of $net] {
+    set cell [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+      lassign [buffers_to_pad [[output_iterm $cell] getNet] [expr {$depth - 1}]] found cells
+      if {$found} {
+        return [list 1 [concat [list $cell] $cells]]
+      }
+    }
+  }
+  return [list 0 {}]
+}
+
 set branch_iterms [dict create]
 set branch_pads [dict create]
 set tx_pad_insts {}
 set pad_drivers {}
 set load_buffers {}
+set dropped 0
+set pad_registers {}
 foreach inst [$block getInsts] {
+  set name [instance_name $inst]
+  if {[regexp $tx_registers $name] || [regexp $rx_registers $name]} {
+    lappend pad_registers $inst
+  }
+}
+foreach inst $pad_registers {
   set name [instance_name $inst]
   if {[regexp $tx_registers $name -> port]} {
     set kind tx
+    lassign [buffers_to_pad [[$inst findITerm Q] getNet] 4] found cells
+    if {!$found} {
+      error "no pad found behind transmit register $name"
+    }
+    foreach cell $cells {
+      drop_buffer $cell
+      incr dropped
+    }
     set pad_pin [pad_iterm [[$inst findITerm Q] getNet]]
     lappend tx_pad_insts [$pad_pin getInst]
   } elseif {[regexp $rx_registers $name -> port]} {
@@ -470,7 +595,52 @@ foreach inst [$block getInsts] {
   }
 }
 report_line "[llength [concat {*}[dict values $branch_iterms]]] RMII pad registers moved to their pads,\
-  [llength $pad_drivers] pad drivers, [llength $load_buffers] load buffers"
+  [llength $pad_drivers] pad drivers, [llength $load_buffers] load buffers, $dropped repair buffers removed"
+
+# LOCKUP LATCHES
+# Each lockup latch stands beside the flop that launches into it, where scan
+# stitching put it. A pad register moved above takes its latch and tie along.
+proc launching_flop {latch} {
+  set iterm [$latch findITerm D]
+  while {[$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  return ""
+}
+
+set moved_latches 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lockup_latch} {
+    continue
+  }
+  set flop [launching_flop $inst]
+  if {$flop eq ""} {
+    error "no flop launches into lockup latch [instance_name $inst]"
+  }
+  lassign [pin_point [$flop findITerm Q]] x y
+  lassign [pin_point [$inst findITerm D]] latch_x latch_y
+  if {abs($x - $latch_x) + abs($y - $latch_y) <= $lockup_reach} {
+    continue
+  }
+  set tie [[[$inst findITerm RESET_B] getNet] getFirstOutput]
+  foreach cell [list $inst [$tie getInst]] {
+    $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $cell setPlacementStatus PLACED
+  }
+  incr moved_latches
+}
+report_line "$moved_latches lockup latches moved to their launching flops"
 
 # RMII PAD REGISTER BRANCH
 # Built first and on its own. From each group gate a trunk runs along each pad
@@ -560,14 +730,47 @@ foreach gate $centred_gates {
 }
 report_line "[llength $trunk_cells] buffers in the core trunks"
 
+# A buffer with more loads than Liberty's fanout limit drives them through
+# buffers of its own, each for a group of the cluster size by place.
+proc split_fanout {driver} {
+  global cts_cluster_size clock_buffer
+  set loads [loads_of [[output_iterm $driver] getNet]]
+  if {[llength $loads] <= $cts_cluster_size} {
+    return {}
+  }
+  set loads [lmap entry [lsort -real -index 0 [lmap iterm $loads {list [lindex [pin_point $iterm] 0] $iterm}]] {
+    lindex $entry 1
+  }]
+  set groups [expr {int(ceil([llength $loads] / double($cts_cluster_size)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  set cells {}
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set cell [db_inst [insert_buffer -load_pins [lmap iterm $group {sta_pin $iterm}] -buffer_cell $clock_buffer \
+      -location [load_centre_of $group] -buffer_name [instance_name $driver]_fanout]]
+    refresh $cell
+    lappend cells $cell
+  }
+  return $cells
+}
+
 # ROOT BUFFERS
 # Every other load of a pad or a clock cell moves behind a root buffer at the
 # centre of those loads, with a trunk from its driver, and only these nets go
 # to the tree builder, so the hand-built branches above stay as they are. In
 # the ref and host trees, whose gates stand at a corner, a group's loads are
 # split by port or unit first, and each cluster gets its own root. A tree over
-# the whole group would span the core and take over 3 ns.
-proc cluster_key {name} {
+# the whole group would span the core and take over 3 ns. A cluster whose
+# loads lie on both sides of a macro is split again by free area. A lockup
+# latch goes with the flop that launches into it.
+proc cluster_key {inst} {
+  if {[[$inst getMaster] getName] eq $::lockup_latch} {
+    set flop [launching_flop $inst]
+    if {$flop ne ""} {
+      set inst $flop
+    }
+  }
+  set name [instance_name $inst]
   if {[regexp {g_port\[([0-9]+)\]} $name -> port]} {
     return port$port
   }
@@ -577,22 +780,161 @@ proc cluster_key {name} {
   return [lindex [split $name /] 1]
 }
 
-proc root_split {net name clustered} {
+# A cluster wider than clock_cluster_span, or with more sinks than two levels
+# of the tree builder's buffers serve within the fanout limit, is halved
+# across its longer side until each part fits. The tree builder's share of
+# the path then stays short, and the trunks carry the clock to every part,
+# stray sinks included.
+proc split_span {key iterms} {
+  set points [lmap iterm $iterms {concat [pin_point $iterm] [list $iterm]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $iterms]
+  if {$count == 1 || (max($width, $height) <= $::clock_cluster_span && $count <= $::cts_cluster_size ** 2)} {
+    return [dict create $key $iterms]
+  }
+  set sorted [lmap point [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [dict merge [split_span [string trim ${key}_0 _] [lrange $sorted 0 $half-1]] \
+    [split_span [string trim ${key}_1 _] [lrange $sorted $half end]]]
+}
+
+# A part with fewer loads than a leaf takes joins the part nearest to it if
+# that lies within clock_cluster_span, so that no trunk is built for one or
+# two stray sinks beside a larger part.
+proc merge_small {parts} {
+  set centres [dict create]
+  dict for {key iterms} $parts {
+    dict set centres $key [load_centre_of $iterms]
+  }
+  foreach key [dict keys $parts] {
+    set iterms [dict get $parts $key]
+    if {[llength $iterms] >= $::cts_cluster_size || [dict size $parts] == 1} {
+      continue
+    }
+    set best ""
+    dict for {other centre} $centres {
+      if {$other ne $key && [dict exists $parts $other]} {
+        set gap [distance [dict get $centres $key] $centre]
+        if {$best eq "" || $gap < [lindex $best 1]} {
+          set best [list $other $gap]
+        }
+      }
+    }
+    if {$best eq "" || [lindex $best 1] > $::clock_cluster_span} {
+      continue
+    }
+    dict lappend parts [lindex $best 0] {*}$iterms
+    dict unset parts $key
+  }
+  return $parts
+}
+
+# In the trees of clock_leaf_trees the parts get their leaves here instead of
+# from the tree builder, which puts a root buffer and one or two levels of its
+# own ahead of them (0.35 ns in a ref part of 50 sinks). The sinks are ordered
+# in columns across the part, and each run of at most cts_cluster_size of them
+# gets a leaf buffer at its centre. A part of a leaf's size keeps the root as
+# its only buffer.
+proc place_leaves {root prefix} {
+  global cts_cluster_size clock_leaf_buffer
+  set iterms [loads_of [[output_iterm $root] getNet]]
+  set count [llength $iterms]
+  if {$count <= $cts_cluster_size} {
+    return {}
+  }
+  set groups [expr {int(ceil($count / double($cts_cluster_size)))}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set by_x [lsort -real -index 0 [lmap iterm $iterms {concat [pin_point $iterm] [list $iterm]}]]
+  set ordered {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set slice [lrange $by_x [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]
+    set slice [lsort -real -index 1 $slice]
+    if {$column % 2} {
+      set slice [lreverse $slice]
+    }
+    lappend ordered {*}[lmap entry $slice {lindex $entry 2}]
+  }
+  set leaves {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    set leaf [db_inst [insert_buffer -load_pins [lmap iterm $members {sta_pin $iterm}] -buffer_cell $clock_leaf_buffer \
+      -location [load_centre_of $members] -buffer_name ${prefix}_leaf$group]]
+    refresh $leaf
+    lappend leaves $leaf
+  }
+  return $leaves
+}
+
+proc root_split {net name clustered {leaves 0}} {
   global hand_built clock_buffer
   set clusters [dict create]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [lsearch -exact $hand_built [$iterm getInst]] < 0} {
-      set key [expr {$clustered ? [cluster_key [instance_name [$iterm getInst]]] : "all"}]
+      set key [expr {$clustered ? [cluster_key [$iterm getInst]] : ""}]
       dict lappend clusters $key $iterm
     }
   }
-  set roots {}
+  set areas [dict create]
   dict for {key iterms} $clusters {
-    set prefix [expr {$clustered ? "${name}_$key" : $name}]
+    if {![crosses_macro $iterms]} {
+      dict set areas $key $iterms
+      continue
+    }
+    foreach iterm $iterms {
+      dict lappend areas [string trim "${key}_[area_key [pin_point $iterm]]" _] $iterm
+    }
+  }
+  set parts [dict create]
+  dict for {key iterms} $areas {
+    set parts [dict merge $parts [split_span $key $iterms]]
+  }
+  set parts [merge_small $parts]
+  # The farthest part gets its trunk first. A nearer one taps the trunk
+  # buffer closest to it if that saves half a buffer spacing or more, so the
+  # parts along one edge share one trunk. Only trunks from the driver are
+  # tapped, since a tap of a tap strings the parts one behind the other.
+  set start [pin_point [$net getFirstOutput]]
+  set order {}
+  dict for {key iterms} $parts {
     set centre [core_point [load_centre_of $iterms]]
-    set cells [buffer_route [lmap iterm $iterms {sta_pin $iterm}] [pin_point [$net getFirstOutput]] $centre \
-      ${prefix}_root $clock_buffer]
-    lappend roots [list [lindex $cells 0] $cells]
+    lappend order [list [distance $start $centre] $key $centre]
+  }
+  set trunk {}
+  set roots {}
+  foreach entry [lsort -real -decreasing -index 0 $order] {
+    lassign $entry reach key centre
+    set iterms [dict get $parts $key]
+    set from $start
+    set tap ""
+    set nearest [expr {$reach - $::clock_buffer_spacing / 2}]
+    foreach cell $trunk {
+      set point [pin_point [output_iterm $cell]]
+      if {[distance $point $centre] < $nearest && [llength [loads_of [[output_iterm $cell] getNet]]] < $::cts_cluster_size} {
+        set nearest [distance $point $centre]
+        set tap $cell
+        set from $point
+      }
+    }
+    if {$tap ne ""} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect [[output_iterm $tap] getNet]
+      }
+      reconnected
+    }
+    set cells [buffer_route [lmap iterm $iterms {sta_pin $iterm}] $from $centre \
+      [string trim "${name}_$key" _]_root $clock_buffer]
+    if {$tap eq ""} {
+      lappend trunk {*}[lrange $cells 1 end]
+    }
+    set prefix [string trim "${name}_$key" _]
+    if {$leaves} {
+      lappend cells {*}[place_leaves [lindex $cells 0] $prefix]
+    }
+    lappend roots [list [lindex $cells 0] $cells $leaves]
   }
   return $roots
 }
@@ -608,19 +950,31 @@ foreach root [root_split $core_pad_net core_pad 0] {
 }
 foreach {tree entry} $clock_trees {
   set clustered [expr {[lsearch -exact $clock_cluster_trees $tree] >= 0}]
+  set leaves [expr {[lsearch -exact $clock_leaf_trees $tree] >= 0}]
   foreach group [lsort [dict keys [dict get $gates $tree]]] {
     set gate [dict get $gates $tree $group]
     if {![dict exists $gate_buffers $gate]} {
       continue
     }
     set net [[output_iterm [dict get $gate_buffers $gate]] getNet]
-    foreach root [root_split $net ${tree}_group$group $clustered] {
-      lappend root_buffers [lindex $root 0]
+    foreach root [root_split $net ${tree}_group$group $clustered $leaves] {
+      if {![lindex $root 2]} {
+        lappend root_buffers [lindex $root 0]
+      }
       lappend root_cells {*}[lindex $root 1]
       dict lappend group_roots $tree [lindex $root 0]
     }
   }
 }
+# The tree builder's roots keep their loads.
+set split_cells {}
+foreach inst [concat $clock_cells $root_cells $trunk_cells $feed_cells] {
+  if {[lsearch -exact $clock_leaf_sizes [[$inst getMaster] getName]] >= 0 && $inst ni $root_buffers} {
+    lappend split_cells {*}[split_fanout $inst]
+  }
+}
+lappend root_cells {*}$split_cells
+
 set tree_nets {}
 foreach inst $root_buffers {
   lappend tree_nets [[[output_iterm $inst] getNet] getName]
@@ -636,7 +990,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-report_line "[llength $root_buffers] root buffers ([llength $root_cells] cells with their trunks),\
+report_line "[llength $root_buffers] roots for the tree builder ([llength $root_cells] cells with all trunks and leaves,\
+  [llength $split_cells] for the fanout limit),\
   [llength $tree_nets] nets for the tree builder"
 
 legalize_and_fix [concat $clock_cells $root_cells $feed_cells $trunk_cells $branch_cells]
@@ -809,7 +1164,7 @@ proc tree_buffers {pattern} {
 proc slow_loads {net} {
   set loads {}
   foreach iterm [loads_of $net] {
-    if {[get_property [sta_pin $iterm] slew_max] > $::clock_slew_target} {
+    if {[get_property [sta_pin $iterm] slew_max] > $::clock_slew_target - $::clock_slew_margin} {
       lappend loads $iterm
     }
   }
@@ -817,26 +1172,10 @@ proc slow_loads {net} {
 }
 
 # Liberty's fanout limit binds the tree too, and the builder can exceed it at
-# the top of a small tree. Such loads are split by place into groups of the
-# cluster size, each behind a buffer of its own.
+# the top of a small tree.
 set fanout_cells {}
 foreach driver [tree_buffers clkbuf_*] {
-  set loads [loads_of [[output_iterm $driver] getNet]]
-  if {[llength $loads] <= $cts_cluster_size} {
-    continue
-  }
-  set loads [lmap entry [lsort -real -index 0 [lmap iterm $loads {list [lindex [pin_point $iterm] 0] $iterm}]] {
-    lindex $entry 1
-  }]
-  set groups [expr {int(ceil([llength $loads] / double($cts_cluster_size)))}]
-  set size [expr {int(ceil([llength $loads] / double($groups)))}]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set cell [db_inst [insert_buffer -load_pins [lmap iterm $group {sta_pin $iterm}] -buffer_cell $clock_buffer \
-      -location [load_centre_of $group] -buffer_name [instance_name $driver]_fanout]]
-    refresh $cell
-    lappend fanout_cells $cell
-  }
+  lappend fanout_cells {*}[split_fanout $driver]
 }
 report_line ""
 report_line "fanout repair: [llength $fanout_cells] buffers added"
@@ -944,6 +1283,85 @@ dict for {tree roots} $group_roots {
   }
 }
 legalize_and_fix $balance_cells
+
+# CLOCK NET SLEW
+# The hand-built nets and the balance cells come after the slew repair of the
+# tree. Where a clock net has loads over the target, a driver of
+# clock_leaf_sizes takes a size up, and a buffer of those sizes behind a delay
+# cell, whose drive is weak, a size down. Otherwise a buffer goes halfway to
+# the slow loads, where that is allowed. Nets behind gates and muxes are left
+# alone: their slew here comes from the test inputs, repaired after the tree.
+proc fix_clock_slew {insert} {
+  global clock_leaf_sizes delay_cells pass_masters data_clock_gate clock_buffer
+  set added {}
+  set resized 0
+  for {set round 0} {$round < 3} {incr round} {
+    sta::find_timing
+    set changed 0
+    set buffered {}
+    foreach net [sta::find_all_clk_nets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {$master ni $pass_masters || $master eq $data_clock_gate} {
+        continue
+      }
+      set loads [slow_loads $net]
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set size [lsearch -exact $clock_leaf_sizes $master]
+      if {$master in $delay_cells && $size < 0} {
+        foreach iterm $loads {
+          set load [$iterm getInst]
+          set load_size [lsearch -exact $clock_leaf_sizes [[$load getMaster] getName]]
+          if {$load_size > 0} {
+            resize $load [lindex $clock_leaf_sizes $load_size-1]
+            incr resized
+            incr changed
+          }
+        }
+      } elseif {$size >= 0 && $size < [llength $clock_leaf_sizes] - 1} {
+        resize $inst [lindex $clock_leaf_sizes $size+1]
+        incr resized
+        incr changed
+      } elseif {$insert} {
+        lappend buffered $net
+      }
+    }
+    # A resized cell leaves the estimator behind for the next inserted
+    # buffer, so the sizes change first.
+    estimate_parasitics -placement
+    sta::find_timing
+    foreach net $buffered {
+      set driver [$net getFirstOutput]
+      set loads [slow_loads $net]
+      if {[llength $loads] == 0} {
+        continue
+      }
+      lassign [load_centre_of $loads] x y
+      lassign [pin_point $driver] driver_x driver_y
+      set cell [db_inst [insert_buffer -load_pins [lmap iterm $loads {sta_pin $iterm}] -buffer_cell $clock_buffer \
+        -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
+        -buffer_name [instance_name [$driver getInst]]_slew]]
+      refresh $cell
+      lappend added $cell
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  legalize_and_fix $added
+  estimate_parasitics -placement
+  report_line "clock net slew: $resized cells resized, [llength $added] buffers added"
+}
+
+fix_clock_slew 1
 
 # EARLY TAPS
 # Clock pins that must run ahead of the registers around them (macros, data
@@ -1148,6 +1566,24 @@ foreach macro $macros {
 }
 legalize_and_fix $macro_cells
 
+# LATE SLEW AND LEAD
+# Leaves behind the early taps' delay cells are sized for slew, and a lead
+# that legalization moved out of the tolerance is set again by the size of its
+# route's leaf. No buffer is inserted from here on, since after the early taps
+# the estimator refuses one (EST-0104).
+fix_clock_slew 0
+estimate_parasitics -placement
+set retrimmed 0
+foreach macro $macros {
+  if {abs([lead_excess $macro]) > $clock_trim_tolerance} {
+    best_size [[[[$macro findITerm [lindex $macro_clock_pins 0]] getNet] getFirstOutput] getInst] \
+      [list lead_excess $macro] $clock_leaf_sizes
+    incr retrimmed
+  }
+}
+legalize_and_fix {}
+estimate_parasitics -placement
+
 report_line ""
 report_line "Macro clock lead over the mean of the wrapper's registers, slow corner, no derate (ns)"
 report_line [format "%-44s %10s %10s %8s" macro registers "A_CLK" lead]
@@ -1155,7 +1591,7 @@ foreach macro $macros {
   lassign [macro_lead $macro] lead registers clock
   report_line [format "%-44s %10.3f %10.3f %8.3f" [instance_name $macro] $registers $clock $lead]
 }
-report_line "[llength $macro_cells] cells on the macro clock routes"
+report_line "[llength $macro_cells] cells on the macro clock routes, $retrimmed leaves sized again after legalization"
 
 # SUMMARY
 read_constraints

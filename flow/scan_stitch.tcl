@@ -253,10 +253,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set name scan_${chain}_$flops
 
     # A lockup latch is clocked by the launching flop's group clock and opens
-    # on its falling edge, so it holds the launched bit for the other tree.
+    # on its falling edge, so it holds the launched bit for the other tree. It
+    # stands beside that flop, the last of the unit before, so that it is a
+    # sink of the flop's own branch of the tree.
     if {[lindex $unit 2] ne $tree} {
-      set latch [place_cell $lockup_latch ${name}_lockup $previous]
-      set tie [place_cell $lockup_tie ${name}_lockup_tie $previous]
+      set launcher [[lindex $previous 3 end] getLocation]
+      set latch [place_cell $lockup_latch ${name}_lockup $launcher]
+      set tie [place_cell $lockup_tie ${name}_lockup_tie $launcher]
       set tie_net [odb::dbNet_create $block ${name}_lockup_reset_b]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net

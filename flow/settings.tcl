@@ -104,6 +104,13 @@ set tm2_space      5.0         ;# keeps this much space
 set place_density 0.60
 set case_ports {SCAN_EN TEST_MODE}   ;# held by case analysis in the functional SDC
 
+# REF_CLK registers and these units of their port stay in the band along the
+# port's pad edge, up to the macros' halo
+set ref_band_ports {west {0 1 2} south {3 4 5}}
+set ref_band_units {u_rmii_rx u_rx_fifo u_tx_fifo u_rmii_tx}
+set ref_band_depth(west)  [expr {$macro_x0 - $macro_halo}]
+set ref_band_depth(south) [expr {$south_band - $macro_halo}]
+
 # SCAN CHAINS
 set scan_chains     16
 set scan_groups     4
@@ -112,6 +119,7 @@ set scan_out_pad    u_pad_HOST_OUT_DATA   ;# chain index appended, c2p pin
 set scan_out_mux    sg13g2_mux2_1
 set lockup_latch    sg13g2_dllrq_1        ;# transparent while GATE_N is low
 set lockup_tie      sg13g2_tiehi
+set lockup_reach    50.0                  ;# um, most from the flop that launches into it
 set scan_buffer     sg13g2_buf_1
 set scan_buffer_distance 100.0            ;# um, longer scan hops get a buffer at the flop
 set data_clock_gate sg13g2_slgcp_1
@@ -142,7 +150,11 @@ set cts_cluster_size     8          ;# Liberty's fanout limit of 8 binds the tre
 set cts_cluster_diameter 60.0
 set cts_buffer_distance  150.0
 set clock_slew_target    0.150      ;# ns at slow: the typical-corner limit, met at the slow corner
+set clock_slew_margin    0.020      ;# ns below the target while the tree is built
+set clock_gate_buffer    sg13g2_buf_8   ;# after each group gate
 set clock_cluster_trees  {ref host}   ;# roots split by port or unit
+set clock_cluster_span   300.0      ;# um, widest part of a tree left to the tree builder
+set clock_leaf_trees     {ref}      ;# parts given their leaves by the flow, not the tree builder
 
 # RMII pad register branch, from the REF_CLK p2c pin to the register clock
 # pins without derate, at the slow corner unless named fast

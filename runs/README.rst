@@ -163,3 +163,13 @@ floor plan). A later RTL change names the report, review finding or failing test
      - --
      - 55.1% utilization
      - `rc-1 <rc-1.rst>`__
+   * - cts-2
+     - signoff-2 netlist, clock scripts after 3d3bdeb (committed with this row)
+     - clock tree and repair (side folder)
+     - +0.153 (estimated)
+     - --
+     - +0.059 (ref_clk, fast)
+     - --
+     - --
+     - --
+     - `cts-2 <cts-2.rst>`__

@@ -23,7 +23,12 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
 read_db $db_file
+
+# The flow's RC where it sets one for this corner, the kit's otherwise. The
+# flow's file loops over the corners in variables of its own, so it is read in
+# a scope of its own.
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+apply {{path} {source $path}} [file join [file dirname [info script]] .. flow rc.tcl]
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -198,10 +203,110 @@ dict for {clock pins} $by_clock {
 }
 line ""
 
+# LOCKUP LATCHES
+# Each lockup latch stands beside the flop that launches into it and takes
+# that flop's clock.
+proc launching_flop {latch} {
+  set iterm [$latch findITerm D]
+  while {[$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  return ""
+}
+
+proc iterm_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+
+set latches 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lockup_latch} {
+    continue
+  }
+  incr latches
+  set flop [launching_flop $inst]
+  if {$flop eq ""} {
+    miss "no flop launches into lockup latch [instance_name $inst]"
+    continue
+  }
+  lassign [iterm_point [$inst findITerm D]] x y
+  lassign [iterm_point [$flop findITerm Q]] flop_x flop_y
+  set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $lockup_reach} {
+    miss [format "lockup latch %s %.0f um from its launching flop %s" [instance_name $inst] $distance \
+      [instance_name $flop]]
+  }
+  set latch_clocks [lsort [lmap clock [get_property [get_pins [instance_name $inst]/GATE_N] clocks] {get_name $clock}]]
+  set flop_clocks [lsort [lmap clock [get_property [get_pins [instance_name $flop]/CLK] clocks] {get_name $clock}]]
+  if {$latch_clocks ne $flop_clocks} {
+    miss "lockup latch [instance_name $inst] on {$latch_clocks}, its launching flop on {$flop_clocks}"
+  }
+}
+line [format "Lockup latches: %d, at most %.0f um from their launching flops (allowed %.0f um)" $latches $farthest \
+  $lockup_reach]
+line ""
+
+# REF_CLK BANDS
+# Every REF_CLK register stays in the band along its port's pad edge. A lockup
+# latch is held to its launching flop above instead.
+if {$mode eq "func"} {
+  set core [$block getCoreArea]
+  set port_band [dict create]
+  dict for {band ports} $ref_band_ports {
+    foreach port $ports {
+      dict set port_band $port $band
+    }
+  }
+  set registers 0
+  set outside 0
+  foreach cell [all_registers -clock [get_clocks ref_clk] -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getName] eq $lockup_latch} {
+      continue
+    }
+    incr registers
+    set name [get_full_name $cell]
+    if {![regexp {g_port\[([0-9]+)\]} $name -> port] || ![dict exists $port_band $port]} {
+      miss "REF_CLK register $name belongs to no port's band"
+      continue
+    }
+    set band [dict get $port_band $port]
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin]}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2 - [$core yMin]}]]
+    if {($band eq "west" && $x > $ref_band_depth(west)) || ($band eq "south" && $y > $ref_band_depth(south))} {
+      incr outside
+      if {$outside <= 20} {
+        miss [format "REF_CLK register %s at (%.0f, %.0f) um is outside the %s band" $name $x $y $band]
+      }
+    }
+  }
+  if {$outside > 20} {
+    miss "[expr {$outside - 20}] more REF_CLK registers outside their bands"
+  }
+  line "REF_CLK registers: $registers, $outside outside the band along their port's pad edge"
+  line ""
+}
+
 # CLOCK-PIN SLEW
 # Every pin on a clock net inside the chip: buffers, gates, muxes and clock
 # pins. The pad-side nets are the board's. The sign-off's limit holds at the
-# typical corner, and a clock-path limit of the SDC at every corner.
+# typical corner, the tree's own target at the slow corner, and a clock-path
+# limit of the SDC at every corner.
 set sdc_limit ""
 set sdc_copy [file rootname $::env(CLOCK_REPORT)].sdc
 write_sdc $sdc_copy
@@ -220,21 +325,37 @@ set limits {}
 if {$corner eq "typ"} {
   lappend limits $clock_slew_limit
 }
+if {$corner eq "slow"} {
+  lappend limits $clock_slew_target
+}
 if {$sdc_limit ne ""} {
   lappend limits $sdc_limit
 }
 set slew_limit [expr {[llength $limits] ? [tcl::mathfunc::min {*}$limits] : ""}]
 
+# An input pad's p2c output falls in 0.208 ns or more at the slow corner at
+# any load (the kit's Liberty), so the nets that the pads drive are left out of
+# the tree's own target there. An SDC limit holds them at every corner.
+proc pad_driven {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match $::io_pad_pattern [[[$driver getInst] getMaster] getName]]}]
+}
+
 set pins 0
 set worst_slew 0.0
 set worst_pin ""
 set over 0
+set pad_nets 0
 foreach net [sta::find_all_clk_nets] {
   if {[llength [$net getBTerms]] > 0} {
     continue
   }
+  if {$corner eq "slow" && $sdc_limit eq "" && [pad_driven $net]} {
+    incr pad_nets
+    continue
+  }
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
     set pin [get_pins [instance_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
@@ -260,6 +381,9 @@ if {$pins == 0} {
 }
 line [format "Clock-pin slew: %d pins, worst %.3f ns at %s, limit %s" $pins $worst_slew $worst_pin \
   [expr {$slew_limit eq "" ? "none at this corner" : [format "%.3f ns" $slew_limit]}]]
+if {$pad_nets > 0} {
+  line "  $pad_nets nets driven by input pads left out at this corner"
+}
 line ""
 
 # RMII TRANSMIT OUTPUTS
