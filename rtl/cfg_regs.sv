@@ -215,7 +215,19 @@ module cfg_regs #(
     end
 
     // counters
-    assign counter_event[p] = {swap_refuse[p], gc_refused[p], ev_tx_frame[p], ev_rec_drop[p], ev_len_err[p],
+    // A refused swap is counted a cycle after the command, so that the
+    // command decode from host_in ends at a register; the next command comes
+    // two cycles later at the earliest.
+    logic swap_refused;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        swap_refused <= 1'b0;
+      else
+        swap_refused <= swap_refuse[p];
+    end
+
+    assign counter_event[p] = {swap_refused, gc_refused[p], ev_tx_frame[p], ev_rec_drop[p], ev_len_err[p],
                                ev_fcs_err[p], ev_seg_room_drop[p], ev_seg_crc_err[p], ev_hdr_drop[p], ev_record[p]};
 
     // The port logic can still report events in the cycles between the command and its reset, so those

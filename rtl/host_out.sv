@@ -94,17 +94,21 @@ module host_out (
   assign take_resp  = resp_valid && (!record_waiting || !last_was_resp);
   assign stored     = status[6:0];
 
-  // A second one-hot copy, high only in the cycle that a read word is due,
-  // gates each read register where it stands, so the port choice does not have
-  // to reach the six buffers ahead of the multiplexer. It is loaded from other
-  // logic than port_select, so synthesis keeps it apart.
+  // A read word is due two cycles after its port's acknowledge. The select
+  // that gates each read register is that acknowledge delayed, so that its
+  // registers can stand at the port's read register and only the OR crosses
+  // the core.
+  logic [5:0] ack_delayed;
   logic [5:0] data_select;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+    if (!core_rst_n) begin
+      ack_delayed <= '0;
       data_select <= '0;
-    else
-      data_select <= read_taken ? port_select : '0;
+    end else begin
+      ack_delayed <= rd_ack;
+      data_select <= ack_delayed;
+    end
   end
 
   always_comb begin
