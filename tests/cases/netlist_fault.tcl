@@ -10,7 +10,8 @@ proc find {pattern master} {
   return $matches
 }
 
-# Next element on the scan path from a net, through scan buffers.
+# Next element on the scan path from a net, through scan buffers and the
+# buffers that electrical repair puts on long scan nets.
 proc scan_load {net} {
   foreach pin [$net getITerms] {
     set inst [$pin getInst]
@@ -20,8 +21,14 @@ proc scan_load {net} {
         ([string match scan_out_mux_* [$inst getName]] && $name eq "A1")} {
       return $pin
     }
-    if {[string match scan_*_buffer [$inst getName]] && $name eq "A"} {
-      return [scan_load [[$inst findITerm X] getNet]]
+  }
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$pin getMTerm] getName] eq "A"} {
+      set load [scan_load [[$inst findITerm X] getNet]]
+      if {$load ne "NULL"} {
+        return $load
+      }
     }
   }
   return NULL
@@ -88,12 +95,13 @@ switch $::env(FAULT) {
     move_pin [$macro findITerm {A_BIST_DIN[5]}] $net
   }
   crowded {
-    # 500 core flops of group 0 moved onto the group 3 clock
+    # 700 core flops of group 0 moved onto the group 3 clock, which then holds
+    # over 30% of the scan flops
     set group0 [[[$block findInst {u_core/u_clk_rst/g_group\[0\].u_core_gate/u_cell}] findITerm GCLK] getNet]
     set group3 [[[$block findInst {u_core/u_clk_rst/g_group\[3\].u_core_gate/u_cell}] findITerm GCLK] getNet]
     set moved 0
     foreach pin [$group0 getITerms] {
-      if {$moved < 500 && [[[$pin getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+      if {$moved < 700 && [[[$pin getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
         move_pin $pin $group3
         incr moved
       }
