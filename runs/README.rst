@@ -8,7 +8,7 @@ RTL freeze: the RTL is frozen at commit 8d09ff9, after run signoff-1, with a squ
 from (355.20, 355.32) to (2,304.96, 2,302.02) um (1,949.76 x 1,946.70 um, what the pad ring leaves; 50.5% at the
 floor plan). A later RTL change names the report, review finding or failing test that calls for it.
 
-``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the last full run, signoff-2.
+``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the last full run, signoff-3.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +173,13 @@ floor plan). A later RTL change names the report, review finding or failing test
      - --
      - --
      - `cts-2 <cts-2.rst>`__
+   * - signoff-3
+     - d3e8b1a
+     - GDS with seal ring and fill; full sign-off and own checks
+     - -0.218
+     - -0.454 (6 endpoints, func)
+     - +0.019 (shift and capture, fast)
+     - 0
+     - 0 violations
+     - 1,210,120
+     - `signoff-3 <signoff-3.rst>`__
