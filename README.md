@@ -64,8 +64,9 @@ Open (each in `signoff/pending` with its figure):
 - `routing/top_layer`: a tool row. The check counts the 81 ports on the bond pads (TopMetal2) as signal nets above
   Metal5; the project's own check (`make check-signal-layers`) finds no signal shape above Metal5.
 - Own checks: the chain check's test failed in signoff-3 on two planted faults that no longer planted as meant on
-  the new netlist; the test is mended and passes all eight cases on signoff-3's database, run by hand. The IR
-  test's weaker planted case stays listed (see `signoff/pending`).
+  the new netlist; the test is mended and passes all eight cases on signoff-3's database, run by hand. Of the own
+  checks' planted faults, the utilization case failed on a stale expected text (mended, not rerun) and the IR
+  case without TopMetal2 reads 1.25%, under the limit, and stays listed; the stronger IR case fails at 2.45%.
 
 Closed in this pass: the register change on the paths across the core (reviewed, findings A1 to A8), the RC that
 the flow's repairs use, fitted to the sign-off's extraction (run rc-1), slew, load and fanout, the test-mode setup
