@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] queries.tcl]
 
 set cts_input $db_dir/3_3_scan_stitch.odb
 if {[info exists ::env(LUPINE_CTS_INPUT)]} {
@@ -14,11 +15,6 @@ set start_cells [llength [$block getInsts]]
 
 proc instance_name {inst} {
   return [string map {\\ ""} [$inst getName]]
-}
-
-proc pin_point {iterm} {
-  set box [$iterm getBBox]
-  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
 }
 
 proc output_iterm {inst} {
@@ -361,7 +357,7 @@ proc area_key {point} {
   return band$band
 }
 
-proc crosses_macro {iterms} {
+proc pins_box {iterms} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -369,10 +365,12 @@ proc crosses_macro {iterms} {
     lappend xs $x
     lappend ys $y
   }
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set x1 [tcl::mathfunc::max {*}$xs]
-  set y0 [tcl::mathfunc::min {*}$ys]
-  set y1 [tcl::mathfunc::max {*}$ys]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc crosses_macro {iterms} {
+  lassign [pins_box $iterms] x0 y0 x1 y1
   foreach box $::macro_boxes {
     lassign $box bx0 by0 bx1 by1
     if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
@@ -383,15 +381,8 @@ proc crosses_macro {iterms} {
 }
 
 proc load_centre_of {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [pin_point $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  lassign [pins_box $iterms] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
 }
 
 proc loads_of {net} {
@@ -600,24 +591,6 @@ report_line "[llength [concat {*}[dict values $branch_iterms]]] RMII pad registe
 # LOCKUP LATCHES
 # Each lockup latch stands beside the flop that launches into it, where scan
 # stitching put it. A pad register moved above takes its latch and tie along.
-proc launching_flop {latch} {
-  set iterm [$latch findITerm D]
-  while {[$iterm getNet] ne "NULL"} {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {[$inst findITerm CLK] ne "NULL"} {
-      return $inst
-    }
-    set iterm [$inst findITerm A]
-    if {$iterm eq "NULL"} {
-      break
-    }
-  }
-  return ""
-}
 
 set moved_latches 0
 foreach inst [$block getInsts] {

@@ -23,20 +23,21 @@ set clock_wire_rc {2.00 0.163}
 # CORNERS
 # The kit has one extraction table, and the sign-off scales its capacitance by
 # 1.12 at the slow corner and 0.88 at the fast one. A session that loads one
-# corner only skips the other.
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  if {[sta::find_scene $corner] eq "NULL"} continue
+# corner only skips the other. The loop variables have names of their own,
+# since the views source this file at top level beside their own corner.
+foreach {rc_corner rc_scale} {slow 1.12 fast 0.88} {
+  if {[sta::find_scene $rc_corner] eq "NULL"} continue
   foreach {layer values} $layer_rc {
     lassign $values ohm ff
-    set_layer_rc -corner $corner -layer $layer -resistance [expr {$ohm * 1e-3}] -capacitance [expr {$ff * $scale * 1e-3}]
+    set_layer_rc -corner $rc_corner -layer $layer -resistance [expr {$ohm * 1e-3}] -capacitance [expr {$ff * $rc_scale * 1e-3}]
   }
   foreach {via ohm} $via_resistance {
-    set_layer_rc -corner $corner -via $via -resistance [expr {$ohm * 1e-3}]
+    set_layer_rc -corner $rc_corner -via $via -resistance [expr {$ohm * 1e-3}]
   }
   lassign $signal_wire_rc ohm ff
-  set_wire_rc -corner $corner -signal -resistance [expr {$ohm * 1e-3}] -capacitance [expr {$ff * $scale * 1e-3}]
+  set_wire_rc -corner $rc_corner -signal -resistance [expr {$ohm * 1e-3}] -capacitance [expr {$ff * $rc_scale * 1e-3}]
   lassign $clock_wire_rc ohm ff
-  set_wire_rc -corner $corner -clock -resistance [expr {$ohm * 1e-3}] -capacitance [expr {$ff * $scale * 1e-3}]
+  set_wire_rc -corner $rc_corner -clock -resistance [expr {$ohm * 1e-3}] -capacitance [expr {$ff * $rc_scale * 1e-3}]
 }
 
 # EXTRACTION

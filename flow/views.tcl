@@ -24,12 +24,7 @@ if {$corner ne ""} {
   # PARASITICS
   # The kit has one extraction table, so every corner's SPEF comes from it,
   # with the corner's C scale in its header as the sign-off writes it.
-  # rc.tcl loops over the corners itself, so it is read inside a proc.
-  proc extraction_settings {} {
-    source $::rc_file
-    return [list $extraction_rules $extraction_cuts $extraction_scale]
-  }
-  lassign [extraction_settings] extraction_rules extraction_cuts extraction_scale
+  source $rc_file
   set technology [ord::get_db_tech]
   dict for {layer ohms} $extraction_cuts {
     [$technology findLayer $layer] setResistance $ohms

@@ -5,7 +5,7 @@ CTS_INPUT ?= $(DB)/3_3_scan_stitch.odb
 export LUPINE_CTS_INPUT := $(abspath $(CTS_INPUT))
 CTS_DB := $(DB)/4_2_cts_repair.odb
 
-$(STAMPS)/cts.sum: $(CTS_INPUT) flow/cts.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
+$(STAMPS)/cts.sum: $(CTS_INPUT) flow/cts.tcl flow/queries.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
 	@STAMP_SETTINGS="$(LUPINE_CTS_INPUT)" flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(DB)/4_1_cts.odb: $(STAMPS)/cts.sum

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow queries.tcl]
 
 set db_file $::env(CLOCK_DB)
 set mode $::env(CLOCK_MODE)
@@ -206,29 +207,6 @@ line ""
 # LOCKUP LATCHES
 # Each lockup latch stands beside the flop that launches into it and takes
 # that flop's clock.
-proc launching_flop {latch} {
-  set iterm [$latch findITerm D]
-  while {[$iterm getNet] ne "NULL"} {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {[$inst findITerm CLK] ne "NULL"} {
-      return $inst
-    }
-    set iterm [$inst findITerm A]
-    if {$iterm eq "NULL"} {
-      break
-    }
-  }
-  return ""
-}
-
-proc iterm_point {iterm} {
-  set box [$iterm getBBox]
-  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
-}
 
 set latches 0
 set farthest 0.0
@@ -242,8 +220,8 @@ foreach inst [$block getInsts] {
     miss "no flop launches into lockup latch [instance_name $inst]"
     continue
   }
-  lassign [iterm_point [$inst findITerm D]] x y
-  lassign [iterm_point [$flop findITerm Q]] flop_x flop_y
+  lassign [pin_point [$inst findITerm D]] x y
+  lassign [pin_point [$flop findITerm Q]] flop_x flop_y
   set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
   set farthest [expr {max($farthest, $distance)}]
   if {$distance > $lockup_reach} {
