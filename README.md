@@ -75,7 +75,8 @@ netlist with supply pins, the generated pinout, shift and BIST simulations that 
 memory access, and integration notes for the board.
 
 Committed after signoff-3 and not yet in a full run: 3d3bdeb (views and ECO extraction), 92418a3 (SRAM input
-buffers at global route), 5c29120 (clock trees, cts-2), efa4107 (two RTL follow-ups), the chain-check test fix.
+buffers at global route), 5c29120 (clock trees, cts-2), efa4107 (two RTL follow-ups), the chain-check test fix, 16a08a3 (the tree stage and clock report share
+helpers; no change in behaviour).
 Release 1.0 (`signoff run signoff/lupine.toml --release`) waits for a run without open rows.
 
 ## RTL freeze
