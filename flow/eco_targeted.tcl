@@ -117,6 +117,13 @@ proc eco_larger_cells {ref} {
   return $result
 }
 
+proc eco_drive {ref} {
+  if {![regexp {_([0-9]+)$} $ref -> drive]} {
+    error "ECO: no drive strength in $ref"
+  }
+  return $drive
+}
+
 proc eco_endpoint_slack {endpoint} {
   set path [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0]
   if {$path eq ""} {
