@@ -183,3 +183,13 @@ floor plan). A later RTL change names the report, review finding or failing test
      - 0 violations
      - 1,210,120
      - `signoff-3 <signoff-3.rst>`__
+   * - signoff-4
+     - d257626
+     - GDS with seal ring and fill; full sign-off, own checks stopped after three
+     - +0.064 (func); -0.512 (recovery, shift and capture)
+     - -8.754 (28 endpoints, shift and capture)
+     - +0.005 (func, fast)
+     - 0
+     - 0 violations
+     - 1,249,739
+     - `signoff-4 <signoff-4.rst>`__
