@@ -178,7 +178,7 @@ out to hold in the design as it stood, the specification now says so and the row
        rule.
      - Groups rebalanced on the synthesized counts: ``host_out`` to group 0, the transmit FIFO and ``rmii_tx`` of
        port 3 to group 2, port 3's gate-command buffer stays in group 0 (design specification, Clocking).
-     - chain check of signoff-3
+     - chain check of signoff-5 (16 chains of 623 to 633 flops)
    * - A5
      - serious
      - A gate-command write directly behind a ``SOFT_RESET`` is judged before the port shows in reset, so it is

@@ -8,7 +8,7 @@ RTL freeze: the RTL is frozen at commit 8d09ff9, after run signoff-1, with a squ
 from (355.20, 355.32) to (2,304.96, 2,302.02) um (1,949.76 x 1,946.70 um, what the pad ring leaves; 50.5% at the
 floor plan). A later RTL change names the report, review finding or failing test that calls for it.
 
-``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the last full run, signoff-3.
+``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the last full run, signoff-5.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +193,13 @@ floor plan). A later RTL change names the report, review finding or failing test
      - 0 violations
      - 1,249,739
      - `signoff-4 <signoff-4.rst>`__
+   * - signoff-5
+     - f4821b6
+     - GDS with seal ring and fill; full sign-off (SIGNOFF OPEN) and own checks; stages to fill from signoff-4
+     - +0.069
+     - 0
+     - +0.005 (func, fast)
+     - 0
+     - 0 violations
+     - 1,250,417
+     - `signoff-5 <signoff-5.rst>`__

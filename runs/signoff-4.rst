@@ -112,8 +112,8 @@ The clock report on the final database with the sign-off's parasitics (nine sess
 - Insertion at slow: core_clk 3.74 ns mean, ref_clk 2.38 ns mean and 2.73 ns at most, host_clk 2.10 ns mean and
   2.14 ns at most.
 - Macro leads 0.729 to 0.840 ns, all inside the 0.7 to 0.9 ns window (signoff-3: 0.995 and 1.024 ns).
-- Transmit branch: all 18 RMII transmit registers at 1.433 ns at slow (window 1.47 to 1.67 ns) and 0.586 to
-  0.609 ns at fast (at least 0.62 ns); the RMII pin timing passes, with output hold +0.005 ns at fast.
+- Transmit branch: the 18 RMII transmit registers at 1.351 to 1.454 ns at slow (window 1.47 to 1.67 ns) and 0.583
+  to 0.611 ns at fast (at least 0.62 ns); the RMII pin timing passes, with output hold +0.005 ns at fast.
 - Port 2's three receive pad registers sit 0.606 ns ahead of ref_clk's mean, where 0.600 ns is allowed.
 - Clock-pin slew: 5 pins over 0.150 ns at slow in func, up to 0.185 ns at the clock buffer of a hold-buffer slot
   gate of port 4 (0.151 ns there at typical); none at fast (signoff-3: up to 0.531 ns at typical).

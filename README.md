@@ -8,76 +8,68 @@ each way. The chip is built in IHP SG13G2 with a 100-pad ring, a 120 MHz core an
 
 <img src="doc/img/lupine_chip.png" width="500" alt="Chip layout: seal ring, pad ring with bond pads, core with fill, twelve SRAMs in four rows">
 
-The picture is the GDS of run signoff-3 (seal ring, the 100 pads with their bond pads, the core grid and fill,
+The picture is the GDS of run signoff-5 (seal ring, the 100 pads with their bond pads, the core grid and fill,
 the twelve SRAMs in four rows of three), drawn by `scripts/layout_picture.py`.
 
 ## Targets and results
 
-The design is **not signed off**. Figures are from the run and commit named in each row; `runs/README.rst` has the
-runs. Timing is the sign-off's, on parasitics extracted from the final layout. signoff-3 is the full
-`make signoff` at commit d3e8b1a.
+The design is **not signed off**: the last full run ends SIGNOFF OPEN, not PASS. Figures are from signoff-5, the
+full `make signoff` at commit f4821b6 (record `runs/signoff-5.rst`), unless a row names another run. Timing is the
+sign-off's, on parasitics extracted from the final layout.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, func, slow / typical / fast | >= 0 at 8.333 ns | -0.218 (6 endpoints) / +2.519 / +3.647 ns | signoff-3, d3e8b1a |
-| Hold, func, slow / typical / fast | >= 0 | +0.154 / +0.109 / +0.029 ns | signoff-3, d3e8b1a |
-| Setup, shift and capture, slow | >= 0 | +0.591 ns | signoff-3, d3e8b1a |
-| Hold, shift and capture, worst corner | >= 0 | +0.019 ns (fast) | signoff-3, d3e8b1a |
-| RMII output window (pin timing) | 13.0 / -2.0 ns | setup +0.093 ns slow, hold +0.029 ns fast | signoff-3, d3e8b1a |
-| Slew, load and fanout (Liberty limits, fanout 8) | none over | none over at any corner or mode | signoff-3, d3e8b1a |
-| REF_CLK and HOST_CLK insertion | <= 3.5 ns | ref_clk 2.23 ns, host_clk 1.95 ns mean arrival at slow (sign-off); within 3.5 ns in the own clock report | signoff-3, d3e8b1a (own clock report) |
-| Clock-pin slew, typical | <= 150 ps | 292.6 ps worst, at a sample-buffer write-data register of port 0; 6 of 10,065 clock pins over | signoff-3, d3e8b1a |
-| DRC, LVS, antennas | clean | 0 DRC violations, LVS 20 of 20, antennas clean | signoff-3, d3e8b1a |
-| Static IR, workload (sign-off) | <= 1.6% | 0.65% (7.8 mV) at 108.2 mW | signoff-3, d3e8b1a |
-| Static IR, shift at 1.25x power, per rail | <= 2% | shift: VDD 0.61%, VSS 0.54% at 1.25 x 61.5 mW; workload: VDD 1.86%, VSS 1.04% at 1.25 x 90.9 mW | signoff-3, d3e8b1a (own check) |
-| TopMetal2 5 um rule | 0 | 0 violations | signoff-3, d3e8b1a (own check) |
-| Hold buffers | < 8% of cell area | 5.39% synthesis, 4.88% final | signoff-3, d3e8b1a (own check) |
-| Scan groups and chains | <= 30% a group, chains within 5% | groups 24.5 to 25.3%; 16 chains of 622 to 633 flops (1.8%), 28 lockup latches | signoff-3, d3e8b1a |
-| Die and core | square, 52% start or pad ring | 2,660 um die (goal: 7,075,600 um2), 1,949.76 x 1,946.70 um core, 52.0% start, 57.1% final | signoff-3, d3e8b1a |
-| Cell count | about 33,000 planned | 54,896 after synthesis (cell area 1,210,120 um2) | signoff-3, d3e8b1a |
-| Line rate, six ports both ways | 100% | 100% | signoff-3 (bench) |
-| Segment latency | <= 150 ns | 130.2 ns inside the chip (`make latency`, the check that holds the limit); 241.3 ns at the pins, an upper bound only, since the pins do not show the sample-buffer write | signoff-3 |
-| Coverage | 90% lines and branches | 98.8% lines, 98.6% branches | signoff-3, d3e8b1a |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | signoff-3, d3e8b1a |
+| Core clock setup, func, slow / typical / fast | >= 0 at 8.333 ns | +0.069 / +2.575 / +3.747 ns | signoff-5, f4821b6 |
+| Hold, func, slow / typical / fast | >= 0 | +0.175 / +0.110 / +0.005 ns (fast: RMII5_TX_EN at the pin) | signoff-5, f4821b6 |
+| Setup and recovery, shift and capture, slow | >= 0 | +0.492 ns | signoff-5, f4821b6 |
+| Hold, shift and capture, worst corner | >= 0 | +0.024 ns (fast) | signoff-5, f4821b6 |
+| RMII output window (pin timing) | 13.0 / -2.0 ns | setup +0.185 ns slow, hold +0.005 ns fast | signoff-5, f4821b6 |
+| Slew, load and fanout (Liberty limits, fanout 8) | none over | none over at any corner or mode | signoff-5, f4821b6 |
+| Clock-pin slew, typical (sign-off) | <= 150 ps | none over | signoff-5, f4821b6 |
+| REF_CLK and HOST_CLK insertion | <= 3.5 ns | ref_clk 2.24 ns, host_clk 1.97 ns mean arrival at slow (sign-off) | signoff-5, f4821b6 |
+| Own clock report (slew at slow, leads, transmit branch, port registers) | windows of the specification | open: transmit branch 1.351 to 1.454 ns at slow (window from 1.47) and 0.583 to 0.611 ns at fast (from 0.62); port 2 receive pad registers 0.606 ns off the mean (0.600); 5 clock pins up to 0.184 ns at slow; macro leads 0.729 to 0.840 ns and insertion within their windows | signoff-5, f4821b6 (own check) |
+| DRC, LVS, antennas | clean | 0 DRC violations, LVS 20 of 20, antennas clean | signoff-5, f4821b6 |
+| Static IR, workload (sign-off) | <= 1.6% | 0.76% (9.1 mV) at 129.4 mW | signoff-5, f4821b6 |
+| Static IR, 1.25x power, per rail | <= 2% | shift: VDD 0.54%, VSS 0.58% at 1.25 x 65.0 mW; workload: VDD 1.46%, VSS 0.93% at 1.25 x 111.6 mW | signoff-5, f4821b6 (own check) |
+| TopMetal2 5 um rule | 0 | 0 violations | signoff-5, f4821b6 (own check) |
+| Hold buffers | < 8% of cell area | 5.39% synthesis, 4.66% final | signoff-5, f4821b6 (own check) |
+| Scan groups and chains | <= 30% a group, chains within 5% | groups 24.8 to 25.2%; 16 chains of 623 to 633 flops (1.6%), 10,047 flops, 24 lockup latches; shift simulation of every flop and latch passes | signoff-5, f4821b6 |
+| Die and core | square, 52% start or pad ring | 2,660 um die (goal: 7,075,600 um2), 1,949.76 x 1,946.70 um core, 52.0% start, 58.1% final | signoff-5, f4821b6 |
+| Cell count | about 33,000 planned | 54,903 after synthesis, 65,478 placed (cell area 1,250,417 um2) | signoff-5, f4821b6 |
+| Power, bench workload (typical) | none set | 129.4 mW, of which 66.7 mW in the clock trees and 18.6 mW in the pads | signoff-5, f4821b6 |
+| Line rate, six ports both ways | 100% | 100% | signoff-5 (bench) |
+| Segment latency | <= 150 ns | 130.2 ns inside the chip (`make latency`, the check that holds the limit); 241.3 ns at the pins, an upper bound only, since the pins do not show the sample-buffer write | signoff-5 |
+| Coverage | 90% lines and branches | 98.8% lines, 98.6% branches | signoff-5, f4821b6 |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | signoff-5, f4821b6 |
 
 ## Status
 
-The design is **not signed off**. The latest full run, signoff-3 (`make signoff` from a clean checkout of commit
-d3e8b1a, record `runs/signoff-3.rst`), ended SIGNOFF FAIL on one stale pending row only (`lupine:electrical`,
-under which nothing failed; removed after the run), so the verdict without it is SIGNOFF OPEN. It passed DRC (0),
-LVS (20 of 20), antennas, the grid, macros, placement, structure, equivalence, RTL checks, gate-level simulation
-(24 runs), crossings, parasitics, power and IR, constraints, exceptions, corners, coverage, the planted faults and
-the die-area goal, and for the first time slew, load and fanout at every corner and mode.
+The design is **not signed off**. signoff-5 (`make signoff` from a clean checkout of commit f4821b6, record
+`runs/signoff-5.rst`) ends SIGNOFF OPEN: every check of the sign-off passes but two, and both stand on the pending
+list. Timing closes in every mode at every corner on extracted parasitics, with no slew, load, fanout or clock-slew
+miss; DRC is clean and LVS matches. The stages up to fill came from signoff-4's build of the same inputs, since
+make found their checksums unchanged; the ECO, GDS, views, sign-off and own checks ran anew.
 
 Open (each in `signoff/pending` with its figure):
 
-- **Core-clock setup at slow: -0.218 ns** on 6 endpoints (signoff-2: -2.090 ns on 122), each one long wire plus
-  logic: host_out's read-word select, two broadcasts from host_in into the register banks, and swap_pending into
-  host_in. Commit efa4107 moves the select to each port's acknowledge and counts a refused swap a cycle later;
-  commit 3d3bdeb lets the ECO see the sign-off's parasitics (it saw +0.127 ns here). Neither is in a full run yet.
-- **Clock trees:** the sign-off finds 6 of 10,065 clock pins over 150 ps at typical, worst 292.6 ps at a write-data
-  register of port 0's sample buffer (signoff-2: 1,870 ps at lockup latches); the project's clock report also finds buffer-pin slew up to 0.531 ns,
-  transmit-branch delays of 1.405 to 1.469 ns at slow (window from 1.47 ns) and two macro leads of 0.995 and
-  1.024 ns (window 0.7 to 0.9 ns). The rebuilt tree of run cts-2 (commit 5c29120) meets all of these on estimated
-  parasitics and is not yet in a full run.
-- Mutants: 25 of 30 (26 needed); the five survivors and why no pin-level test reaches them are in the pending row.
-- `routing/top_layer`: a tool row. The check counts the 81 ports on the bond pads (TopMetal2) as signal nets above
-  Metal5; the project's own check (`make check-signal-layers`) finds no signal shape above Metal5.
-- Own checks: the chain check's test failed in signoff-3 on two planted faults that no longer planted as meant on
-  the new netlist; the test is mended and passes all eight cases on signoff-3's database, run by hand. Of the own
-  checks' planted faults, the utilization case failed on a stale expected text (mended, not rerun) and the IR
-  case without TopMetal2 reads 1.25%, under the limit, and stays listed; the stronger IR case fails at 2.45%.
+- Mutants: 25 of 30 (26 needed); the survivors and why no test at the pins reaches them are in the pending row.
+- `routing/top_layer`: a tool row, tried again with signoff 1.6d. The check counts the 81 ports on the bond pads
+  (TopMetal2) as signal nets above Metal5; the project's own check (`make check-signal-layers`) finds no signal
+  shape above Metal5.
+- The own clock report, against the specification's windows: the 18 RMII transmit registers are clocked 1.351 to
+  1.454 ns after `REF_CLK` at slow (window from 1.47 ns) and 0.583 to 0.611 ns at fast (from 0.62 ns), so output
+  hold at the pins is +0.005 ns at fast; port 2's receive pad registers sit 0.606 ns ahead of ref_clk's mean (0.600
+  allowed); five clock pins read up to 0.184 ns at slow (limit 0.150 ns; none at typical, where the sign-off checks).
+- The own checks' test: the planted IR fault without VDD's TopMetal2 straps reads 1.20% and does not fail; the
+  stronger case fails at 2.58%. Every other own check passes (`make signoff`: 0 failed outside the pending lists).
+- Release: `signoff run signoff/lupine.toml --release` at f4821b6 ends SIGNOFF FAIL on mutants, on the routing row
+  (a release admits no open row) and on the record, whose figures were still signoff-3's in that commit; the commit
+  that records signoff-5 carries its figures. `doc/release.rst` is the release note.
 
-Closed in this pass: the register change on the paths across the core (reviewed, findings A1 to A8), the RC that
-the flow's repairs use, fitted to the sign-off's extraction (run rc-1), slew, load and fanout, the test-mode setup
-from `RST_N`, the lost last read of March C- (found by the final-netlist BIST simulation), hand-off views with a
-netlist with supply pins, the generated pinout, shift and BIST simulations that check every flop, latch and
-memory access, and integration notes for the board.
-
-Committed after signoff-3 and not yet in a full run: 3d3bdeb (views and ECO extraction), 92418a3 (SRAM input
-buffers at global route), 5c29120 (clock trees, cts-2), efa4107 (two RTL follow-ups), the chain-check test fix, 16a08a3 (the tree stage and clock report share
-helpers; no change in behaviour).
-Release 1.0 (`signoff run signoff/lupine.toml --release`) waits for a run without open rows.
+Closed in this pass: core-clock setup (signoff-3: -0.218 ns), the sign-off's clock slew (292.6 ps), the macro
+clock leads and the clock insertion of the own report, with the tree of cts-2 and the ECO on the sign-off's
+parasitics (signoff-4), and the recovery from `RST_N` in the test modes (signoff-4: -0.512 ns), by ECO sizing on the
+test modes' own paths (commit 5728df2). The tree costs 20 mW more clock power than signoff-3's.
 
 ## RTL freeze
 
@@ -100,17 +92,17 @@ the others. `make pinout` writes `doc/pinout.rst` from the same database and the
 
 | File | Make target | Corner or mode | Built by |
 |---|---|---|---|
-| `lupine_chip.gds` | `make views` (`make gds`) | pad ring, bond pads, seal ring and fill | signoff-3 |
-| `lupine_chip.lef` | `make views` | abstract of the chip | signoff-3 |
-| `lupine_chip_slow.lib`, `_typ.lib`, `_fast.lib` | `make views` | slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C), func | signoff-3 |
-| `lupine_chip.v` | `make views` | netlist without supply pins | signoff-3 |
-| `lupine_chip_pg.v` | `make views` | netlist with supply pins and the supply pads | signoff-3 |
-| `lupine_chip_slow.spef`, `_typ.spef`, `_fast.spef` | `make views` | one per corner, from the kit's single extraction table | signoff-3 |
-| `lupine_chip_func.sdc`, `_shift.sdc`, `_capture.sdc` | `make views` | func, shift, capture, as the sign-off reads them, with propagated clocks | signoff-3 |
-| `doc/pinout.rst` | `make pinout HANDOFF_RUN="..."` | all 100 pads in func, shift and capture | signoff-3 (the committed copy) |
+| `lupine_chip.gds` | `make views` (`make gds`) | pad ring, bond pads, seal ring and fill | signoff-5 |
+| `lupine_chip.lef` | `make views` | abstract of the chip | signoff-5 |
+| `lupine_chip_slow.lib`, `_typ.lib`, `_fast.lib` | `make views` | slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C), func | signoff-5 |
+| `lupine_chip.v` | `make views` | netlist without supply pins | signoff-5 |
+| `lupine_chip_pg.v` | `make views` | netlist with supply pins and the supply pads | signoff-5 |
+| `lupine_chip_slow.spef`, `_typ.spef`, `_fast.spef` | `make views` | one per corner, from the kit's single extraction table | signoff-5 |
+| `lupine_chip_func.sdc`, `_shift.sdc`, `_capture.sdc` | `make views` | func, shift, capture, as the sign-off reads them, with propagated clocks | signoff-5 |
+| `doc/pinout.rst` | `make pinout HANDOFF_RUN="..."` | all 100 pads in func, shift and capture | signoff-5 (the committed copy) |
 
-The views of signoff-3 were written with the extraction of commit d3e8b1a, whose SPEF had the typical corner's C at
-every corner; commit 3d3bdeb makes the views and the ECO extract as the sign-off does.
+The SPEF views are extracted as the sign-off extracts, with the kit's rules and each corner's C scale (1.12 at
+slow, 0.88 at fast) in the header.
 
 ## Using it
 
