@@ -8,9 +8,10 @@ die edge, and the kit's seal ring surrounds the bond pads. The document "Lupine-
 its side, position, cell, signal, use in each mode and bond-pad centre. It is generated from the final database,
 so it replaces any hand-made list.
 
-**The design is not signed off.** The last full sign-off run, signoff-3 (commit d3e8b1a), ended as listed under
-Open items below. Figures that signoff-3 measured say so; the sections on power, clocks, pin timing, test and IR
-still give those of the run before, signoff-2 (commit 881dda3), as named in each, until a full run replaces them.
+**The design is not signed off.** The last full sign-off run, signoff-5 (commit f4821b6), ended SIGNOFF OPEN, not
+SIGNOFF PASS, with the mutation analysis and one item of the routing check open, as listed under Open items below.
+The figures in the sections on power, clocks, pin timing, test and IR are those of signoff-5 unless another run is
+named.
 
 Supplies and pads
 -----------------
@@ -42,8 +43,8 @@ alone. The IR analysis feeds the core grid at all ten core supply pads, so each 
      - 4: west 18, south 8, east 14, north 13
      - pad ring only
 
-The sign-off's power analysis of signoff-2, at the typical corner on the bench workload (all six ports at line rate
-in both directions, host streaming), gives 96.4 mW: 77.8 mW in the core and 18.6 mW in the pads. Its activity
+The sign-off's power analysis of signoff-5, at the typical corner on the bench workload (all six ports at line rate
+in both directions, host streaming), gives 129.4 mW: 110.7 mW in the core and 18.6 mW in the pads. Its activity
 comes from a simulation without cell delays, so glitch power is left out. The static drop of the core grid is given
 under Static IR drop.
 
@@ -57,8 +58,8 @@ Clocks
 
 The three clocks are asynchronous to each other, and the chip assumes nothing about their phase. ``REF_CLK`` times
 the RMII pins of all six ports, so the six PHYs and the chip must share one reference clock. The insertion below
-runs from the clock pin to the register clock pins, with signoff-2's extracted parasitics and without derate, as
-the project's clock report of signoff-2 measured it.
+runs from the clock pin to the register clock pins, with the extracted parasitics of signoff-5 (commit f4821b6) and
+without derate, as the project's clock report of signoff-5 measured it in func mode.
 
 .. list-table::
    :header-rows: 1
@@ -71,24 +72,24 @@ the project's clock report of signoff-2 measured it.
    * - ``CORE_CLK``
      - 120 MHz, 100 MHz test clock in shift and capture
      - oscillator, or the tester
-     - 1.211 to 4.947
-     - 0.522 to 2.372
+     - 1.199 to 3.966
+     - 0.515 to 1.722
    * - ``REF_CLK``
      - 50 MHz
      - the RMII reference clock of the six PHYs
-     - 1.873 to 3.715
-     - 0.798 to 1.964
+     - 1.771 to 2.726
+     - 0.749 to 1.199
    * - ``HOST_CLK``
      - 50 MHz
      - the host, which also times ``HOST_IN_*`` and ``HOST_OUT_*`` on it
-     - 2.051 to 2.129
-     - 0.867 to 0.902
+     - 2.023 to 2.138
+     - 0.861 to 0.917
 
-The board sees the insertion at the port registers. The 18 RMII transmit registers hang on one balanced branch of
-1.449 to 1.509 ns from the ``REF_CLK`` pad cell's output at the slow corner (0.624 to 0.642 ns fast), and the 36 RMII
-registers lie within 0.382 ns of the tree's mean of 2.256 ns. The 43 host-port registers lie within 0.045 ns of
-their tree's mean of 2.084 ns. In operation no data pin is timed against ``CORE_CLK``, since the BIST pins are
-asynchronous.
+The board sees the insertion at the port registers. The 18 RMII transmit registers sit 1.351 to 1.454 ns from the
+``REF_CLK`` pad cell's output at the slow corner (0.583 to 0.611 ns fast), a little earlier than the report's window
+(Open items), and the 36 RMII registers lie within 0.606 ns of the tree's mean of 2.378 ns. The 43 host-port
+registers lie within 0.075 ns of their tree's mean of 2.098 ns. In operation no data pin is timed against
+``CORE_CLK``, since the BIST pins are asynchronous.
 
 Pin timing at the board
 -----------------------
@@ -110,28 +111,28 @@ budgets leave 35% of the period on the chip, because the PHY's timing and the sh
    * - ``RMII<n>_RXD[1:0]``, ``RMII<n>_CRS_DV`` (in)
      - ``REF_CLK``
      - 13.0 ns, 2.0 ns
-     - 6.475 ns (fast)
-     - 0.487 ns (slow)
+     - 6.473 ns (fast)
+     - 0.574 ns (slow)
    * - ``RMII<n>_TXD[1:0]``, ``RMII<n>_TX_EN`` (out)
      - ``REF_CLK``
      - 13.0 ns, -2.0 ns
-     - 0.081 ns (slow)
-     - 0.044 ns (fast)
+     - 0.185 ns (slow)
+     - 0.005 ns (fast)
    * - ``HOST_IN_DATA[15:0]``, ``HOST_IN_VALID``, ``HOST_OUT_READY`` (in)
      - ``HOST_CLK``
      - 8.0 ns, 2.0 ns
-     - 9.948 ns (slow)
-     - 0.471 ns (slow)
+     - 9.526 ns (slow)
+     - 0.513 ns (slow)
    * - ``HOST_OUT_DATA[15:0]``, ``HOST_OUT_VALID``, ``HOST_IN_READY`` (out)
      - ``HOST_CLK``
      - 8.0 ns, 0 ns
-     - 4.065 ns (slow)
-     - 2.111 ns (fast)
+     - 3.885 ns (slow)
+     - 2.073 ns (fast)
 
-The slacks are the worst of signoff-2's func-mode timing over the slow, typical and fast corners, with extracted
-parasitics and 5% OCV. Every port path passes. The RMII outputs have little room either way (0.081 ns of setup
-against 13.0 ns, 0.044 ns of hold against -2.0 ns), so the board must not add skew between ``REF_CLK`` at the chip
-and at the PHYs beyond what these budgets already hold.
+The slacks are the worst of the func-mode timing of signoff-5 (commit f4821b6) over the slow, typical and fast
+corners, with extracted parasitics and 5% OCV. Every port path passes. The RMII outputs have little room either way
+(0.185 ns of setup against 13.0 ns at ``RMII3_TXD[1]``, 0.005 ns of hold against -2.0 ns at ``RMII5_TX_EN``), so the
+board must not add skew between ``REF_CLK`` at the chip and at the PHYs beyond what these budgets already hold.
 
 ``RST_N`` and ``BIST_START`` are asynchronous and reach only synchronizers in operation. ``BIST_DONE`` and
 ``BIST_FAIL`` are levels, to be read after ``BIST_DONE`` has risen. ``TEST_MODE`` and ``SCAN_EN`` are tied low in
@@ -169,10 +170,10 @@ Test
 
 ``TEST_MODE``, ``SCAN_EN`` and ``RST_N`` are static in the test constraints. The tester changes them only while
 ``CORE_CLK`` is stopped low, and we ask it to keep the clock stopped for at least two test clock periods (20 ns)
-around each change. At the slow corner, without derate, they reach the last register input 10.88 ns
-(``TEST_MODE``), 9.02 ns (``SCAN_EN``) and 10.55 ns (``RST_N``) after the pin, as measured on signoff-2's final
-database with its slow-corner parasitics. ``RST_N`` misses its 10 ns bound in the test modes by 1.424 ns (Open
-items), which the stopped clock covers.
+around each change. In the sign-off of signoff-5 (commit f4821b6), ``RST_N`` reaches the last register input
+9.10 ns after the pin at the slow corner with derate, and meets its 10 ns bound in shift and capture by 0.492 ns.
+``TEST_MODE`` and ``SCAN_EN`` are constants in the test constraints, so the sign-off does not time them, and their
+delays to the last register input were not measured on signoff-5. The stopped clock is there to cover them.
 
 Shift. The tester sets ``TEST_MODE`` and ``SCAN_EN`` high, pulses ``RST_N`` low for at least 100 ns and releases
 it, all with the clock stopped. It then runs ``CORE_CLK`` at 100 MHz. The phase counter starts at 0 with ``RST_N``,
@@ -182,7 +183,7 @@ Chain k (group k/4) enters at ``HOST_IN_DATA[k]`` and leaves at ``HOST_OUT_DATA[
 - Each scan input changes between 2 and 8 ns after the rising ``CORE_CLK`` edge of its group's quarter and holds
   for the whole 40 ns shift cycle.
 - Each scan output is strobed in the last 8 ns before its group's next edge.
-- The chains hold 570 to 594 flops, 9,306 in all, so a full load takes 594 shift cycles (23.76 us). The other
+- The chains hold 623 to 633 flops, 10,047 in all, so a full load takes 633 shift cycles (25.32 us). The other
   inputs are held at 0 while shifting.
 
 Capture. With the clock stopped, the tester sets ``SCAN_EN`` low, runs four test clock edges (one capture pulse
@@ -195,8 +196,8 @@ C- on all twelve memories at once. ``BIST_DONE`` and ``BIST_FAIL`` are low while
 once ``BIST_DONE`` is high. Every port, ``host_in`` and ``host_out`` are held in reset meanwhile, so ``TX_EN`` and
 ``HOST_IN_READY`` stay low, and afterwards the memories are empty and the ports unarmed.
 
-Both procedures were simulated on signoff-2's final netlist with the testbenches of this checkout (``make
-sim-shift``, ``make sim-bist``):
+Both procedures were simulated on the final netlist of signoff-5 (commit f4821b6) with the testbenches of that
+commit (``make sim-shift``, ``make sim-bist``):
 
 .. list-table::
    :header-rows: 1
@@ -204,12 +205,12 @@ sim-shift``, ``make sim-bist``):
    * - Simulation
      - Result
    * - Shift, every chain loaded and unloaded, every flop and lockup latch compared after each shift cycle
-     - 16 chains, 9,306 flops, 30 lockup latches, 1,188 shift cycles, no wrong bit
+     - 16 chains, 10,047 flops, 24 lockup latches, 1,266 shift cycles, no wrong bit
    * - Shift with one chain link broken, and with one lockup latch held open
      - both rejected
    * - BIST from ``BIST_START``
-     - ``BIST_DONE`` after 5,140 core cycles (42.8 us) with ``BIST_FAIL`` low, ``HOST_IN_READY`` low throughout, every
-       word 0 afterwards, but the last read of each memory not made (Open items)
+     - ``BIST_DONE`` after 5,140 core cycles (42.8 us) with ``BIST_FAIL`` low, ``HOST_IN_READY`` low throughout, all
+       5,120 March C- operations made on each memory, every word 0 afterwards
    * - BIST with one memory data bit tied low
      - ``BIST_FAIL`` high
 
@@ -217,7 +218,7 @@ Static IR drop
 --------------
 
 The limit is 2% of the supply per rail at 1.25 times the power of each of two loads, peak traffic and shift at 50%
-toggle. The project's IR checks of signoff-2 measured, at the typical corner:
+toggle. The project's IR checks of signoff-5 measured, at the typical corner with its extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -227,16 +228,16 @@ toggle. The project's IR checks of signoff-2 measured, at the typical corner:
      - VDD drop at 1.25 times
      - VSS drop at 1.25 times
    * - Peak traffic (bench workload activity)
-     - 79.0 mW
-     - 13.74 mV (1.14%)
-     - 13.27 mV (1.11%)
+     - 111.6 mW
+     - 17.58 mV (1.46%)
+     - 11.12 mV (0.93%)
    * - Shift, 50% toggle at 25 MHz per group
-     - 57.0 mW
-     - 5.54 mV (0.46%)
-     - 6.30 mV (0.52%)
+     - 65.0 mW
+     - 6.53 mV (0.54%)
+     - 7.02 mV (0.58%)
 
-The sign-off's own IR analysis of signoff-2 found 7.2 mV (0.60%) on VDD and 0.49% on VSS at 77.8 mW. Both loads
-pass. The pad ring's own drop on IOVDD and IOVSS was not analysed.
+The sign-off's own IR analysis of signoff-5 found 9.1 mV (0.76%) on VDD and 7.1 mV (0.59%) on VSS at 110.7 mW.
+Both loads pass. The pad ring's own drop on IOVDD and IOVSS was not analysed.
 
 Hand-off views
 --------------
@@ -265,19 +266,25 @@ pinout document. None of them is kept in the repository.
 Open items
 ----------
 
-These stand in the pending list with the figures of signoff-3, unless another run is named.
+Run signoff-5 (commit f4821b6) ended SIGNOFF OPEN with 28 checks passed and none failed, and our own checks
+failed nothing outside the pending list. Two sign-off checks and two of our own stand open under it, with the
+figures of signoff-5:
 
-- Core setup. ``core_clk`` misses setup by 0.218 ns at the slow corner in func mode on six endpoints (signoff-2:
-  2.090 ns on 122), so the chip is not yet good for 120 MHz at 1.08 V and 125 C. Typical and fast pass (worst
-  +2.519 and +3.647 ns), as do shift and capture (+0.591 ns). The worst path is the host-out read-word select; an
-  RTL follow-up (commit efa4107) is not yet in a full run.
-- Clock-pin slew. Six clock pins see more than 150 ps at the typical corner, worst 292.6 ps at a write-data
-  register of port 0's sample buffer. The reworked clock tree (run cts-2) is not yet in a full run.
-- Test quality. The mutation analysis catches 25 of 30 mutants, one fewer than required.
+- Test quality. The mutation analysis catches 25 of 30 mutants over all modules (83.3%, where 85% is required),
+  one fewer than needed. The control logic passes with 18 of 20.
 - The sign-off's routing check counts the 81 ports on the bond pads as signal nets above Metal5, a fault of the
-  check. No signal wire or via lies above Metal5 outside the bond pads.
+  check. Our own layer check finds no signal or clock shape above Metal5 outside the bond pads.
+- Clock report. At the slow corner the 18 RMII transmit registers sit 1.351 to 1.454 ns from the ``REF_CLK`` pad
+  cell, below the report's window of 1.47 to 1.67 ns, and at fast 0.583 to 0.611 ns, below its 0.62 ns. Port 2's
+  three receive pad registers lie 0.606 ns ahead of ``ref_clk``'s mean, where 0.600 ns is allowed, and five clock
+  pins see more than 150 ps, worst 184 ps at the clock buffer of a hold-buffer slot gate of port 4 (150 ps at
+  typical). The sign-off's own clock checks and the RMII pin timing above pass.
+- Checks of our checks. They pass 17 of their 18 cases. The planted IR fault that takes out VDD's TopMetal2 straps
+  reads 1.20% in shift on signoff-5's grid, under the 2% limit, so it does not fail. The case that also narrows the
+  TopMetal1 straps to an eighth fails as it must (2.58%).
 
-Closed since signoff-2: slew, load and fanout (no pin over a limit at any corner), the test-mode setup from
-``RST_N``, and the last read of March C-, which the BIST simulation found missing on signoff-2's netlist and which
-the RTL now makes (commit ff7d8ff). The segment latency is held by the internal check (130.2 ns); the 241.3 ns at
-the pins is an upper bound only.
+Closed since signoff-3: core setup, which passes at every corner (+0.069 ns at slow in func), the sign-off's
+clock-pin slew check, the test-mode recovery from ``RST_N`` (+0.492 ns) and the last read of March C-, which the BIST
+simulation now sees on every memory of signoff-5's netlist. Slew, load and fanout stay within their limits at every
+corner. The segment latency is held by the internal check (130.2 ns on signoff-5); the 241.3 ns at the pins is an
+upper bound only.
