@@ -1,5 +1,5 @@
 signoff-4: full make signoff with the rebuilt clock tree and the extracted ECO
-============================================================================
+=============================================================================
 
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout of commit d257626, in a work tree of its own
 with an empty build folder, so every stage was rebuilt from synthesis. This is the first full run of the clock tree
@@ -445,6 +445,6 @@ Worst setup and hold path of each mode and corner
    * - pulse_width/capture/fast_1p32V_m40C
      - pass
      - 4.635 ns (at least 0), u_core/u_clk_rst/phase[1]$_DFF_PN0_/CLK
-   * - pending/setup/*
+   * - pending/setup/\*
      - fail
-     - nothing fails under the pending row lupine:slack:setup/*: remove the row
+     - nothing fails under the pending row lupine:slack:setup/\*: remove the row

@@ -1,5 +1,5 @@
 signoff-5: the closing make signoff with the test-mode ECO
-=========================================================
+==========================================================
 
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout of commit f4821b6, in the work tree of
 signoff-4 with a copy of signoff-4's build folder. make found the checksums of every input from synthesis to fill
@@ -146,8 +146,88 @@ The clock report (nine sessions, extracted parasitics of this run):
 - Clock-pin slew: five pins over 0.150 ns at slow in each mode, up to 0.184 ns at the clock buffer of a hold-buffer
   slot gate of port 4; none at typical or fast.
 
+The macro-lead window applies at the slow corner; the report checks the transmit window at slow and fast.
+
+.. list-table:: Clock report of signoff-5 by mode and corner (insertion: mean / most, ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Limits missed
+     - Insertion
+     - Worst clock-pin slew (ns)
+     - Macro leads (ns)
+     - Transmit branch misses (ns)
+   * - func, slow
+     - 26
+     - core_clk 3.740/3.966; ref_clk 2.378/2.726; host_clk 2.098/2.138
+     - 0.184
+     - 0.729 to 0.840
+     - 1.351 to 1.454
+   * - func, typ
+     - 0
+     - core_clk 2.390/2.530; ref_clk 1.525/1.760; host_clk 1.333/1.364
+     - 0.150
+     - 0.474 to 0.538
+     - in window
+   * - func, fast
+     - 18
+     - core_clk 1.624/1.722; ref_clk 1.030/1.199; host_clk 0.892/0.917
+     - 0.127
+     - 0.328 to 0.370
+     - 0.583 to 0.611
+   * - shift, slow
+     - 5
+     - test_clk 1.199/1.199; scan_clk0_core 3.647/3.822; scan_clk0_host 2.730/2.761; scan_clk0_ref 3.629/3.879; scan_clk1_core 3.775/3.889; scan_clk1_ref 3.235/3.375; scan_clk2_core 3.689/3.919; scan_clk2_host 2.806/2.838; scan_clk2_ref 3.817/4.029; scan_clk3_core 3.809/3.966
+     - 0.184
+     - 0.729 to 0.840
+     - in window
+   * - shift, typ
+     - 0
+     - test_clk 0.765/0.765; scan_clk0_core 2.336/2.446; scan_clk0_host 1.736/1.758; scan_clk0_ref 2.319/2.478; scan_clk1_core 2.414/2.479; scan_clk1_ref 2.056/2.141; scan_clk2_core 2.361/2.517; scan_clk2_host 1.783/1.808; scan_clk2_ref 2.449/2.590; scan_clk3_core 2.428/2.530
+     - 0.150
+     - 0.474 to 0.538
+     - in window
+   * - shift, fast
+     - 0
+     - test_clk 0.515/0.515; scan_clk0_core 1.588/1.663; scan_clk0_host 1.179/1.190; scan_clk0_ref 1.582/1.691; scan_clk1_core 1.644/1.688; scan_clk1_ref 1.395/1.452; scan_clk2_core 1.603/1.712; scan_clk2_host 1.206/1.228; scan_clk2_ref 1.675/1.777; scan_clk3_core 1.645/1.722
+     - 0.127
+     - 0.328 to 0.370
+     - in window
+   * - capture, slow
+     - 5
+     - test_clk 1.199/1.199; scan_clk0_core 3.647/3.822; scan_clk0_host 2.730/2.761; scan_clk0_ref 3.629/3.879; scan_clk1_core 3.775/3.889; scan_clk1_ref 3.235/3.375; scan_clk2_core 3.689/3.919; scan_clk2_host 2.806/2.838; scan_clk2_ref 3.817/4.029; scan_clk3_core 3.809/3.966
+     - 0.184
+     - 0.729 to 0.840
+     - in window
+   * - capture, typ
+     - 0
+     - test_clk 0.765/0.765; scan_clk0_core 2.336/2.446; scan_clk0_host 1.736/1.758; scan_clk0_ref 2.319/2.478; scan_clk1_core 2.414/2.479; scan_clk1_ref 2.056/2.141; scan_clk2_core 2.361/2.517; scan_clk2_host 1.783/1.808; scan_clk2_ref 2.449/2.590; scan_clk3_core 2.428/2.530
+     - 0.150
+     - 0.474 to 0.538
+     - in window
+   * - capture, fast
+     - 0
+     - test_clk 0.515/0.515; scan_clk0_core 1.588/1.663; scan_clk0_host 1.179/1.190; scan_clk0_ref 1.582/1.691; scan_clk1_core 1.644/1.688; scan_clk1_ref 1.395/1.452; scan_clk2_core 1.603/1.712; scan_clk2_host 1.206/1.228; scan_clk2_ref 1.675/1.777; scan_clk3_core 1.645/1.722
+     - 0.127
+     - 0.328 to 0.370
+     - in window
+
 Not done in this run: no stage before the ECO was rebuilt (their inputs were unchanged from signoff-4, which built
 them from an empty folder).
+
+Pending list
+------------
+
+The rows of ``signoff/pending`` after this run, each with its key and reason::
+
+  lupine:mutants  25 of 30 over all modules caught (26 needed), 18 of 20 in control logic (14 needed) on the RTL of commits 7710b89 (signoff-3) and efa4107; this pass added a capture-mode phase to test=resets (TEST_MODE and the test clock at the pins) and a timed write behind a soft reset to test=softreset (the 24-cycle hold); survivors over all modules: 4 (a BIST read enable in a write cycle, a write-through that the next read overwrites before any compare), 13 (a synchronizer stage without reset: its input is the other side's Gray pointer, which the same reset clears, so the stage is cleared on the first clock edge in reset; only the capture-mode reset pulse with the test clock stopped keeps it, until the first pulse, on which the writer is still idle), 17 (the hold-buffer clock gate's scan enable, which acts only with SCAN_EN high, where RTL and netlist differ by the scan chains), 24 (an unreachable record state value), 29 (a BIST fail flag that toggles but is sampled a fixed count after its clear); in control logic: 94 (as 4) and 101 (the BIST memory enable in the collar switch cycles writes zero to address 0); the assertions that state these rules (a_no_write_through, a_fail_sticky, a_check_after_read) fail on such copies in the RTL bench, but the mutants check runs without assertions; a later review of every survivor found no test that stays at the pins: 29 shows only on a miscompare, which needs a fault inside a memory model, and the bench does not reach inside the design
+
+  lupine:routing:top_layer  tool: the check counts the chip's ports, which lie on the bond pads (the kit's Metal2 to TopMetal2 stacks, TopMetal2 on top), as 81 signal nets above Metal5; no signal wire or via is above Metal5, which the own check scripts/checks/signal_layers.py (make check-signal-layers) stands in for
+
+  clock_report  on signoff-5's layout (commit f4821b6) with the sign-off's extracted parasitics, the same tree as signoff-4: the 18 RMII transmit registers at 1.351 to 1.454 ns at slow (window 1.47 to 1.67 ns) and 0.583 to 0.611 ns at fast (at least 0.62 ns), where the pin timing of the RMII outputs passes with hold +0.005 ns at fast; port 2's three receive pad registers 0.606 ns ahead of ref_clk's mean (0.600 allowed); clock-pin slew up to 0.184 ns at slow at the clock buffer of a hold-buffer slot gate of port 4, five pins over 0.150 ns at slow in each mode and none at typical or fast; macro leads (0.729 to 0.840 ns) and REF_CLK and HOST_CLK insertion (2.73 and 2.14 ns at most) are within their windows, and the sign-off's clock-slew check at typical passes; attempts: the stock tree (signoff-2), the tree with edge bands (signoff-3), and the rebuilt tree of cts-2 (signoff-4 and signoff-5), which met all of these on estimated parasitics; what limits it: the tree is built on estimated parasitics, on which every branch meets its window, and the extraction puts the transmit branch 0.02 to 0.12 ns short at slow and five clock nets 4 to 34 ps over at slow; the next tree run needs the transmit branch's delay set from extracted figures
+
+  check_tests  the IR-drop fault that takes out VDD's TopMetal2 straps reads 1.20% on signoff-5's routed grid (1.25% on signoff-3), under the 2% limit, so that planted case does not fail; it stays in, next to the case that also narrows the TopMetal1 straps to an eighth (2.58% on signoff-5, fails as it must) and the case that takes out both top metals, on which the check stops
+
 
 Checks
 ------
