@@ -1,5 +1,5 @@
 signoff-4: full make signoff with the rebuilt clock tree and the extracted ECO
-=============================================================================
+==============================================================================
 
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout of commit d257626, in a work tree of its own
 with an empty build folder, so every stage was rebuilt from synthesis. This is the first full run of the clock tree
