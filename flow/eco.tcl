@@ -91,7 +91,7 @@ proc legalize_new_cells {masters} {
 # TEST-MODE SIZES
 # Found on the setup and recovery paths of the shift and capture modes at slow
 # (eco_endpoints.tcl); where both modes size one cell, the larger size stands.
-set test_sizes [dict create]
+set test_finals [dict create]
 foreach mode {shift capture} {
   set stream [open $::env(LUPINE_ECO_DIR)/sizes_${mode}_slow.txt]
   foreach line [split [read $stream] "\n"] {
@@ -102,25 +102,24 @@ foreach mode {shift capture} {
     if {[dict get $masters $name] ne $original} {
       error "ECO: $name is [dict get $masters $name], the $mode sizes expect $original"
     }
-    if {![dict exists $test_sizes $name] || [eco_drive $final] > [eco_drive [dict get $test_sizes $name]]} {
-      dict set test_sizes $name $final
+    if {![dict exists $test_finals $name] || [eco_drive $final] > [eco_drive [dict get $test_finals $name]]} {
+      dict set test_finals $name $final
     }
   }
   close $stream
 }
-puts "test modes: [dict size $test_sizes] cells to size on setup and recovery paths"
+set test_sizes [lmap {name final} $test_finals {list $name [dict get $masters $name] $final}]
+puts "test modes: [llength $test_sizes] cells to size on setup and recovery paths"
 
 set eco_kind none
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [dict size $test_sizes] == 0} {
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [llength $test_sizes] == 0} {
   puts "nothing to repair, 5_3_fill is taken as it stands"
 } elseif {![info exists ::env(LUPINE_ECO_FULL)] || $::env(LUPINE_ECO_FULL) ne "1"} {
   # TARGETED REPAIR
   # Setup by sizing along the failing paths, then hold by delay cells; only
   # the nets of changed cells are routed again.
   set eco_kind targeted
-  dict for {name final} $test_sizes {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$final] 0]
-  }
+  eco_apply_sizes $test_sizes final
   set setup_slack [worst_slack -max -corner slow]
   if {$setup_slack < 0.0} {
     eco_size_setup $eco_setup_margin 4 50
@@ -191,9 +190,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [dic
   }
   remove_fillers
   global_route -start_incremental
-  dict for {name final} $test_sizes {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$final] 0]
-  }
+  eco_apply_sizes $test_sizes final
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   legalize_new_cells $masters
