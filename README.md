@@ -71,6 +71,10 @@ clock leads and the clock insertion of the own report, with the tree of cts-2 an
 parasitics (signoff-4), and the recovery from `RST_N` in the test modes (signoff-4: -0.512 ns), by ECO sizing on the
 test modes' own paths (commit 5728df2). The tree costs 20 mW more clock power than signoff-3's.
 
+Committed after signoff-5 and not in a full run: f151d07, which has the ECO apply the test-mode sizes through its
+existing sizing helper. Behaviour is unchanged: the 24 sizes apply and undo exactly on signoff-5's filled
+database, but the ECO stage itself was not run again.
+
 ## RTL freeze
 
 The RTL was frozen at commit 8d09ff9, with this outline, which is now a goal of the locked limits:
