@@ -80,7 +80,7 @@ $(STAMPS)/pdn.sum: $(DB)/2_2_scan_replace.odb flow/pdn.tcl $(STAGE_TCL) FORCE
 $(DB)/2_3_pdn.odb: $(STAMPS)/pdn.sum
 	$(call OPENROAD_STAGE,pdn)
 
-$(STAMPS)/global_place.sum: $(DB)/2_3_pdn.odb flow/global_place.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
+$(STAMPS)/global_place.sum: $(DB)/2_3_pdn.odb flow/global_place.tcl flow/reset_tree.tcl flow/queries.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(DB)/3_1_global_place.odb: $(STAMPS)/global_place.sum

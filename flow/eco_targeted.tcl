@@ -51,6 +51,12 @@ proc eco_mend_hold {endpoints hold_margin setup_margin cells {setup_caps {}}} {
       puts [format "hold ECO: %s, slack %.3f ns: a port, left out" $pin $slack]
       continue
     }
+    # Reset trees are dont_touch: a removal miss there is left, not buffered.
+    if {[[sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]] isDoNotTouch]} {
+      lappend left $pin
+      puts [format "hold ECO: %s, slack %.3f ns: on a dont_touch net, left out" $pin $slack]
+      continue
+    }
     set setup [eco_setup_slack $pin]
     if {[dict exists $setup_caps $pin]} {
       set setup [expr {min($setup, [dict get $setup_caps $pin])}]

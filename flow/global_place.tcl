@@ -99,6 +99,29 @@ if {$outside > 0} {
 }
 puts "[llength $ref_registers] REF_CLK registers inside their bands"
 
+# RESET TREES
+# Each reset net is rebuilt as a balanced tree on the final locations
+# (reset_tree.tcl).
+source [file join [file dirname [info script]] queries.tcl]
+source [file join [file dirname [info script]] reset_tree.tcl]
+set reset_levels [dict create]
+set stream [open $report_dir/reset_trees.txt w]
+puts $stream [format "%-56s %6s %12s %10s %12s %10s" root loads "old buffers" "old depth" "new buffers" "new depth"]
+foreach entry [build_reset_trees] {
+  puts $stream [format "%-56s %6d %12d %10d %12d %10d" {*}$entry]
+}
+set masters [dict create]
+dict for {root levels} $reset_levels {
+  foreach cell [concat {*}$levels] {
+    dict incr masters [[$cell getMaster] getName]
+  }
+}
+puts $stream "buffer sizes: $masters"
+close $stream
+set stream [open $report_dir/reset_trees.txt]
+puts [read $stream]
+close $stream
+
 global_connect
 
 estimate_parasitics -placement

@@ -80,7 +80,9 @@ set max_signal_layer Metal5
 set scan_flop sg13g2_sdfrbpq_1
 set plain_flops {sg13g2_dfrbpq_1 sg13g2_dfrbpq_2 sg13g2_dfrbp_1 sg13g2_dfrbp_2}
 set unscanned_flops {^u_core/u_clk_rst/.*phase}   ;# regexp on the instance path
-set fixed_flops {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_dfrbpq_2}   ;# kept from repair
+# The chain check, the shift simulation, the pinout and the area checks know a
+# scan flop by its master, so repair must not size a flop into another one.
+set fixed_flops {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_dfrbpq_2}
 
 # POWER GRID
 set ring_width     10.0
@@ -103,6 +105,12 @@ set tm2_space      5.0         ;# keeps this much space
 # PLACEMENT
 set place_density 0.60
 set case_ports {SCAN_EN TEST_MODE}   ;# held by case analysis in the functional SDC
+
+# Reset trees (reset_tree.tcl), built after global placement
+set reset_fanout 8         ;# Liberty's fanout limit
+set reset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# smallest first
+set reset_slew_target 0.30 ;# ns at the buffer's loads at slow
+set reset_max_depth 5      ;# buffers from root to register, for the reset report
 
 # REF_CLK registers and these units of their port stay in the band along the
 # port's pad edge, up to the macros' halo
@@ -169,6 +177,13 @@ set tx_branch_windows {
   sg13g2_IOPadOut16mA {1.72 1.81 0.72}
 }   ;# slow least and most, fast least, for each output pad
 set clock_trim_tolerance 0.03
+# ECO trim on extracted parasitics (eco_clock.tcl): the transmit registers'
+# slow delay, near the window's low end since output setup at slow falls as
+# it rises; the receive registers' margin inside the port-register spread;
+# the clock-pin slew margin under clock_slew_target
+set eco_tx_target        1.52
+set eco_rx_spread_margin 0.10
+set eco_clock_slew_margin 0.010
 
 # Clock pins ahead of the registers around them
 set clock_neighbour_radius 150.0    ;# um around a data clock gate

@@ -108,6 +108,15 @@ plant "$layout_db" tests/cases/scan_enable_fault.tcl scan_enable_fault
 openroad_run -db "$work/scan_enable_fault.odb" scripts/checks/scan_enable.tcl > "$work/scan_enable_fault.log" 2>&1
 expect "scan enable, one SCE pin moved to the flop's output" FAIL "1 of" "$work/scan_enable_fault.log" $?
 
+# RESET REPORT
+RESET_DB=$layout_db RESET_MODE=shift RESET_CORNER=slow RESET_REPORT=$work/reset_clean.txt \
+  openroad_run scripts/reset_report.tcl > "$work/reset_clean.log" 2>&1
+expect "reset report, shift at slow" PASS "deepest" "$work/reset_clean.log" $?
+plant "$layout_db" tests/cases/reset_chain_fault.tcl reset_chain
+RESET_DB=$work/reset_chain.odb RESET_MODE=shift RESET_CORNER=slow RESET_REPORT=$work/reset_chain.txt \
+  openroad_run scripts/reset_report.tcl > "$work/reset_chain.log" 2>&1
+expect "reset report, six leaf buffers of one tree chained" FAIL "of 5, worst" "$work/reset_chain.log" $?
+
 # SIGNAL LAYERS
 # Only on a routed database: the placed one has no signal wires.
 if [ -n "${ROUTED_DB:-}" ] && [ -f "$ROUTED_DB" ]; then
