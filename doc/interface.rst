@@ -522,9 +522,13 @@ Memory BIST
 A rising edge of ``BIST_START`` (at least two core cycles high, after synchronization) starts March C- on all
 twelve memories at once. ``BIST_DONE`` and ``BIST_FAIL`` are low while it runs; at the end ``BIST_DONE`` rises and
 ``BIST_FAIL`` shows whether any memory failed. ``BIST_STATUS`` holds a flag per memory; the flags read 0 while BIST
-runs. A run takes 5,136 core cycles (about 43 us) and leaves every memory word at 0. A ``BIST_START`` that is already
-high when ``RST_N`` is released counts as a rising edge. A ``BIST_START`` edge while
-BIST runs is ignored, and ``RST_N`` stops it. BIST runs at 120 MHz in functional mode.
+runs. A run leaves every memory word at 0.
+
+A run takes 5,138 core cycles (about 43 us), counted from the first ``CORE_CLK`` rising edge that samples
+``BIST_START`` high to the ``CORE_CLK`` edge on which ``BIST_DONE`` rises. Two of them pass in the synchronizer. A
+``BIST_START`` that is already high when ``RST_N`` is released counts as a rising edge, and is first sampled on the
+third ``CORE_CLK`` edge after ``RST_N`` rises. A ``BIST_START`` edge while BIST runs is ignored, and ``RST_N`` stops
+it. BIST runs at 120 MHz in functional mode.
 
 Test modes
 ----------

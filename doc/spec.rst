@@ -9,8 +9,8 @@ its core at 120 MHz.
 
 Everything visible at the pins (signals, frame and packet formats, registers, resets and the outcome when requests
 meet) is given in the interface specification. This document describes the structure behind the pins and derives
-its main sizes and margins. The design is in progress. No synthesis or layout has run yet, so every figure below
-comes from the kit's Liberty tables and is marked where it is an estimate.
+its main sizes and margins. Figures derived from the kit's Liberty tables are marked as estimates, and measured
+figures name the run that made them.
 
 Clocks and modes
 ----------------
@@ -465,7 +465,7 @@ Each figure below comes from the kit's Liberty tables, interpolated at the state
 (1.08 V, 125 C) and the fast corner (1.32 V, -40 C, the SRAM's -55 C view). Late paths are derated by 1.05 and early
 paths by 0.95. We assume a clock slew of 0.15 ns (slow) and 0.08 ns (fast) at register clock pins, a data slew of
 0.10 and 0.05 ns, and the board driver ``sg13g2_buf_4``, which gives a pad input slew of 0.36 and 0.15 ns. Cell
-count, area, power and IR drop are estimates until trial synthesis and placement replace them.
+count and area are given both as first estimated and as measured in signoff-5. Power and IR drop below are estimates.
 
 The figures are computed by ``scripts/budgets/budgets.py`` (run it from its folder with ``PDK_ROOT`` set), which
 reads the Liberty files and prints every table of this section.
@@ -720,15 +720,15 @@ Single-port memories are therefore enough. A drain burst of four writes delays a
 cycles, which the 8-word ``host_out`` FIFO absorbs. One hold slot also keeps up, because the next segment's
 first word arrives 38 core cycles after a release and the drain needs four.
 
-Cell count and hold-buffer share (estimate)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Cell count and hold-buffer share
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We count flip-flops per unit from the data widths and assume 2.9 other cells of 10.9 um2 (six sites) per flip-flop
-outside the hold buffers. Every flip-flop is ``sg13g2_sdfrbpq_1`` at 63.504 um2 in the kit. A hold slot is three
-32-bit word registers loaded through one ``sg13g2_lgcp_1`` each, with the drain taken from the oldest word, plus four
-control flops per slot and six per buffer.
+First estimate. We counted flip-flops per unit from the data widths and assumed 2.9 other cells of 10.9 um2 (six
+sites) per flip-flop outside the hold buffers. Every flip-flop was taken as ``sg13g2_sdfrbpq_1`` at 63.504 um2 in the
+kit. A hold slot was three 32-bit word registers loaded through one ``sg13g2_lgcp_1`` each, with the drain taken from
+the oldest word, plus four control flops per slot and six per buffer.
 
-.. list-table:: Flip-flops per unit (estimate)
+.. list-table:: Flip-flops per unit (first estimate)
    :header-rows: 1
 
    * - Unit
@@ -765,7 +765,7 @@ control flops per slot and six per buffer.
      -
      - 7,290
 
-.. list-table:: Hold-buffer share of standard-cell area (estimate)
+.. list-table:: Hold-buffer share of standard-cell area (first estimate)
    :header-rows: 1
 
    * - ``HOLD_SEGMENTS``
@@ -805,11 +805,185 @@ control flops per slot and six per buffer.
      - 26.1%
 
 Only one slot per port stays under the 8% limit, and only with gated word registers. Word registers loaded through
-an enable mux (``sg13g2_mux2_1`` on every flop) and a full drain mux would put one slot at 8.4%. We therefore plan
-``HOLD_SEGMENTS`` = 1 with gated word registers, to be confirmed by trial synthesis. The estimate of about 29,500 cells
-lies below the planned 33,000. The planned size will be corrected to the synthesized count, never padded.
+an enable mux (``sg13g2_mux2_1`` on every flop) and a full drain mux would put one slot at 8.4%. We therefore chose
+``HOLD_SEGMENTS`` = 1 with gated word registers. The first estimate of about 29,500 cells lay below the planned
+33,000.
 
-Whole units are too coarse to balance the scan groups on this estimate, so the groups are assigned from placed
+Measured size. The synthesized netlist of signoff-5 (commit f4821b6) has 54,903 cells and 10,049 flip-flops. The
+planned size is therefore this count, not 33,000, and nothing was added to reach it. Every area below leaves out fill,
+decap and taps and counts each flip-flop at the scan flop's 63.504 um2, as the first estimate did, so the scan
+multiplexer inside the scan flop is not a difference. The hold-buffer share at synthesis and in the final layout
+comes from the project's hold-share check.
+
+.. list-table:: Size by stage (signoff-5)
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Flip-flops
+     - Standard cells (um2)
+     - Hold buffers (um2)
+     - Hold-buffer share
+   * - First estimate, one hold slot
+     - 29,500
+     - 7,926
+     - 740,000
+     - 47,000
+     - 6.3%
+   * - Synthesis
+     - 54,903
+     - 10,049
+     - 1,060,577
+     - 57,143
+     - 5.39%
+   * - Floorplan, synthesis buffers removed
+     - 50,823
+     - 10,049
+     - 1,016,804
+     - 56,566
+     - 5.56%
+   * - Detailed placement
+     - 59,406
+     - 10,049
+     - 1,082,584
+     - 57,103
+     - 5.27%
+   * - Final, after the ECO
+     - 65,478
+     - 10,047 scan flops
+     - 1,250,417
+     - 58,279
+     - 4.66%
+
+The sign-off counts 54,903 cells in the synthesized netlist. The hold-share check counts its standard cells only
+(54,822), and the synthesis area in the table is theirs. The final flip-flop count is that of the scan-enable check,
+which leaves out the two flops of the phase counter. The flow reports no size by unit after placement, so the table
+below ends there. Its synthesis column is counted by the floorplan stage, after it has removed the synthesis
+buffers.
+
+.. list-table:: Size by unit (signoff-5) against the first estimate
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops, first estimate
+     - Flip-flops
+     - Cells after synthesis
+     - Cells placed
+     - Area placed (um2)
+   * - ``rmii_rx``
+     - 282
+     - 288
+     - 972
+     - 1,007
+     - 25,412
+   * - ``rmii_tx``
+     - 294
+     - 72
+     - 882
+     - 901
+     - 11,362
+   * - receive and transmit ``cdc_fifo``
+     - 1,920
+     - 1,896
+     - 9,228
+     - 10,507
+     - 204,890
+   * - ``seg_decoder``
+     - 726
+     - 660
+     - 7,985
+     - 8,306
+     - 118,664
+   * - ``hold_buffer``
+     - 636
+     - 798
+     - 1,512
+     - 1,586
+     - 57,103
+   * - ``sample_writer``
+     - 618
+     - 468
+     - 3,174
+     - 3,267
+     - 54,920
+   * - ``sram_512x32`` (two per port)
+     - 420
+     - 1,356
+     - 3,048
+     - 3,230
+     - 103,383
+   * - ``cfg_regs``
+     - 1,542
+     - 2,496
+     - 12,403
+     - 13,416
+     - 248,036
+   * - ``frame_encoder``
+     - 602
+     - 1,115
+     - 7,209
+     - 7,931
+     - 134,082
+   * - ``host_in``, ``host_out``
+     - 840
+     - 819
+     - 4,066
+     - 4,597
+     - 84,357
+   * - ``mbist``, ``clk_rst_ctrl``
+     - 46
+     - 81
+     - 344
+     - 364
+     - 7,952
+   * - core glue, chip top and flow buffers
+     -
+     -
+     -
+     - 4,294
+     - 32,423
+   * - Total
+     - 7,926
+     - 10,049
+     - 50,823
+     - 59,406
+     - 1,082,584
+
+Flip-flops. The design has 2,123 more than first estimated. The large differences per unit are these:
+
+- ``cfg_regs`` (+954). The write, read-request and read registers of the banks, added under Registers on long
+  paths, take 512. The other 1,984 are mostly the sixty 16-bit counters (960) and both MAC addresses of every port
+  (576), where the first estimate allowed 247 per port and 60 shared.
+- ``sram_512x32`` (+936). Every collar registers the BIST bus that ``mbist`` broadcasts (address, write data,
+  expected data and five controls, 78 flops) beside its macro, so a wrapper holds 113 flops instead of 35.
+- ``frame_encoder`` (+513). The six contexts take 96 flops each instead of 87. The shared part takes 539 instead of
+  80: the buffer-access registers of each gate-command buffer (258) and the header registers with their port select
+  (118), both from the long-path change, and the registers of stages S1 to S6.
+- ``hold_buffer`` (+162). The segment's fourth word waits for the drain in a gated 32-bit register of its own, and
+  the control takes 5 flops instead of 10, so a port holds 133.
+- ``rmii_tx`` (-222). There is no shift register. The serializer selects each di-bit from the word at the transmit
+  FIFO's read port and pops the word with its last di-bit, so 12 flops per port remain.
+- ``sample_writer`` (-150). A port needs 78: three 9-bit addresses, three 10-bit counts, the segment count, the
+  record state and 11 status and event bits.
+
+Cells. After synthesis the design has 1.9 times the first estimate's cells. At the floorplan stage there are 4.1
+other cells per flip-flop of 9.3 um2 on average, where the first estimate assumed 2.9 of 10.9 um2. The logic is
+densest where a 32-bit word passes a CRC in one cycle, with 11 other cells per flip-flop in ``seg_decoder`` (CRC-16
+and CRC-32) and 5.5 in ``frame_encoder`` (CRC-16, CRC-32 and the selects over six contexts). ``rmii_tx`` has 11 per
+flip-flop as well, because its di-bit select replaces the shift register. The other counts follow from the flow:
+
+- The synthesized netlist holds the synthesis buffers, 4,836 of which the floorplan stage removes.
+- Placement repairs slew, capacitance and fanout again. Global placement inserts 6,573 and 163 buffers and
+  detailed placement 1,834 on 17 nets. The placement report puts 4,294 of the placed cells outside the units.
+- After detailed placement, scan stitching adds 24 lockup latches and 199 scan buffers. The clock-tree builder
+  creates 1,950 clock buffers. Hold repair inserts 686 delay cells after the clock tree, 33 at global routing and
+  84 in the ECO. Global routing adds 434 repair buffers and 282 antenna diodes, and the ECO 3 more diodes.
+
+Hold-buffer share. The hold buffers take 57,143 um2 at synthesis, 22% above the first estimate, mainly because of
+the fourth-word register. Their share is still lower, 5.39% at synthesis and 4.66% in the final layout, since the rest
+of the standard cells grew more. One slot per port stays under the 8% limit.
+
+Whole units are too coarse to balance the scan groups on the first estimate, so the groups are assigned from placed
 counts (see Clocking).
 
 Die, core and utilization
@@ -841,9 +1015,10 @@ Some of the kit's supply pads break its rules where they abut another pad, so an
 supply pad and its neighbour. The west edge has the most such places, eight between pads and two at the corners,
 and 20 um covers a 2 um filler (``sg13g2_Filler400``) at each.
 
-The core is 3.80 mm2. The twelve macros take 0.957 mm2 and the standard cells about 0.740 mm2 (one hold slot), so
-the utilization is about 45%. At 52% the core would be only 1,806 um square, so the pad ring sets the core size.
-The figure is fixed at RTL freeze from the synthesized area.
+The core is 3.80 mm2. The twelve macros take 0.957 mm2. With the first estimate of 0.740 mm2 of standard cells
+(one hold slot) the utilization was about 45%. In signoff-5 the standard cells take 1.017 mm2 at the floorplan and
+1.250 mm2 in the final layout, so the utilization is 51.99% at the start and 58.15% at the end. A core at 52% would
+be 1,948 um square, so the pad ring, which leaves 1,950 um, still sets the core size.
 
 Static IR drop (estimate)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

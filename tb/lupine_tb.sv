@@ -1184,20 +1184,38 @@ module lupine_tb;
   endtask
 
   // TEST: BIST
+  localparam longint BIST_CYCLES = 5_138;  // first CORE_CLK edge that samples BIST_START to the edge raising BIST_DONE
+
   task automatic run_bist(int extra_edge_pct, bit cut_by_reset, bit from_reset, output longint duration);
     bit streaming [PORTS];
     longint t_start;
     longint t_done;
     longint give_up;
+    longint phase_ps;
+    longint release_ps;
+    longint sample_edge_ps;
     read_request request;
     duration = 0;
+
+    // The start is kept at least 500 ps clear of CORE_CLK edges, so the first
+    // edge that samples BIST_START high is known: the next edge after its rise,
+    // or the third after RST_N rises when BIST_START is high at the release.
     if (from_reset) begin
       BIST_START = 1;
       wait_ns(50);
-      pulse_reset(rand_range(0, 19_999), 100_000);
+      @(posedge REF_CLK);
+      phase_ps = rand_range(0, 19_999);
+      release_ps = ref_edge_ps + REF_PERIOD_PS + phase_ps + 100_000;
+      if (rst_release_edge(release_ps) < 0) begin
+        phase_ps += phase_ps < 1_000 ? 1_000 : -1_000;
+        release_ps = ref_edge_ps + REF_PERIOD_PS + phase_ps + 100_000;
+      end
+      sample_edge_ps = rst_release_edge(release_ps);
+      pulse_reset(phase_ps, 100_000);
     end else begin
       @(posedge CORE_CLK);
-      #(rand_range(0, 8000) / 1000.0);
+      #(rand_range(500, int'(core_period_ps) - 500) / 1000.0);
+      sample_edge_ps = core_edge_ps + core_period_ps;
     end
     t_start = now_ps;
     BIST_START = 1;
@@ -1261,13 +1279,15 @@ module lupine_tb;
     fork check_ready_edge(bist_done_edge_ps + core_period_ps, "BIST_DONE"); join_none
     release_frames(bist_done_edge_ps + core_period_ps);
     for (int p = 0; p < PORTS; p++) rx_stream[p] = streaming[p];
-    if (duration < 5136 * core_period_ps || duration > 5150 * core_period_ps) begin
-      `LUPINE_FAIL(("BENCH FAIL BIST took %0d core cycles from BIST_START, a run is 5,136", duration / core_period_ps))
+    if (bist_done_edge_ps - sample_edge_ps != BIST_CYCLES * core_period_ps) begin
+      `LUPINE_FAIL(("BENCH FAIL BIST_DONE rose %0d core cycles after the first edge that sampled BIST_START, not %0d",
+        (bist_done_edge_ps - sample_edge_ps) / core_period_ps, BIST_CYCLES))
     end
     if (BIST_FAIL !== 1'b0) begin
       `LUPINE_FAIL(("BENCH FAIL BIST_FAIL %b at BIST_DONE", BIST_FAIL))
     end
-    $display("  BIST from %0.3f us took %0.3f us", t_start / 1.0e6, duration / 1.0e6);
+    $display("  BIST from %0.3f us took %0.3f us, BIST_DONE %0d core cycles after the first edge that sampled BIST_START",
+      t_start / 1.0e6, duration / 1.0e6, (bist_done_edge_ps - sample_edge_ps) / core_period_ps);
     wait_answer(request, 10_000_000);
   endtask
 

@@ -5,8 +5,7 @@ module bist_tb;
 
   localparam real CORE_PERIOD = 8.333;   // 120 MHz
   localparam real PORT_PERIOD = 20.0;    // REF_CLK and HOST_CLK, 50 MHz
-  localparam int  RUN_MIN = 5136;        // core cycles from BIST_START to BIST_DONE
-  localparam int  RUN_MAX = 5150;
+  localparam int  RUN_CYCLES = 5138;     // first CORE_CLK edge that samples BIST_START to the edge raising BIST_DONE
   localparam int  GIVE_UP = 8000;
 
   localparam int WORDS = 512;
@@ -124,7 +123,8 @@ module bist_tb;
     end
 
     // START
-    // BIST_START is held for 100 ns, longer than the two synchronizer cycles.
+    // BIST_START rises over 2 ns ahead of a CORE_CLK edge, the first to sample
+    // it, and is held for 100 ns, longer than the two synchronizer cycles.
     #1.7;
     bist_start = 1'b1;
     fork
@@ -135,11 +135,15 @@ module bist_tb;
     join_none
 
     // RUN
+    // Outputs are judged at the falling edge, so cycles ends as the number of
+    // the rising edge that raised BIST_DONE, counted from the sampling edge.
     // host_in is held in reset while BIST runs, so HOST_IN_READY stays low.
+    @(posedge core_clk);
     cycles = 0;
     while (bist_done !== 1'b1 && cycles < GIVE_UP) begin
       @(posedge core_clk);
       cycles++;
+      @(negedge core_clk);
       if (bist_fail !== 1'b0) begin
         failed = 1;
       end
@@ -147,16 +151,16 @@ module bist_tb;
         finish($sformatf("BIST FAIL HOST_IN_READY %b in core cycle %0d of BIST", host_in_ready, cycles));
       end
     end
-    #1;
     if (bist_done !== 1'b1) begin
       finish($sformatf("BIST FAIL BIST_DONE did not rise within %0d core cycles", GIVE_UP));
     end
-    $display("BIST_DONE rose %0d core cycles after BIST_START, BIST_FAIL %b", cycles, bist_fail);
+    $display("BIST_DONE rose %0d core cycles after the first edge that sampled BIST_START, BIST_FAIL %b", cycles,
+      bist_fail);
     if (failed || bist_fail !== 1'b0) begin
       finish("BIST FAIL BIST_FAIL was high");
     end
-    if (cycles < RUN_MIN || cycles > RUN_MAX) begin
-      finish($sformatf("BIST FAIL the run took %0d core cycles, outside %0d to %0d", cycles, RUN_MIN, RUN_MAX));
+    if (cycles != RUN_CYCLES) begin
+      finish($sformatf("BIST FAIL the run took %0d core cycles, not %0d", cycles, RUN_CYCLES));
     end
 
     // Both flags hold until the next start or reset, and host_in leaves reset.
