@@ -60,24 +60,6 @@ proc reconnected {} {
   }
 }
 
-# Latest or earliest rising clock arrival at a pin in one corner, ns.
-proc clock_arrival {pin scene min_max} {
-  set vertex [lindex [$pin vertices] 0]
-  set best ""
-  set iterator [$vertex path_iterator rise $min_max]
-  while {[$iterator has_next]} {
-    set path [$iterator next]
-    if {[regexp "^\[0-9\]+ $scene " [$path tag]]} {
-      set value [expr {[$path arrival] * 1e9}]
-      if {$best eq "" || ($min_max eq "max" && $value > $best) || ($min_max eq "min" && $value < $best)} {
-        set best $value
-      }
-    }
-  }
-  $iterator finish
-  return $best
-}
-
 # ROUTES AROUND THE MACROS
 # A hand-built branch runs along one of a few paths with up to three legs:
 # the two L-shapes, and a leg through each channel between the macros. The

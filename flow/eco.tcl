@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] queries.tcl]
 
 load_stage $db_dir/5_3_fill.odb
 set block [ord::get_db_block]
@@ -15,6 +16,20 @@ if {$clock_tree_built} {
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LUPINE_ECO_DIR)/lupine_chip_$corner.spef
 }
+
+# CLOCK WINDOWS ON EXTRACTED PARASITICS (eco_clock.tcl)
+source [file join [file dirname [info script]] eco_clock.tcl]
+set clock_plan [dict create]
+if {$clock_tree_built} {
+  lassign [eco_clock_plan] clock_plan clock_leaves rx_least clock_window
+}
+set clock_stream [open $report_dir/eco_clock.txt w]
+puts $clock_stream "before the ECO, on the extracted parasitics of 5_3_fill: [dict size $clock_plan] items"
+dict for {key values} $clock_plan {
+  puts $clock_stream "  $key: $values"
+}
+close $clock_stream
+puts "clock trim: [dict size $clock_plan] items: [dict keys $clock_plan]"
 
 # SLACK BEFORE
 # Hold is judged at both corners: the SRAM inputs bind at the slow one.
@@ -69,6 +84,24 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Clock trim inside the router's incremental window; returns the nets whose
+# wires must go
+proc eco_clock_changes {plan} {
+  global clock_leaves rx_least clock_window report_dir
+  if {[dict size $plan] == 0} {
+    return {}
+  }
+  lassign [eco_clock_trim $plan $clock_leaves $rx_least $clock_window] lines nets
+  set stream [open $report_dir/eco_clock.txt a]
+  puts $stream "changes, with the nets at added cells estimated from placement:"
+  foreach line $lines {
+    puts $stream "  $line"
+    puts "clock trim: $line"
+  }
+  close $stream
+  return $nets
+}
+
 # Cells that were there before stay where they are, so that only new and
 # resized cells move in legalization.
 proc legalize_new_cells {masters} {
@@ -112,7 +145,8 @@ set test_sizes [lmap {name final} $test_finals {list $name [dict get $masters $n
 puts "test modes: [llength $test_sizes] cells to size on setup and recovery paths"
 
 set eco_kind none
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [llength $test_sizes] == 0} {
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [llength $test_sizes] == 0
+    && [dict size $clock_plan] == 0} {
   puts "nothing to repair, 5_3_fill is taken as it stands"
 } elseif {![info exists ::env(LUPINE_ECO_FULL)] || $::env(LUPINE_ECO_FULL) ne "1"} {
   # TARGETED REPAIR
@@ -138,6 +172,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   eco_apply_sizes $sizes original
   remove_fillers
   global_route -start_incremental
+  set clock_nets [eco_clock_changes $clock_plan]
   set touched [eco_apply_sizes $sizes final]
   # Func endpoints and those of the test modes, each at its worst slack
   set worst [dict create]
@@ -161,8 +196,17 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   puts "hold ECO: [llength $endpoints] endpoints below $eco_hold_margin ns in the func and test modes"
   lassign [eco_mend_hold $endpoints $eco_hold_margin $eco_setup_margin $eco_delay_cells $setup_caps] mended hold_nets left
   puts "hold ECO: $mended endpoints mended with $::eco_buffers cells, [llength $left] left: $left"
+  # Setup once more, since the clock trim and the delay cells came after the
+  # first sizing
+  set late_sizes {}
+  if {[worst_slack -max -corner slow] < 0.0} {
+    set late_sizes [eco_size_setup $eco_setup_margin 4 50]
+    puts [format "setup ECO after the trim: %d cells sized, worst setup %.3f ns at slow" \
+      [llength $late_sizes] [worst_slack -max -corner slow]]
+  }
+  set late_nets [eco_apply_sizes $late_sizes final]
   legalize_new_cells $masters
-  foreach name [lsort -unique [concat $touched $hold_nets]] {
+  foreach name [lsort -unique [concat $touched $hold_nets $clock_nets $late_nets]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "ECO: no net $name in the database"
@@ -190,6 +234,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   }
   remove_fillers
   global_route -start_incremental
+  eco_clock_changes $clock_plan
   eco_apply_sizes $test_sizes final
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin

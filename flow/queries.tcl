@@ -1,3 +1,21 @@
+# Latest or earliest rising clock arrival at a pin in one corner, ns.
+proc clock_arrival {pin scene min_max} {
+  set vertex [lindex [$pin vertices] 0]
+  set best ""
+  set iterator [$vertex path_iterator rise $min_max]
+  while {[$iterator has_next]} {
+    set path [$iterator next]
+    if {[regexp "^\[0-9\]+ $scene " [$path tag]]} {
+      set value [expr {[$path arrival] * 1e9}]
+      if {$best eq "" || ($min_max eq "max" && $value > $best) || ($min_max eq "min" && $value < $best)} {
+        set best $value
+      }
+    }
+  }
+  $iterator finish
+  return $best
+}
+
 # PIN LOCATION
 proc pin_point {iterm} {
   set box [$iterm getBBox]

@@ -184,6 +184,7 @@ set clock_trim_tolerance 0.03
 set eco_tx_target        1.52
 set eco_rx_spread_margin 0.10
 set eco_clock_slew_margin 0.010
+set eco_trim_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Clock pins ahead of the registers around them
 set clock_neighbour_radius 150.0    ;# um around a data clock gate

@@ -57,7 +57,7 @@ $(ECO_TEST_LISTS): $(DB)/5_3_fill.odb $(ECO_DIR)/lupine_chip_slow.spef $(ECO_DIR
 
 $(STAMPS)/eco.sum: $(DB)/5_3_fill.odb $(ECO_DIR)/lupine_chip_slow.spef $(ECO_DIR)/lupine_chip_fast.spef \
     $(ECO_TEST_LISTS) \
-    flow/eco.tcl flow/eco_targeted.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
+    flow/eco.tcl flow/eco_targeted.tcl flow/eco_clock.tcl flow/queries.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
 	@STAMP_SETTINGS="$(LUPINE_CLOCK_TREE)" flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(DB)/6_1_eco.odb: $(STAMPS)/eco.sum

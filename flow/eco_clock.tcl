@@ -1,0 +1,392 @@
+# CLOCK TRIM ON EXTRACTED PARASITICS
+# Sourced by eco.tcl, with queries.tcl. The clock tree is built and trimmed on
+# estimated parasitics; the extraction of the routed layout moves the RMII pad
+# register branch and a few clock nets away from what the tree was built to
+# (signoff-5: the transmit branch 0.02 to 0.12 ns short at slow, five clock
+# pins up to 34 ps over the slew target). Here, on the extracted database:
+# - each transmit leaf whose registers lie below eco_tx_target less
+#   clock_trim_tolerance (bare delays from the REF_CLK p2c pin at slow), or
+#   below the fast corner's least delay of its pad window, gets a
+#   delay cell in front of it and the leaf size that comes closest to the
+#   target while keeping that least delay at fast;
+# - each receive leaf whose registers are further than the port-register
+#   spread less eco_rx_spread_margin ahead of ref_clk's mean arrival at slow
+#   (with the constraints' derates, as the clock report measures) gets delay
+#   the same way;
+# - each clock net with a pin over clock_slew_target less eco_clock_slew_margin
+#   at slow gets a larger driver where the driver is a buffer, else smaller
+#   buffers among its loads.
+# No other branch is touched. A resized cell keeps the extracted parasitics of
+# its nets; the two nets at an added delay cell are estimated from placement.
+# Every leaf size and change must keep the slew at its loads within target.
+#
+# eco_clock_plan measures and returns what is missing; eco_clock_trim changes
+# the cells and returns the names of the nets whose wires must go.
+
+proc eco_output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eco_iterm_pin {iterm} {
+  return [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+proc eco_estimate_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      est::estimate_parasitic_net [get_nets -of_objects [eco_iterm_pin $iterm]]
+    }
+  }
+}
+
+# The tree's own cells are FIRM, which legalization would not move once
+# their size has changed.
+proc eco_swap {inst master} {
+  if {[[$inst getMaster] getName] ne $master} {
+    replace_cell [get_cells [string map {\\ ""} [$inst getName]]] [lindex [get_lib_cells */$master] 0]
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Leaves of the pad register branch: kind (tx or rx) and port -> leaf instance,
+# with the register clock pins it drives.
+proc eco_branch_leaves {} {
+  global block tx_registers rx_registers
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach {kind pattern} [list tx $tx_registers rx $rx_registers] {
+      if {![regexp $pattern $name -> port]} {
+        continue
+      }
+      set clock [$inst findITerm CLK]
+      set driver [[$clock getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "ECO clock trim: no driver on the clock of $name"
+      }
+      set leaf [$driver getInst]
+      set pins {}
+      if {[dict exists $leaves "$kind $port"]} {
+        if {[dict get $leaves "$kind $port" leaf] ne $leaf} {
+          error "ECO clock trim: the $kind registers of port $port have more than one leaf"
+        }
+        set pins [dict get $leaves "$kind $port" pins]
+      }
+      dict set leaves "$kind $port" [dict create leaf $leaf pins [concat $pins [get_pins $name/CLK]]]
+    }
+  }
+  foreach kind {tx rx} {
+    for {set port 0} {$port < 6} {incr port} {
+      if {![dict exists $leaves "$kind $port"] || [llength [dict get $leaves "$kind $port" pins]] != 3} {
+        error "ECO clock trim: port $port does not have three $kind registers on one leaf"
+      }
+    }
+  }
+  return $leaves
+}
+
+# Bare (tx) delays from the REF_CLK p2c pin: {slow_most fast_least}
+proc eco_tx_delays {pins} {
+  sta::find_timing
+  set start_slow [clock_arrival $::eco_ref_pin slow max]
+  set start_fast [clock_arrival $::eco_ref_pin fast min]
+  set slow [tcl::mathfunc::max {*}[lmap pin $pins {expr {[clock_arrival $pin slow max] - $start_slow}}]]
+  set fast [tcl::mathfunc::min {*}[lmap pin $pins {expr {[clock_arrival $pin fast min] - $start_fast}}]]
+  return [list $slow $fast]
+}
+
+# The earliest arrival of the pins at slow, with derates, from the clock's edge
+proc eco_rx_arrival {pins} {
+  sta::find_timing
+  return [tcl::mathfunc::min {*}[lmap pin $pins {clock_arrival $pin slow max}]]
+}
+
+proc eco_ref_mean {} {
+  sta::find_timing
+  set values {}
+  foreach pin [all_registers -clock [get_clocks ref_clk] -clock_pins] {
+    set arrival [clock_arrival $pin slow max]
+    if {$arrival ne ""} {
+      lappend values $arrival
+    }
+  }
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+# Clock nets with a pin over the slew target at slow: net name -> worst slew
+proc eco_slew_nets {} {
+  global clock_slew_target eco_clock_slew_margin
+  sta::find_timing
+  set nets [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    # Nets driven by input pads are held by the constraints, not by the tree.
+    if {$driver eq "NULL" || [string match $::io_pad_pattern [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [get_property [eco_iterm_pin $iterm] slew_max]
+      if {$slew > $clock_slew_target - $eco_clock_slew_margin} {
+        if {![dict exists $nets [$net getName]] || $slew > [dict get $nets [$net getName]]} {
+          dict set nets [$net getName] $slew
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc eco_net_slew {net} {
+  sta::find_timing
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [eco_iterm_pin $iterm] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# Figures before any change, for the report and the ECO's decision
+proc eco_clock_plan {} {
+  global tx_branch_windows eco_tx_target clock_trim_tolerance port_spread_pct port_spread_ns eco_rx_spread_margin
+  global block clock_trees io_pad_pattern
+  set leaves [eco_branch_leaves]
+  set ::eco_ref_pin [get_pins u_pad_[lindex [dict get $clock_trees ref] 0]/p2c]
+  set pad_master ""
+  foreach inst [$block getInsts] {
+    if {[string match $io_pad_pattern [[$inst getMaster] getName]] && [regexp {^u_pad_RMII[0-9]_TX} [$inst getName]]} {
+      set pad_master [[$inst getMaster] getName]
+    }
+  }
+  lassign [dict get $tx_branch_windows $pad_master] low high fast_low
+  set plan [dict create]
+  unset_timing_derate
+  foreach port {0 1 2 3 4 5} {
+    lassign [eco_tx_delays [dict get $leaves "tx $port" pins]] slow fast
+    if {$slow < $eco_tx_target - $clock_trim_tolerance || $fast < $fast_low} {
+      dict set plan "tx $port" [list $slow $fast]
+    }
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set mean [eco_ref_mean]
+  set allowed [expr {max($port_spread_pct / 100.0 * [get_property [get_clocks ref_clk] period], $port_spread_ns)}]
+  set rx_least [expr {$mean - $allowed + $eco_rx_spread_margin}]
+  foreach port {0 1 2 3 4 5} {
+    set arrival [eco_rx_arrival [dict get $leaves "rx $port" pins]]
+    if {$arrival < $rx_least} {
+      dict set plan "rx $port" [list $arrival $rx_least]
+    }
+  }
+  dict for {name slew} [eco_slew_nets] {
+    dict set plan [list slew $name] $slew
+  }
+  return [list $plan $leaves $rx_least [list $low $high $fast_low]]
+}
+
+# Tries a delay cell in front of a leaf (or none) with each leaf size; keeps
+# the pair whose measure comes closest to zero. measure returns what is still
+# missing (ns, positive when short) and accept whether a pair is allowed.
+proc eco_trim_leaf {leaf prefix measure accept} {
+  global eco_trim_cells clock_leaf_sizes
+  set original [[$leaf getMaster] getName]
+  set input [$leaf findITerm A]
+  set cell [sta::sta_to_db_inst [insert_buffer -load_pins [eco_iterm_pin $input] \
+    -buffer_cell [lindex [get_lib_cells */[lindex $eco_trim_cells 0]] 0] -location [pin_point $input] \
+    -buffer_name ${prefix}_eco_trim -net_name ${prefix}_eco_trim]]
+  eco_estimate_inst $cell
+  set limit [expr {$::clock_slew_target - $::eco_clock_slew_margin}]
+  set best ""
+  # A size change drops the estimate of the delay cell's two nets, so they
+  # are estimated again before every measurement.
+  foreach delay_cell $eco_trim_cells {
+    eco_swap $cell $delay_cell
+    foreach size $clock_leaf_sizes {
+      eco_swap $leaf $size
+      eco_estimate_inst $cell
+      set missing [{*}$measure]
+      if {![{*}$accept] || [eco_net_slew [[$leaf findITerm X] getNet]] > $limit
+          || [eco_net_slew [[$cell findITerm X] getNet]] > $limit} {
+        continue
+      }
+      if {$best eq "" || abs($missing) < [lindex $best 2]} {
+        set best [list $delay_cell $size [expr {abs($missing)}]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "ECO clock trim: no delay cell and size fit at [$leaf getName]"
+  }
+  lassign $best delay_cell size
+  eco_swap $cell $delay_cell
+  eco_swap $leaf $size
+  eco_estimate_inst $cell
+  return [list $cell $delay_cell $size [{*}$measure]]
+}
+
+set eco_repeaters 0
+
+# Makes the changes; returns {report_lines net_names}
+proc eco_clock_trim {plan leaves rx_least window} {
+  global eco_tx_target block
+  lassign $window low high fast_low
+  set lines {}
+  set nets {}
+  unset_timing_derate
+  dict for {key values} $plan {
+    lassign $key kind port
+    if {$kind ne "tx"} {
+      continue
+    }
+    set leaf [dict get $leaves $key leaf]
+    set pins [dict get $leaves $key pins]
+    lassign $values slow fast
+    lassign [eco_trim_leaf $leaf ref_tx_port$port \
+      [list apply {{pins target} {expr {$target - [lindex [eco_tx_delays $pins] 0]}}} $pins $eco_tx_target] \
+      [list apply {{pins fast_low} {expr {[lindex [eco_tx_delays $pins] 1] >= $fast_low}}} $pins $fast_low]] \
+      cell delay_cell size missing
+    lassign [eco_tx_delays $pins] new_slow new_fast
+    lappend lines [format "transmit port %d: %.3f ns slow, %.3f ns fast -> %s and leaf %s: %.3f ns slow, %.3f ns fast" \
+      $port $slow $fast $delay_cell $size $new_slow $new_fast]
+    lappend nets [[[$cell findITerm A] getNet] getName] [[[$cell findITerm X] getNet] getName] \
+      [[[$leaf findITerm X] getNet] getName]
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
+  dict for {key values} $plan {
+    lassign $key kind port
+    if {$kind ne "rx"} {
+      continue
+    }
+    set leaf [dict get $leaves $key leaf]
+    set pins [dict get $leaves $key pins]
+    lassign $values arrival least
+    # Aims a tolerance above the least arrival, and no more than that
+    set aim [expr {$least + $::clock_trim_tolerance}]
+    lassign [eco_trim_leaf $leaf ref_rx_port$port \
+      [list apply {{pins aim} {expr {$aim - [eco_rx_arrival $pins]}}} $pins $aim] \
+      [list apply {{pins least} {expr {[eco_rx_arrival $pins] >= $least}}} $pins $least]] \
+      cell delay_cell size missing
+    lappend lines [format "receive port %d: earliest %.3f ns, at least %.3f ns -> %s and leaf %s: %.3f ns" \
+      $port $arrival $least $delay_cell $size [eco_rx_arrival $pins]]
+    lappend nets [[[$cell findITerm A] getNet] getName] [[[$cell findITerm X] getNet] getName] \
+      [[[$leaf findITerm X] getNet] getName]
+  }
+  dict for {key slew} $plan {
+    lassign $key kind name
+    if {$kind ne "slew"} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    set driver_inst [$driver getInst]
+    set ref [[$driver_inst getMaster] getName]
+    set target [expr {$::clock_slew_target - $::eco_clock_slew_margin}]
+    set done ""
+    if {[regexp {^sg13g2_buf_[0-9]+$} $ref]} {
+      foreach candidate [eco_larger_cells $ref] {
+        eco_swap $driver_inst $candidate
+        if {[eco_net_slew $net] <= $target} {
+          set done "driver $ref -> $candidate"
+          lappend nets $name
+          foreach iterm [$driver_inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+              lappend nets [[$iterm getNet] getName]
+            }
+          }
+          break
+        }
+      }
+      if {$done eq ""} {
+        eco_swap $driver_inst $ref
+      }
+    }
+    if {$done eq ""} {
+      # Smaller buffers among the loads, one size down at a time, while their
+      # own loads stay within the target
+      set changed {}
+      set starts [dict create]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> drive]} {
+          continue
+        }
+        set start [[$inst getMaster] getName]
+        dict set starts [$inst getName] $start
+        set kept $start
+        foreach size {8 4 2 1} {
+          if {$size >= $drive} {
+            continue
+          }
+          eco_swap $inst sg13g2_buf_$size
+          if {[eco_net_slew [[eco_output_iterm $inst] getNet]] > $target} {
+            break
+          }
+          set kept sg13g2_buf_$size
+        }
+        eco_swap $inst $kept
+        if {$kept ne $start} {
+          lappend changed [$inst getName]
+        }
+        if {[eco_net_slew $net] <= $target} {
+          break
+        }
+      }
+      set done [expr {[llength $changed] ? "loads [join $changed {, }]" : "no change"}]
+
+      # A long wire that no size clears gets a repeater halfway to its loads
+      # instead.
+      if {[eco_net_slew $net] > $target} {
+        dict for {inst_name start} $starts {
+          eco_swap [$block findInst $inst_name] $start
+        }
+        set changed {}
+        set loads {}
+        set x 0.0
+        set y 0.0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        foreach iterm $loads {
+          lassign [pin_point $iterm] load_x load_y
+          set x [expr {$x + $load_x / [llength $loads]}]
+          set y [expr {$y + $load_y / [llength $loads]}]
+        }
+        lassign [pin_point $driver] driver_x driver_y
+        set repeater clock_eco_repeat[incr ::eco_repeaters]
+        set cell [sta::sta_to_db_inst [insert_buffer -load_pins [lmap iterm $loads {eco_iterm_pin $iterm}] \
+          -buffer_cell [lindex [get_lib_cells */$::clock_gate_buffer] 0] \
+          -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
+          -buffer_name $repeater -net_name $repeater]]
+        eco_estimate_inst $cell
+        set done "repeater $repeater ($::clock_gate_buffer)"
+        lappend nets [[[$cell findITerm A] getNet] getName] [[[$cell findITerm X] getNet] getName]
+      }
+      foreach inst_name $changed {
+        foreach iterm [[$block findInst $inst_name] getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            lappend nets [[$iterm getNet] getName]
+          }
+        }
+      }
+    }
+    lappend lines [format "clock net %s: slew %.3f ns -> %s: %.3f ns" $name $slew $done [eco_net_slew $net]]
+  }
+  return [list $lines [lsort -unique $nets]]
+}
