@@ -205,3 +205,43 @@ out to hold in the design as it stood, the specification now says so and the row
        assignment.
      - Stage table added; the paragraph now refers to Clocking.
      - none (documentation)
+
+Sign-off findings before release 1.0
+------------------------------------
+
+The full runs signoff-4 and signoff-5 left three findings that the specification's limits or the sign-off's bars
+still miss. Each is fixed at its cause in the flow or, where no fix at the pins exists, stated with what limits it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - The clock tree is built and trimmed on estimated parasitics. On the extracted layout of signoff-5 the 18
+       RMII transmit registers sat 0.02 to 0.12 ns below their window at slow (1.351 to 1.454 ns against 1.47) and
+       at fast (0.583 to 0.611 ns against 0.62), which left RMII output hold at +0.005 ns. Port 2's receive pad
+       registers were 0.606 ns ahead of ref_clk's mean (0.600 allowed), and five clock pins read up to 0.184 ns
+       of slew at slow (0.150 limit).
+     - The ECO trims these on the extracted parasitics before it repairs setup and hold: a delay cell and a leaf
+       size for each transmit leaf (target 1.52 ns at slow) and for each receive leaf too far ahead of the mean,
+       and a larger driver or smaller buffer loads on each clock net over the slew target. No other branch changes.
+     - run eco-clock-1 (the ECO on signoff-5's filled layout), the clock report of signoff-6
+   * - S2
+     - serious
+     - Placement repair left each port's reset net as a chain of ``sg13g2_buf_1``, twelve deep on port 5, so
+       recovery from ``RST_N`` in shift and capture failed by -0.512 ns in signoff-4 and the ECO had to size every
+       buffer on it.
+     - The reset nets are rebuilt as balanced trees after global placement and kept dont_touch.
+     - run reset-1 (depth 12 to 4, shift recovery 0.141 to 4.158 ns at placement), the reset report of signoff-6
+   * - S3
+     - minor
+     - Five mutants survive the benches over all modules (25 of 30 caught, 26 needed) and two in control logic.
+     - None in the design. The check's proofs run under a fixed limit that patience does not raise, and the other
+       survivors need a memory fault or a state that no input reaches. The pending row gives each one's reason.
+     - mutants check of signoff-6, ``make sim-bist`` (a planted macro fault raises ``BIST_FAIL``)
