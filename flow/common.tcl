@@ -49,3 +49,26 @@ proc stage_done {db_name} {
   write_db $db_dir/$db_name.odb
   puts "saved $db_dir/$db_name.odb"
 }
+
+# DONT_TOUCH NETS
+# The reset trees' nets are dont_touch. odb refuses to join an antenna diode to
+# such a net, and a diode on a full leaf would leave a fanout miss that repair
+# may not mend, so the flag is lifted around those repairs.
+proc with_nets_free {body} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held [$net getName]
+    }
+  }
+  set code [catch {uplevel 1 $body} result options]
+  set block [ord::get_db_block]
+  foreach name $held {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
+  return -options $options $result
+}

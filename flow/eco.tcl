@@ -248,7 +248,9 @@ if {$eco_kind ne "none"} {
   detailed_route {*}$route_arguments
   set round 0
   while {[check_antennas] > 0 && $round < $antenna_iterations} {
-    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    with_nets_free {
+      repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    }
     detailed_route {*}$route_arguments
     incr round
   }

@@ -15,10 +15,13 @@
 #   the same way;
 # - each clock net with a pin over clock_slew_target less eco_clock_slew_margin
 #   at slow gets a larger driver where the driver is a buffer, else smaller
-#   buffers among its loads.
+#   buffers among its loads, else a repeater.
 # No other branch is touched. A resized cell keeps the extracted parasitics of
 # its nets; the two nets at an added delay cell are estimated from placement.
-# Every leaf size and change must keep the slew at its loads within target.
+# A slew fix must keep the slew at its loads within clock_slew_target less
+# eco_clock_fix_margin, since the nets of every changed cell are routed again
+# and a new route read up to 0.04 ns more (eco-clock-1). The short nets of a
+# trimmed leaf keep the plain margin.
 #
 # eco_clock_plan measures and returns what is missing; eco_clock_trim changes
 # the cells and returns the names of the nets whose wires must go.
@@ -295,7 +298,7 @@ proc eco_clock_trim {plan leaves rx_least window} {
     set driver [$net getFirstOutput]
     set driver_inst [$driver getInst]
     set ref [[$driver_inst getMaster] getName]
-    set target [expr {$::clock_slew_target - $::eco_clock_slew_margin}]
+    set target [expr {$::clock_slew_target - $::eco_clock_fix_margin}]
     set done ""
     if {[regexp {^sg13g2_buf_[0-9]+$} $ref]} {
       foreach candidate [eco_larger_cells $ref] {
@@ -323,6 +326,11 @@ proc eco_clock_trim {plan leaves rx_least window} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || ![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> drive]} {
+          continue
+        }
+        # A cell whose own net is estimated, or changed by an earlier fix,
+        # keeps its size.
+        if {[lsearch -exact $nets [[[eco_output_iterm $inst] getNet] getName]] >= 0} {
           continue
         }
         set start [[$inst getMaster] getName]

@@ -116,13 +116,17 @@ if {$clock_tree_built} {
 }
 
 # ANTENNAS
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+with_nets_free {
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+}
 check_placement -verbose
 
 # ELECTRICAL REPAIR AFTER THE LAST CELLS
 # Hold buffers and rerouted nets change loads, and each antenna diode is one
 # more load, so that a net of eight sinks can reach twelve.
-repair_on_routes final
+with_nets_free {
+  repair_on_routes final
+}
 
 # SRAM INPUTS
 # The SRAM inputs allow 0.595 ns at slow. A gate with no larger size (the
@@ -149,7 +153,9 @@ global_route -end_incremental -congestion_report_file $report_dir/route_congesti
 
 # Antennas on the nets of these last repairs are mended by jumpers only, which
 # add no load.
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -jumper_only
+with_nets_free {
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -jumper_only
+}
 check_placement -verbose
 check_antennas -report_file $report_dir/route_global_antennas.txt
 global_connect

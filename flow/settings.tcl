@@ -107,7 +107,7 @@ set place_density 0.60
 set case_ports {SCAN_EN TEST_MODE}   ;# held by case analysis in the functional SDC
 
 # Reset trees (reset_tree.tcl), built after global placement
-set reset_fanout 8         ;# Liberty's fanout limit
+set reset_fanout 7         ;# one under Liberty's limit of 8, for an antenna diode
 set reset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# smallest first
 set reset_slew_target 0.30 ;# ns at the buffer's loads at slow
 set reset_max_depth 5      ;# buffers from root to register, for the reset report
@@ -184,6 +184,7 @@ set clock_trim_tolerance 0.03
 set eco_tx_target        1.52
 set eco_rx_spread_margin 0.10
 set eco_clock_slew_margin 0.010
+set eco_clock_fix_margin 0.040
 set eco_trim_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Clock pins ahead of the registers around them

@@ -101,3 +101,12 @@ Open
 ----
 
 The figures after routing, and whether the ECO still sizes anything on a reset net, come from the next full run.
+
+Follow-up
+---------
+
+The first full run with these trees stopped in global routing: odb refuses to join an antenna diode to a dont_touch
+net (``ODB-0373`` on ``reset14_root``). The flag is now lifted around the antenna repairs and the final electrical
+repair on the global routes, and the trees are built with at most 7 loads a buffer, so that one diode leaves a leaf
+within Liberty's fanout limit of 8. The core reset tree is then 5 deep (4.246 ns recovery in shift at slow on the
+same placement).
