@@ -281,6 +281,22 @@ foreach inst [$block getInsts] {
 }
 puts "fanout buffers renamed: $renamed"
 
+# A net that shares its name with an instance breaks the Verilog views, which
+# declare both in one scope (signoff-6: reset10_l1_1), so it stops the stage.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set clashes {}
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes] > 0} {
+  error "[llength $clashes] nets share their name with an instance, the first [lindex $clashes 0]"
+}
+
 # FINAL DATABASE
 # The DEF is written in the same session as the database, before any
 # extraction.

@@ -144,7 +144,7 @@ proc build_reset_trees {} {
         set cell [odb::dbInst_create $block $master $name]
         $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
         $cell setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         [$cell findITerm X] connect $net
         foreach item $group {
           set iterm [lindex $item 0]
@@ -166,7 +166,7 @@ proc build_reset_trees {} {
     set cell [odb::dbInst_create $block $master $name]
     $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $cell setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$cell findITerm X] connect $net
     foreach item $items {
       set iterm [lindex $item 0]
