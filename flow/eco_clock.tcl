@@ -300,6 +300,7 @@ proc eco_clock_trim {plan leaves rx_least window} {
     set ref [[$driver_inst getMaster] getName]
     set target [expr {$::clock_slew_target - $::eco_clock_fix_margin}]
     set done ""
+    set repeater_net ""
     if {[regexp {^sg13g2_buf_[0-9]+$} $ref]} {
       foreach candidate [eco_larger_cells $ref] {
         eco_swap $driver_inst $candidate
@@ -356,13 +357,16 @@ proc eco_clock_trim {plan leaves rx_least window} {
       }
       set done [expr {[llength $changed] ? "loads [join $changed {, }]" : "no change"}]
 
-      # A long wire that no size clears gets a repeater halfway to its loads
-      # instead.
+      # A long wire that no size clears gets a repeater instead, halfway to a
+      # single load or amid several. It stays only where both its nets meet
+      # the target; otherwise the smaller loads stand.
       if {[eco_net_slew $net] > $target} {
+        set downsized [dict create]
         dict for {inst_name start} $starts {
-          eco_swap [$block findInst $inst_name] $start
+          set inst [$block findInst $inst_name]
+          dict set downsized $inst_name [[$inst getMaster] getName]
+          eco_swap $inst $start
         }
-        set changed {}
         set loads {}
         set x 0.0
         set y 0.0
@@ -376,15 +380,37 @@ proc eco_clock_trim {plan leaves rx_least window} {
           set x [expr {$x + $load_x / [llength $loads]}]
           set y [expr {$y + $load_y / [llength $loads]}]
         }
-        lassign [pin_point $driver] driver_x driver_y
+        if {[llength $loads] == 1} {
+          lassign [pin_point $driver] driver_x driver_y
+          set x [expr {($x + $driver_x) / 2}]
+          set y [expr {($y + $driver_y) / 2}]
+        }
         set repeater clock_eco_repeat[incr ::eco_repeaters]
         set cell [sta::sta_to_db_inst [insert_buffer -load_pins [lmap iterm $loads {eco_iterm_pin $iterm}] \
-          -buffer_cell [lindex [get_lib_cells */$::clock_gate_buffer] 0] \
-          -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
+          -buffer_cell [lindex [get_lib_cells */[lindex $::eco_repeater_sizes 0]] 0] -location [list $x $y] \
           -buffer_name $repeater -net_name $repeater]]
-        eco_estimate_inst $cell
-        set done "repeater $repeater ($::clock_gate_buffer)"
-        lappend nets [[[$cell findITerm A] getNet] getName] [[[$cell findITerm X] getNet] getName]
+        set fits ""
+        foreach master $::eco_repeater_sizes {
+          eco_swap $cell $master
+          eco_estimate_inst $cell
+          if {[eco_net_slew $net] <= $target && [eco_net_slew [[$cell findITerm X] getNet]] <= $target} {
+            set fits $master
+            break
+          }
+        }
+        if {$fits ne ""} {
+          set changed {}
+          set done "repeater $repeater ($fits)"
+          set repeater_net [[$cell findITerm X] getNet]
+          lappend nets [[[$cell findITerm A] getNet] getName] [[[$cell findITerm X] getNet] getName]
+        } else {
+          remove_buffers $repeater
+          dict for {inst_name master} $downsized {
+            eco_swap [$block findInst $inst_name] $master
+          }
+          lappend nets $name
+          append done ", a repeater did not fit"
+        }
       }
       foreach inst_name $changed {
         foreach iterm [[$block findInst $inst_name] getITerms] {
@@ -394,7 +420,11 @@ proc eco_clock_trim {plan leaves rx_least window} {
         }
       }
     }
-    lappend lines [format "clock net %s: slew %.3f ns -> %s: %.3f ns" $name $slew $done [eco_net_slew $net]]
+    set after [eco_net_slew $net]
+    if {$repeater_net ne ""} {
+      set after [expr {max($after, [eco_net_slew $repeater_net])}]
+    }
+    lappend lines [format "clock net %s: slew %.3f ns -> %s: %.3f ns" $name $slew $done $after]
   }
   return [list $lines [lsort -unique $nets]]
 }

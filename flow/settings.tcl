@@ -185,6 +185,7 @@ set eco_tx_target        1.52
 set eco_rx_spread_margin 0.10
 set eco_clock_slew_margin 0.010
 set eco_clock_fix_margin 0.040
+set eco_repeater_sizes {sg13g2_buf_8 sg13g2_buf_16}
 set eco_trim_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Clock pins ahead of the registers around them
