@@ -20,8 +20,9 @@
 # its nets; the two nets at an added delay cell are estimated from placement.
 # A slew fix must keep the slew at its loads within clock_slew_target less
 # eco_clock_fix_margin, since the nets of every changed cell are routed again
-# and a new route read up to 0.04 ns more (eco-clock-1). The short nets of a
-# trimmed leaf keep the plain margin.
+# and a new route read up to 0.04 ns more (eco-clock-1). So does a trimmed
+# leaf's own net (signoff-6: 0.167 ns behind an sg13g2_buf_2 leaf); the short
+# net from the delay cell to the leaf keeps the plain margin.
 #
 # eco_clock_plan measures and returns what is missing; eco_clock_trim changes
 # the cells and returns the names of the nets whose wires must go.
@@ -213,6 +214,7 @@ proc eco_trim_leaf {leaf prefix measure accept} {
     -buffer_name ${prefix}_eco_trim -net_name ${prefix}_eco_trim]]
   eco_estimate_inst $cell
   set limit [expr {$::clock_slew_target - $::eco_clock_slew_margin}]
+  set leaf_limit [expr {$::clock_slew_target - $::eco_clock_fix_margin}]
   set best ""
   # A size change drops the estimate of the delay cell's two nets, so they
   # are estimated again before every measurement.
@@ -222,7 +224,7 @@ proc eco_trim_leaf {leaf prefix measure accept} {
       eco_swap $leaf $size
       eco_estimate_inst $cell
       set missing [{*}$measure]
-      if {![{*}$accept] || [eco_net_slew [[$leaf findITerm X] getNet]] > $limit
+      if {![{*}$accept] || [eco_net_slew [[$leaf findITerm X] getNet]] > $leaf_limit
           || [eco_net_slew [[$cell findITerm X] getNet]] > $limit} {
         continue
       }
