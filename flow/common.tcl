@@ -51,9 +51,8 @@ proc stage_done {db_name} {
 }
 
 # DONT_TOUCH NETS
-# The reset trees' nets are dont_touch. odb refuses to join an antenna diode to
-# such a net, and a diode on a full leaf would leave a fanout miss that repair
-# may not mend, so the flag is lifted around those repairs.
+# The reset trees' nets are dont_touch, and odb refuses to join an antenna
+# diode to such a net, so the flag is lifted around the antenna repairs.
 proc with_nets_free {body} {
   set held {}
   foreach net [[ord::get_db_block] getNets] {

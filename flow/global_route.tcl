@@ -123,10 +123,10 @@ check_placement -verbose
 
 # ELECTRICAL REPAIR AFTER THE LAST CELLS
 # Hold buffers and rerouted nets change loads, and each antenna diode is one
-# more load, so that a net of eight sinks can reach twelve.
-with_nets_free {
-  repair_on_routes final
-}
+# more load, so that a net of eight sinks can reach twelve. The reset trees
+# stay dont_touch here: the resizer counts a diode as fanout, the sign-off
+# does not, and a split of a reset leaf only deepens its tree (signoff-6).
+repair_on_routes final
 
 # SRAM INPUTS
 # The SRAM inputs allow 0.595 ns at slow. A gate with no larger size (the
