@@ -230,8 +230,10 @@ still miss. Each is fixed at its cause in the flow or, where no fix at the pins 
        of slew at slow (0.150 limit).
      - The ECO trims these on the extracted parasitics before it repairs setup and hold: a delay cell and a leaf
        size for each transmit leaf (target 1.52 ns at slow) and for each receive leaf too far ahead of the mean,
-       and a larger driver or smaller buffer loads on each clock net over the slew target. No other branch changes.
-     - run eco-clock-1 (the ECO on signoff-5's filled layout), the clock report of signoff-6
+       and a larger driver, smaller buffer loads or a checked repeater on each clock net over the slew target. No
+       other branch changes.
+     - runs eco-clock-1 to eco-clock-3 (the ECO on signoff-5's filled layout; eco-clock-3 passes every mode and
+       corner), the clock report of signoff-6 (windows met, four pins at 0.167 ns at slow)
    * - S2
      - serious
      - Placement repair left each port's reset net as a chain of ``sg13g2_buf_1``, twelve deep on port 5, so
@@ -239,9 +241,11 @@ still miss. Each is fixed at its cause in the flow or, where no fix at the pins 
        buffer on it.
      - The reset nets are rebuilt as balanced trees after global placement and kept dont_touch.
      - run reset-1 (depth 12 to 4, shift recovery 0.141 to 4.158 ns at placement), the reset report of signoff-6
+       (no ECO sizing; recovery 5.995 ns in shift and capture at slow on the final layout)
    * - S3
      - minor
      - Five mutants survive the benches over all modules (25 of 30 caught, 26 needed) and two in control logic.
      - None in the design. The check's proofs run under a fixed limit that patience does not raise, and the other
        survivors need a memory fault or a state that no input reaches. The pending row gives each one's reason.
-     - mutants check of signoff-6, ``make sim-bist`` (a planted macro fault raises ``BIST_FAIL``)
+     - mutants check of signoff-5 and of the next full run, ``make sim-bist`` (a planted macro fault raises
+       ``BIST_FAIL``)

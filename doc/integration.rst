@@ -209,8 +209,10 @@ commit (``make sim-shift``, ``make sim-bist``):
    * - Shift with one chain link broken, and with one lockup latch held open
      - both rejected
    * - BIST from ``BIST_START``
-     - ``BIST_DONE`` after 5,140 core cycles (42.8 us) with ``BIST_FAIL`` low, ``HOST_IN_READY`` low throughout, all
-       5,120 March C- operations made on each memory, every word 0 afterwards
+     - ``BIST_DONE`` after 5,140 core cycles (42.8 us) as the simulation of signoff-5 counted them, one edge later
+       than the interface specification's count, which the simulation now checks exactly (5,138 on the same
+       netlist); ``BIST_FAIL`` low, ``HOST_IN_READY`` low throughout, all 5,120 March C- operations made on each
+       memory, every word 0 afterwards
    * - BIST with one memory data bit tied low
      - ``BIST_FAIL`` high
 

@@ -1,8 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 is the layout of commit f4821b6, built and judged by run signoff-5 (``runs/signoff-5.rst``). It is
-**not signed off**. ``make signoff`` ends SIGNOFF OPEN, with every check passed but the two rows of the pending
+The candidate for release 1.0 is still the layout of commit f4821b6, built and judged by run signoff-5
+(``runs/signoff-5.rst``). The rebuild from an empty build folder with the reset trees and the clock trim,
+signoff-6, stopped in the sign-off on a naming fault of its reset trees (``runs/signoff-6.rst``), and the release
+build waits for the next full run. The candidate is **not signed off**. ``make signoff`` ends SIGNOFF OPEN, with every check passed but the two rows of the pending
 list, and ``signoff run signoff/lupine.toml --release`` ends SIGNOFF FAIL, since a release admits no open row. We
 hand it off as the best routed database, with the open items below.
 

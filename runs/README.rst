@@ -203,3 +203,43 @@ floor plan). A later RTL change names the report, review finding or failing test
      - 0 violations
      - 1,250,417
      - `signoff-5 <signoff-5.rst>`__
+   * - reset-1
+     - reset trees of 4830361 on signoff-5's inputs
+     - detailed placement (side folder)
+     - -0.019 (estimated); asynchronous group +4.386
+     - -0.046
+     - --
+     - --
+     - --
+     - 1,086,283 (placed)
+     - `reset-1 <reset-1.rst>`__
+   * - eco-clock-1
+     - ECO of cd745c9 on signoff-5's filled layout
+     - ECO, extraction, own clock report (side folder)
+     - +0.055 (ECO session, before routing)
+     - --
+     - +0.058 (RMII outputs, fast)
+     - --
+     - 0 violations
+     - --
+     - `eco-clock-1 <eco-clock-1.rst>`__
+   * - eco-clock-2, eco-clock-3
+     - ECO of 3145923 and of 2c218af on signoff-5's filled layout
+     - ECO, extraction, own clock report (side folder)
+     - +0.055 (ECO session, before routing)
+     - --
+     - +0.058 (RMII outputs, fast)
+     - --
+     - 0 violations
+     - --
+     - `eco-clock-2 <eco-clock-2.rst>`__
+   * - signoff-6
+     - 3145923, empty build folder
+     - GDS and views; sign-off stopped by a net and instance name clash in the reset trees (not the release)
+     - +0.255
+     - 0
+     - +0.025 (shift, fast)
+     - 0
+     - 0 violations (router)
+     - 1,254,300
+     - `signoff-6 <signoff-6.rst>`__

@@ -13,8 +13,9 @@ the twelve SRAMs in four rows of three), drawn by `scripts/layout_picture.py`.
 
 ## Targets and results
 
-The design is **not signed off**: the last full run ends SIGNOFF OPEN, not PASS. Figures are from signoff-5, the
-full `make signoff` at commit f4821b6 (record `runs/signoff-5.rst`), unless a row names another run. Timing is the
+The design is **not signed off**: the last complete sign-off ends SIGNOFF OPEN, not PASS. Figures are from
+signoff-5, the full `make signoff` at commit f4821b6 (record `runs/signoff-5.rst`), unless a row names another run;
+the later full build signoff-6 is summed up under Status. Timing is the
 sign-off's, on parasitics extracted from the final layout.
 
 | Target | Limit | Measured | Run, commit |
@@ -44,36 +45,48 @@ sign-off's, on parasitics extracted from the final layout.
 
 ## Status
 
-The design is **not signed off**. signoff-5 (`make signoff` from a clean checkout of commit f4821b6, record
-`runs/signoff-5.rst`) ends SIGNOFF OPEN: every check of the sign-off passes but two, and both stand on the pending
-list. Timing closes in every mode at every corner on extracted parasitics, with no slew, load, fanout or clock-slew
-miss; DRC is clean and LVS matches. The stages up to fill came from signoff-4's build of the same inputs, since
-make found their checksums unchanged; the ECO, GDS, views, sign-off and own checks ran anew.
+The design is **not signed off**, and release 1.0 has not been built yet. The last complete sign-off is signoff-5
+(`make signoff` from a clean checkout of commit f4821b6, record `runs/signoff-5.rst`), which ends SIGNOFF OPEN:
+every check of the sign-off passes but two, both on the pending list. Timing closes in every mode at every corner on
+extracted parasitics, DRC is clean and LVS matches. The table above is that run's.
 
-Open (each in `signoff/pending` with its figure):
+signoff-6 (`make signoff` at commit 3145923 from an empty build folder, record `runs/signoff-6.rst`) was meant as
+the release build and is not one. The reset tree stage named each net it created after its buffer, which the
+sign-off's Verilog netlist of the final layout cannot hold, so rtl, structure, equivalence, crossings, power, IR and
+the final gate-level simulation stopped on the first clash and the parasitics check failed on the 1,698 reset
+nets. What it did judge before the session ended:
 
-- Mutants: 25 of 30 (26 needed); the survivors and why no test at the pins reaches them are in the pending row.
-- `routing/top_layer`: a tool row, tried again with signoff 1.6d. The check counts the 81 ports on the bond pads
-  (TopMetal2) as signal nets above Metal5; the project's own check (`make check-signal-layers`) finds no signal
-  shape above Metal5.
-- The own clock report, against the specification's windows: the 18 RMII transmit registers are clocked 1.351 to
-  1.454 ns after `REF_CLK` at slow (window from 1.47 ns) and 0.583 to 0.611 ns at fast (from 0.62 ns), so output
-  hold at the pins is +0.005 ns at fast; port 2's receive pad registers sit 0.606 ns ahead of ref_clk's mean (0.600
-  allowed); five clock pins read up to 0.184 ns at slow (limit 0.150 ns; none at typical, where the sign-off checks).
-- The own checks' test: the planted IR fault without VDD's TopMetal2 straps reads 1.20% and does not fail; the
-  stronger case fails at 2.58%. Every other own check passes (`make signoff`: 0 failed outside the pending lists).
-- Release: `signoff run signoff/lupine.toml --release` at f4821b6 ends SIGNOFF FAIL on mutants, on the routing row
-  (a release admits no open row) and on the record, whose figures were still signoff-3's in that commit; the commit
-  that records signoff-5 carries its figures. `doc/release.rst` is the release note.
+- func setup +0.255 ns at slow (signoff-5: +0.069), hold +0.056 ns at fast, RMII output hold +0.059 ns at fast
+  (signoff-5: +0.005) and setup +0.054 ns at slow; shift and capture setup +1.723 ns with no ECO sizing (signoff-5:
+  +0.492 ns after sizing 24 cells on port 5's reset chain);
+- electrical, clocks, grid, macros, placement and antennas pass; DRC, LVS and mutants were not reached;
+- own clock report: transmit branch 1.500 to 1.526 ns at slow and 0.641 to 0.651 ns at fast, in its window;
+  port registers within 0.510 ns of ref_clk's mean; 4 clock pins at 0.167 ns at slow (one trimmed leaf), none at
+  typical or fast;
+- reset report: trees 5 deep at placement and 6 on the final layout (limit 5), recovery +5.995 ns in the test modes.
 
-Closed in this pass: core-clock setup (signoff-3: -0.218 ns), the sign-off's clock slew (292.6 ps), the macro
-clock leads and the clock insertion of the own report, with the tree of cts-2 and the ECO on the sign-off's
-parasitics (signoff-4), and the recovery from `RST_N` in the test modes (signoff-4: -0.512 ns), by ECO sizing on the
-test modes' own paths (commit 5728df2). The tree costs 20 mW more clock power than signoff-3's.
+Fixed after signoff-6 and in no full run yet: the net names and a check in the ECO that stops on a name clash
+(0abcc52), the clock trim's repeater rule, which passes every mode and corner of the own clock report on
+signoff-5's layout (run eco-clock-3, 2c218af), the reroute margin for a trimmed leaf (1a12b79), and the reset trees
+kept dont_touch through the final electrical repair (951b570).
 
-Committed after signoff-5 and not in a full run: f151d07, which has the ECO apply the test-mode sizes through its
-existing sizing helper. Behaviour is unchanged: the 24 sizes apply and undo exactly on signoff-5's filled
-database, but the ECO stage itself was not run again.
+Open:
+
+- Release 1.0: one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from an empty build folder at a commit that
+  carries the fixes above, then `signoff run signoff/lupine.toml --release` on the commit that records it.
+- Mutants: 25 of 30 (26 needed). The pending row separates the check's fixed proof limit (a tool row) from the
+  survivors that a bench at the pins cannot reach, and names `make sim-bist` as the own check for survivor 29.
+- `routing/top_layer`: a tool row. The check counts the 81 ports on the bond pads (TopMetal2) as signal nets above
+  Metal5; the project's own check (`make check-signal-layers`) finds no signal shape above Metal5.
+- The own checks' test: the planted IR fault without VDD's TopMetal2 straps reads 1.20% on signoff-5 and does not
+  fail; the stronger case fails at 2.58%.
+- The own clock report and the new reset report are no longer on the pending list. signoff-6 missed both (above),
+  and the fixes that address them have been judged on signoff-5's layout and at placement only.
+
+Closed in this pass: the specification now gives the measured size of signoff-5 against its first estimate (54,903
+cells after synthesis), and the benches check the BIST length exactly (5,138 core cycles from the first edge that
+samples `BIST_START`). The reset nets are built as balanced trees after global placement (run reset-1: depth 12 to
+4 and shift recovery +0.141 to +4.158 ns at placement), and `fixed_flops` has its reason in `flow/README.rst`.
 
 ## RTL freeze
 
@@ -122,6 +135,7 @@ its Python module in `$PYTHON_EXE`) and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci-flow` | Synthesis to global placement, failing on unconstrained endpoints, unmatched constraints, illegal macros or open supply pins, then the floor-plan check |
 | `make scan-stitch`, `make check-chains`, `make sim-shift`, `make sim-bist` | Scan chains and their checks; the simulations take the final netlist once it exists |
 | `make cts`, `make cts-repair`, `make clock-report` | Clock trees, post-tree repair and the clock report (on the final layout once it exists) |
+| `make reset-report` | Depth and recovery or removal slack of every reset tree, each mode and corner (on the final layout once it exists, else at detailed placement) |
 | `make route`, `make finish`, `make eco`, `make gds`, `make views` | Routing, fill cells, the ECO on the routed database, GDS with seal ring and fill, hand-off views |
 | `make latency`, `make xcheck` | The internal segment latency check and the four-state reset check |
 | `make check-*`, `make test-checks` | The own checks one at a time (hold share, utilization, power sources, IR, TopMetal2 spacing, signal layers, scan enable), and each against its planted faults |
