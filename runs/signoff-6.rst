@@ -49,6 +49,15 @@ hand, with the view sessions' SPEF (extracted as the sign-off extracts).
 Sign-off checks
 ---------------
 
+Mutants: 25 of 30 over all modules and the same survivors as signoff-5 (4, 13, 17, 24, 29; 94 and 101 in control
+logic), with the exact BIST check in the bench.
+
+To see what the name clash hid, the 1,703 clashing nets were renamed with ``_net`` in a copy of this run's final
+database (what commit 0abcc52 does when it builds them), and ``signoff run signoff/lupine.toml --only
+rtl,structure,equiv,crossings,gatesim,parasitics,power,ir`` ran on it at commit 3145923. All eight pass: gatesim
+24 of 24, equivalence, crossings (13,073), parasitics at all three corners, power 129.4 mW on the bench workload
+and static IR 0.76% (9.1 mV). This copy is not a flow output, so these are not sign-off figures of a build.
+
 Judged before the session ended: lock, design, size, bench, placement, antenna, coverage, grid, macros, electrical,
 slack, corners, clocks, exceptions, constrained and sdc pass; routing is open on the tool row alone. rtl,
 structure, equiv, crossings, power, ir and gatesim (final netlist) stopped on the name clash, and parasitics failed
