@@ -59,7 +59,10 @@ nets. What it did judge before the session ended:
 - func setup +0.255 ns at slow (signoff-5: +0.069), hold +0.056 ns at fast, RMII output hold +0.059 ns at fast
   (signoff-5: +0.005) and setup +0.054 ns at slow; shift and capture setup +1.723 ns with no ECO sizing (signoff-5:
   +0.492 ns after sizing 24 cells on port 5's reset chain);
-- electrical, clocks, grid, macros, placement and antennas pass; DRC, LVS and mutants were not reached;
+- electrical, clocks, grid, macros, placement and antennas pass, and mutants stay at 25 of 30 with the same
+  survivors; DRC and LVS had not finished when the session ended;
+- on a copy of its final database with the clashing nets renamed, the checks that the clash had stopped pass
+  (gate-level simulation 24 of 24, equivalence, crossings, parasitics, power 129.4 mW, IR 0.76%);
 - own clock report: transmit branch 1.500 to 1.526 ns at slow and 0.641 to 0.651 ns at fast, in its window;
   port registers within 0.510 ns of ref_clk's mean; 4 clock pins at 0.167 ns at slow (one trimmed leaf), none at
   typical or fast;
