@@ -406,7 +406,15 @@ proc eco_clock_trim {plan leaves rx_least window} {
           set repeater_net [[$cell findITerm X] getNet]
           lappend nets [[[$cell findITerm A] getNet] getName] [[[$cell findITerm X] getNet] getName]
         } else {
-          remove_buffers $repeater
+          # The repeater goes by odb: the loads return to the net it split.
+          set repeater_output [[$cell findITerm X] getNet]
+          foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+          }
+          odb::dbInst_destroy $cell
+          odb::dbNet_destroy $repeater_output
+          est::estimate_parasitic_net [get_nets -of_objects [eco_iterm_pin [lindex $loads 0]]]
           dict for {inst_name master} $downsized {
             eco_swap [$block findInst $inst_name] $master
           }
