@@ -19,7 +19,7 @@ the final layout in Verilog, and every check that reads it stopped on the first 
 
 Fix (commit 0abcc52): the tree's nets take the buffer's name with ``_net``, and the ECO stops on any net that shares
 its name with an instance. That check fails on this run's database (1,703 clashes) and passes on signoff-5's. The
-session ended before the sign-off's DRC, LVS and mutants, and before the own checks of ``make signoff``; the figures
+session ended before the sign-off's DRC and before the own checks of ``make signoff``; the figures
 below are what had been judged by then, and the own figures come from the project's scripts run on this build by
 hand, with the view sessions' SPEF (extracted as the sign-off extracts).
 
@@ -59,7 +59,8 @@ rtl,structure,equiv,crossings,gatesim,parasitics,power,ir`` ran on it at commit 
 and static IR 0.76% (9.1 mV). This copy is not a flow output, so these are not sign-off figures of a build.
 
 Judged before the session ended: lock, design, size, bench, placement, antenna, coverage, grid, macros, electrical,
-slack, corners, clocks, exceptions, constrained and sdc pass; routing is open on the tool row alone. rtl,
+slack, corners, clocks, exceptions, constrained, sdc and LVS (20 of 20) pass; routing and mutants are open on their
+pending rows alone. rtl,
 structure, equiv, crossings, power, ir and gatesim (final netlist) stopped on the name clash, and parasitics failed
 for the 1,698 nets of the reset trees. The slack check passed, but without parasitics on those nets, so its
 recovery and removal figures are not sign-off figures.
@@ -173,12 +174,15 @@ Own checks run by hand
 - clock_report: 4 limits missed at slow in each mode (above).
 - reset_report: FAIL on depth (6 of 5) in every session on the final layout; PASS at placement.
 
-Not run in this session: DRC, LVS, mutants and the rest of the sign-off; the own checks of ``make signoff``
+Not run in this session: the sign-off's DRC (still running when the session ended) and the rest of the
+sign-off's final steps; the own checks of ``make signoff``
 (scan chains, shift and BIST simulations, IR, pinout, check_tests). runs/signoff.csv still holds signoff-5's record.
 
 After this run
 --------------
 
 Committed after it, each in no full run yet: 0abcc52 (net names, and the ECO's name check), 2c218af (the repeater
-rule of eco-clock-3), 1a12b79 (the leaf margin) and 951b570 (dont_touch kept through the final electrical repair).
+rule of eco-clock-3), 1a12b79 (the leaf margin), 951b570 (dont_touch kept through the final electrical repair) and
+17675c8 (a repeater that does not fit is taken out by odb; ``remove_buffers`` had also taken a resized load with it
+and stopped the session, seen on signoff-5's layout with repeaters held to ``sg13g2_buf_1``).
 The release build is the next full run from an empty build folder at the commit that carries them.

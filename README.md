@@ -59,8 +59,8 @@ nets. What it did judge before the session ended:
 - func setup +0.255 ns at slow (signoff-5: +0.069), hold +0.056 ns at fast, RMII output hold +0.059 ns at fast
   (signoff-5: +0.005) and setup +0.054 ns at slow; shift and capture setup +1.723 ns with no ECO sizing (signoff-5:
   +0.492 ns after sizing 24 cells on port 5's reset chain);
-- electrical, clocks, grid, macros, placement and antennas pass, and mutants stay at 25 of 30 with the same
-  survivors; DRC and LVS had not finished when the session ended;
+- electrical, clocks, grid, macros, placement and antennas pass, LVS matches (20 of 20), and mutants stay at 25
+  of 30 with the same survivors; DRC had not finished when the session ended;
 - on a copy of its final database with the clashing nets renamed, the checks that the clash had stopped pass
   (gate-level simulation 24 of 24, equivalence, crossings, parasitics, power 129.4 mW, IR 0.76%);
 - own clock report: transmit branch 1.500 to 1.526 ns at slow and 0.641 to 0.651 ns at fast, in its window;
@@ -71,7 +71,8 @@ nets. What it did judge before the session ended:
 Fixed after signoff-6 and in no full run yet: the net names and a check in the ECO that stops on a name clash
 (0abcc52), the clock trim's repeater rule, which passes every mode and corner of the own clock report on
 signoff-5's layout (run eco-clock-3, 2c218af), the reroute margin for a trimmed leaf (1a12b79), and the reset trees
-kept dont_touch through the final electrical repair (951b570).
+kept dont_touch through the final electrical repair (951b570), and the removal of a repeater that does not fit
+(17675c8).
 
 Open:
 
