@@ -70,7 +70,7 @@ nets. What it did judge before the session ended:
 
 Fixed after signoff-6 and in no full run yet: the net names and a check in the ECO that stops on a name clash
 (0abcc52), the clock trim's repeater rule, which passes every mode and corner of the own clock report on
-signoff-5's layout (run eco-clock-3, 2c218af), the reroute margin for a trimmed leaf (1a12b79), and the reset trees
+signoff-5's layout (run eco-clock-3, 2c218af), the reroute margin for a trimmed leaf (1a12b79), the reset trees
 kept dont_touch through the final electrical repair (951b570), and the removal of a repeater that does not fit
 (17675c8).
 
