@@ -174,8 +174,10 @@ Own checks run by hand
 - clock_report: 4 limits missed at slow in each mode (above).
 - reset_report: FAIL on depth (6 of 5) in every session on the final layout; PASS at placement.
 
-Not run in this session: the sign-off's DRC (still running when the session ended) and the rest of the
-sign-off's final steps; the own checks of ``make signoff``
+Not finished in this session: the sign-off's DRC. Its front, back, well and density decks and five of its six
+extra rule sets had ended with the same result databases as signoff-5's passing DRC (the back deck's 1,217
+``Pad.fR`` items in both, every other count 0); the sixth extra rule set was still running. Not run: the sign-off's
+final steps and the own checks of ``make signoff``
 (scan chains, shift and BIST simulations, IR, pinout, check_tests). runs/signoff.csv still holds signoff-5's record.
 
 After this run

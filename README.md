@@ -60,7 +60,8 @@ nets. What it did judge before the session ended:
   (signoff-5: +0.005) and setup +0.054 ns at slow; shift and capture setup +1.723 ns with no ECO sizing (signoff-5:
   +0.492 ns after sizing 24 cells on port 5's reset chain);
 - electrical, clocks, grid, macros, placement and antennas pass, LVS matches (20 of 20), and mutants stay at 25
-  of 30 with the same survivors; DRC had not finished when the session ended;
+  of 30 with the same survivors; DRC had not finished when the session ended (all but one of its rule sets with the same results as signoff-5's
+  clean run);
 - on a copy of its final database with the clashing nets renamed, the checks that the clash had stopped pass
   (gate-level simulation 24 of 24, equivalence, crossings, parasitics, power 129.4 mW, IR 0.76%);
 - own clock report: transmit branch 1.500 to 1.526 ns at slow and 0.641 to 0.651 ns at fast, in its window;
