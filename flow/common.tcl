@@ -61,7 +61,7 @@ proc with_nets_free {body} {
       lappend held [$net getName]
     }
   }
-  set code [catch {uplevel 1 $body} result options]
+  catch {uplevel 1 $body} result options
   set block [ord::get_db_block]
   foreach name $held {
     set net [$block findNet $name]

@@ -404,7 +404,7 @@ proc eco_clock_trim {plan leaves rx_least window} {
           set changed {}
           set done "repeater $repeater ($fits)"
           set repeater_net [[$cell findITerm X] getNet]
-          lappend nets [[[$cell findITerm A] getNet] getName] [[[$cell findITerm X] getNet] getName]
+          lappend nets [[[$cell findITerm A] getNet] getName] [$repeater_net getName]
         } else {
           # The repeater goes by odb: the loads return to the net it split.
           set repeater_output [[$cell findITerm X] getNet]
