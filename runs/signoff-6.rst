@@ -46,6 +46,12 @@ hand, with the view sessions' SPEF (extracted as the sign-off extracts).
      - seal ring and fill; views one session a corner
      - 18 min
 
+.. image:: ../doc/img/signoff-6.png
+   :width: 500
+   :alt: signoff-6's GDS: seal ring, pad ring, core with fill, twelve SRAMs in four rows
+
+The picture is signoff-6's GDS, drawn by ``scripts/layout_picture.py``.
+
 Sign-off checks
 ---------------
 
