@@ -233,19 +233,23 @@ still miss. Each is fixed at its cause in the flow or, where no fix at the pins 
        and a larger driver, smaller buffer loads or a checked repeater on each clock net over the slew target. No
        other branch changes.
      - runs eco-clock-1 to eco-clock-3 (the ECO on signoff-5's filled layout; eco-clock-3 passes every mode and
-       corner), the clock report of signoff-6 (windows met, four pins at 0.167 ns at slow)
+       corner), the clock reports of signoff-6 and of signoff-7, the release build (windows met: transmit branch
+       1.501 to 1.527 ns at slow and 0.641 to 0.651 ns at fast, receive registers within 0.508 ns of the mean,
+       RMII output hold +0.059 ns at fast; still open: port 4's transmit leaf and its three registers at 0.167 ns of
+       slew at slow in both runs, so the clock report fails on that one leaf)
    * - S2
      - serious
      - Placement repair left each port's reset net as a chain of ``sg13g2_buf_1``, twelve deep on port 5, so
        recovery from ``RST_N`` in shift and capture failed by -0.512 ns in signoff-4 and the ECO had to size every
        buffer on it.
      - The reset nets are rebuilt as balanced trees after global placement and kept dont_touch.
-     - run reset-1 (depth 12 to 4, shift recovery 0.141 to 4.158 ns at placement), the reset report of signoff-6
-       (no ECO sizing; recovery 5.995 ns in shift and capture at slow on the final layout)
+     - run reset-1 (depth 12 to 4, shift recovery 0.141 to 4.158 ns at placement), the reset reports of signoff-6
+       and of signoff-7, the release build (no ECO sizing; trees 5 deep at placement and on the final layout;
+       recovery from ``RST_N`` +3.175 ns in shift and capture at slow on the sign-off's extracted parasitics)
    * - S3
      - minor
      - Five mutants survive the benches over all modules (25 of 30 caught, 26 needed) and two in control logic.
      - None in the design. The check's proofs run under a fixed limit that patience does not raise, and the other
        survivors need a memory fault or a state that no input reaches. The pending row gives each one's reason.
-     - mutants check of signoff-5 and of the next full run, ``make sim-bist`` (a planted macro fault raises
-       ``BIST_FAIL``)
+     - mutants check of signoff-5, signoff-6 and signoff-7 (25 of 30 each time, the same survivors), ``make
+       sim-bist`` (a planted macro fault raises ``BIST_FAIL``)

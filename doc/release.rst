@@ -1,23 +1,34 @@
 Release 1.0
 ===========
 
-The candidate for release 1.0 is still the layout of commit f4821b6, built and judged by run signoff-5
-(``runs/signoff-5.rst``). The rebuild from an empty build folder with the reset trees and the clock trim,
-signoff-6, stopped in the sign-off on a naming fault of its reset trees (``runs/signoff-6.rst``), and the release
-build waits for the next full run. The candidate is **not signed off**. ``make signoff`` ends SIGNOFF OPEN, with every check passed but the two rows of the pending
-list, and ``signoff run signoff/lupine.toml --release`` ends SIGNOFF FAIL, since a release admits no open row. We
-hand it off as the best routed database, with the open items below.
+Release 1.0 is the layout of commit 896bd2d, built by run signoff-7 (``runs/signoff-7.rst``): ``make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout of that commit with an empty build folder, so that every
+stage from synthesis to the hand-off views ran anew. Commit b1b2125 records its figures in ``runs/signoff.csv``;
+between 896bd2d and the commit that documents the release, only ``runs/``, ``doc/`` and the README change.
+
+The release is **not signed off**. ``make signoff`` ends SIGNOFF OPEN: 28 checks pass, and the two that do not
+(mutants and one item of the routing check) are both on the pending list. ``signoff run signoff/lupine.toml
+--release`` on commit b1b2125 ends SIGNOFF FAIL with 29 checks passed; it fails mutants and routing, the same two
+rows, since a release admits no open row, and its record check passes (18 of 18 figures). The project's own clock
+report fails on one leaf, and the test of the own checks on two cases, as listed under Open.
 
 Closed
 ------
 
 - Timing in func, shift and capture at the slow, typical and fast corners on extracted parasitics: core setup
-  +0.069 ns at slow, hold +0.005 ns at fast (an RMII output at the pin), test-mode setup and recovery +0.492 ns.
-- No slew, load or fanout over its limit at any corner or mode, and no clock pin over 150 ps at typical.
+  +0.126 ns at slow, RMII output setup +0.054 ns at slow and hold +0.059 ns at fast at the pins, worst hold of all
+  modes +0.021 ns (shift, fast), test-mode setup +1.089 ns and recovery from ``RST_N`` +3.175 ns at slow.
+- No slew, load or fanout over its limit at any corner or mode, and no clock pin over 150 ps at typical (101.7 ps at
+  most).
 - DRC with no violation, LVS 20 of 20, antennas, the power grid, static IR 0.76% at 129.4 mW on the bench workload.
-- Function: the bench (12 runs, 100% line rate on six ports both ways), gate-level simulation of synthesis and the
-  final netlist (24 runs), equivalence, crossings, coverage 98.8% of lines and 98.6% of branches.
-- The die-area goal (2,660 um square) and the planted faults of the project's own checks.
+- Function: the bench (100% line rate on six ports both ways), gate-level simulation of synthesis and the final
+  netlist (24 runs), equivalence, crossings, coverage 98.8% of lines and 98.6% of branches.
+- The die-area goal (2,660 um square).
+- The project's own checks but two: reset trees 5 deep with recovery from ``RST_N`` +3.175 ns in the test modes,
+  IR at 1.25 times the power (1.47% on VDD at most), TopMetal2 spacing, signal layers, scan enable, scan chains,
+  the shift and BIST simulations of the final netlist, the pinout, the internal latency (130.2 ns) and the
+  four-state check; the clock report meets every window: transmit branch 1.501 to 1.527 ns at slow and 0.641 to
+  0.651 ns at fast, receive registers within 0.508 ns of ref_clk's mean, macro leads 0.718 to 0.856 ns.
 
 Open
 ----
@@ -29,21 +40,25 @@ Open
      - Best figure
      - Cause
    * - Mutants
-     - 25 of 30 caught (26 needed), 18 of 20 in control logic (signoff-5)
-     - The survivors act in redundant or unreachable logic, or show only on a memory fault inside the design,
-       which a bench at the pins cannot inject
+     - 25 of 30 caught (26 needed), 18 of 20 in control logic (signoff-7)
+     - The check's proofs run under a fixed limit that its patience does not raise (survivors 4, 17 and 94, a tool
+       row); the other survivors act in unreachable states or show only on a memory fault inside the design, which
+       a bench at the pins cannot inject. ``make sim-bist`` stands in for survivor 29.
    * - ``routing/top_layer``
      - 81 nets above Metal5 as the check counts them
-     - A tool row: the check counts the ports on the bond pads (TopMetal2); no signal shape lies above Metal5
+     - A tool row: the check counts the ports on the bond pads (TopMetal2); ``make check-signal-layers`` finds no
+       signal shape above Metal5
    * - Own clock report
-     - transmit branch 1.351 to 1.454 ns at slow (window from 1.47 ns) and 0.583 to 0.611 ns at fast (from
-       0.62 ns); port 2's receive pad registers 0.606 ns off ref_clk's mean (0.600 allowed); five clock pins
-       up to 0.184 ns at slow (limit 0.150 ns)
-     - The tree of cts-2 was built on estimated parasitics; the extracted branch delays and slews at slow stay a
-       few tens of picoseconds outside the project's windows, while the sign-off's pin timing and clock slew pass
+     - 4 limits missed at slow in each mode: port 4's transmit leaf and its three registers at 0.167 ns of clock
+       slew (0.150 ns); none at typical or fast
+     - The ECO's clock trim chose ``sg13g2_buf_2`` for that leaf; on the extracted parasitics that size reads
+       0.166 ns, so the trim's slew check did not read extracted figures for the leaf's net after the size change.
+       Two attempts (eco-clock-3, 1a12b79) have not reached it
    * - Own check tests
-     - 17 of 18 planted cases; the IR fault without VDD's TopMetal2 straps reads 1.20%, under the 2% limit
-     - The TopMetal1 straps alone carry the shift load; the case that also narrows them fails at 2.58%
+     - 18 of 20 planted cases
+     - The IR fault without VDD's TopMetal2 straps reads 1.20%, under the 2% limit (on the pending list); the planted
+       reset chain cannot be made on the final layout, whose reset nets stay dont_touch (ODB-0372), and is not on
+       the pending list
 
 Hand-off views
 --------------
@@ -51,4 +66,4 @@ Hand-off views
 ``make views`` builds them from the final database into ``build/flow/views/``: the GDS with seal ring and fill,
 the LEF abstract, Liberty models at the slow, typical and fast corners, the netlist with and without supply pins,
 SPEF at each corner and the SDC of func, shift and capture. ``doc/pinout.rst`` is the pinout and
-``doc/integration.rst`` the integration notes, both with the figures of signoff-5.
+``doc/integration.rst`` the integration notes, both with the figures of signoff-7.

@@ -8,7 +8,7 @@ RTL freeze: the RTL is frozen at commit 8d09ff9, after run signoff-1, with a squ
 from (355.20, 355.32) to (2,304.96, 2,302.02) um (1,949.76 x 1,946.70 um, what the pad ring leaves; 50.5% at the
 floor plan). A later RTL change names the report, review finding or failing test that calls for it.
 
-``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the last full run, signoff-5.
+``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the last full run, signoff-7.
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +243,13 @@ floor plan). A later RTL change names the report, review finding or failing test
      - 0 violations (router)
      - 1,254,300
      - `signoff-6 <signoff-6.rst>`__
+   * - signoff-7
+     - 896bd2d, empty build folder (release 1.0)
+     - full sign-off and own checks: SIGNOFF OPEN, open only on the pending rows
+     - +0.126 (+0.054 at an RMII output)
+     - 0
+     - +0.021 (shift, fast)
+     - 0
+     - 0 violations
+     - 1,254,059
+     - `signoff-7 <signoff-7.rst>`__

@@ -8,90 +8,87 @@ each way. The chip is built in IHP SG13G2 with a 100-pad ring, a 120 MHz core an
 
 <img src="doc/img/lupine_chip.png" width="500" alt="Chip layout: seal ring, pad ring with bond pads, core with fill, twelve SRAMs in four rows">
 
-The picture is the GDS of run signoff-5 (seal ring, the 100 pads with their bond pads, the core grid and fill,
-the twelve SRAMs in four rows of three), drawn by `scripts/layout_picture.py`.
+The picture is the GDS of run signoff-7, the build of release 1.0 (seal ring, the 100 pads with their bond pads,
+the core grid and fill, the twelve SRAMs in four rows of three), drawn by `scripts/layout_picture.py`.
 
 ## Targets and results
 
-The design is **not signed off**: the last complete sign-off ends SIGNOFF OPEN, not PASS. Figures are from
-signoff-5, the full `make signoff` at commit f4821b6 (record `runs/signoff-5.rst`), unless a row names another run;
-the later full build signoff-6 is summed up under Status. Timing is the
-sign-off's, on parasitics extracted from the final layout.
+The design is **not signed off**: release 1.0 ends SIGNOFF OPEN, not PASS. Figures are from signoff-7, the
+release build: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 896bd2d with an
+empty build folder (record `runs/signoff-7.rst`). Timing is the sign-off's, on parasitics extracted from the final
+layout.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, func, slow / typical / fast | >= 0 at 8.333 ns | +0.069 / +2.575 / +3.747 ns | signoff-5, f4821b6 |
-| Hold, func, slow / typical / fast | >= 0 | +0.175 / +0.110 / +0.005 ns (fast: RMII5_TX_EN at the pin) | signoff-5, f4821b6 |
-| Setup and recovery, shift and capture, slow | >= 0 | +0.492 ns | signoff-5, f4821b6 |
-| Hold, shift and capture, worst corner | >= 0 | +0.024 ns (fast) | signoff-5, f4821b6 |
-| RMII output window (pin timing) | 13.0 / -2.0 ns | setup +0.185 ns slow, hold +0.005 ns fast | signoff-5, f4821b6 |
-| Slew, load and fanout (Liberty limits, fanout 8) | none over | none over at any corner or mode | signoff-5, f4821b6 |
-| Clock-pin slew, typical (sign-off) | <= 150 ps | none over | signoff-5, f4821b6 |
-| REF_CLK and HOST_CLK insertion | <= 3.5 ns | ref_clk 2.24 ns, host_clk 1.97 ns mean arrival at slow (sign-off) | signoff-5, f4821b6 |
-| Own clock report (slew at slow, leads, transmit branch, port registers) | windows of the specification | open: transmit branch 1.351 to 1.454 ns at slow (window from 1.47) and 0.583 to 0.611 ns at fast (from 0.62); port 2 receive pad registers 0.606 ns off the mean (0.600); 5 clock pins up to 0.184 ns at slow; macro leads 0.729 to 0.840 ns and insertion within their windows | signoff-5, f4821b6 (own check) |
-| DRC, LVS, antennas | clean | 0 DRC violations, LVS 20 of 20, antennas clean | signoff-5, f4821b6 |
-| Static IR, workload (sign-off) | <= 1.6% | 0.76% (9.1 mV) at 129.4 mW | signoff-5, f4821b6 |
-| Static IR, 1.25x power, per rail | <= 2% | shift: VDD 0.54%, VSS 0.58% at 1.25 x 65.0 mW; workload: VDD 1.46%, VSS 0.93% at 1.25 x 111.6 mW | signoff-5, f4821b6 (own check) |
-| TopMetal2 5 um rule | 0 | 0 violations | signoff-5, f4821b6 (own check) |
-| Hold buffers | < 8% of cell area | 5.39% synthesis, 4.66% final | signoff-5, f4821b6 (own check) |
-| Scan groups and chains | <= 30% a group, chains within 5% | groups 24.8 to 25.2%; 16 chains of 623 to 633 flops (1.6%), 10,047 flops, 24 lockup latches; shift simulation of every flop and latch passes | signoff-5, f4821b6 |
-| Die and core | square, 52% start or pad ring | 2,660 um die (goal: 7,075,600 um2), 1,949.76 x 1,946.70 um core, 52.0% start, 58.1% final | signoff-5, f4821b6 |
-| Cell count | about 33,000 planned | 54,903 after synthesis, 65,478 placed (cell area 1,250,417 um2) | signoff-5, f4821b6 |
-| Power, bench workload (typical) | none set | 129.4 mW, of which 66.7 mW in the clock trees and 18.6 mW in the pads | signoff-5, f4821b6 |
-| Line rate, six ports both ways | 100% | 100% | signoff-5 (bench) |
-| Segment latency | <= 150 ns | 130.2 ns inside the chip (`make latency`, the check that holds the limit); 241.3 ns at the pins, an upper bound only, since the pins do not show the sample-buffer write | signoff-5 |
-| Coverage | 90% lines and branches | 98.8% lines, 98.6% branches | signoff-5, f4821b6 |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | signoff-5, f4821b6 |
+| Core clock setup, func, slow / typical / fast | >= 0 at 8.333 ns | +0.126 / +3.348 / +4.986 ns at registers | signoff-7, 896bd2d |
+| Hold, func, slow / typical / fast | >= 0 | +0.133 / +0.089 / +0.050 ns (fast: a BIST data input of port 5's sample buffer) | signoff-7, 896bd2d |
+| Setup and recovery, shift and capture, slow | >= 0 | setup +1.089 ns (lockup latches +2.872 ns), recovery from `RST_N` +3.175 ns, no ECO sizing | signoff-7, 896bd2d |
+| Hold, shift and capture, worst corner | >= 0 | +0.021 ns (fast, a synchronizer input of port 4) | signoff-7, 896bd2d |
+| RMII output window (pin timing) | 13.0 / -2.0 ns | setup +0.054 ns slow (`RMII4_TXD[1]`), hold +0.059 ns fast (`RMII5_TXD[1]`) | signoff-7, 896bd2d |
+| Slew, load and fanout (Liberty limits, fanout 8) | none over | none over at any corner or mode | signoff-7, 896bd2d |
+| Clock-pin slew, typical (sign-off) | <= 150 ps | none over; 101.7 ps at most (port 4's transmit registers) | signoff-7, 896bd2d |
+| REF_CLK and HOST_CLK insertion | <= 3.5 ns | ref_clk 2.24 ns, host_clk 1.97 ns mean arrival at slow (sign-off) | signoff-7, 896bd2d |
+| Own clock report (slew at slow, leads, transmit branch, port registers) | windows of the specification | **fails on one leaf**: port 4's transmit leaf and its 3 registers at 0.167 ns of clock slew at slow (0.150 ns); transmit branch 1.501 to 1.527 ns at slow and 0.641 to 0.651 ns at fast, receive registers within 0.508 ns of the mean, macro leads 0.718 to 0.856 ns: in their windows | signoff-7, 896bd2d (own check) |
+| Reset trees (own reset report) | depth <= 5, recovery and removal >= 0 | 5 deep at placement and final; recovery from `RST_N` +3.175 ns in shift and capture at slow, removal +0.167 ns at fast, no ECO sizing | signoff-7, 896bd2d (own check) |
+| DRC, LVS, antennas | clean | 0 DRC violations, LVS 20 of 20, antennas clean | signoff-7, 896bd2d |
+| Static IR, workload (sign-off) | <= 1.6% | 0.76% (9.1 mV) at 129.4 mW | signoff-7, 896bd2d |
+| Static IR, 1.25x power, per rail | <= 2% | shift: VDD 0.56%, VSS 0.59% at 1.25 x 65.4 mW; workload: VDD 1.47%, VSS 0.90% at 1.25 x 111.7 mW | signoff-7, 896bd2d (own check) |
+| TopMetal2 5 um rule | 0 | 0 violations | signoff-7, 896bd2d (own check) |
+| Hold buffers | < 8% of cell area | 5.39% synthesis, 4.65% final | signoff-7, 896bd2d (own check) |
+| Scan groups and chains | <= 30% a group, chains within 5% | groups 24.8 to 25.2%; 16 chains of 623 to 633 flops (1.6%), 10,047 flops, 24 lockup latches; chain check 8 of 8 cases; shift simulation of every flop and latch passes, 2 planted faults caught | signoff-7, 896bd2d |
+| Die and core | square, 52% start or pad ring | 2,660 um die (goal: 7,075,600 um2), 1,949.76 x 1,946.70 um core, 52.0% start, 58.2% final | signoff-7, 896bd2d |
+| Cell count | about 33,000 planned | 54,903 after synthesis, 65,396 placed (cell area 1,254,059 um2) | signoff-7, 896bd2d |
+| Power, bench workload (typical) | none set | 129.4 mW, of which 66.8 mW in the clock trees and 18.6 mW in the pads | signoff-7, 896bd2d |
+| Line rate, six ports both ways | 100% | 100% | signoff-7 (bench) |
+| Segment latency | <= 150 ns | 130.2 ns inside the chip (`make latency`, the check that holds the limit; the planted drain delay fails at 155.2 ns); 241.3 ns at the pins, an upper bound only, since the pins do not show the sample-buffer write | signoff-7 |
+| Coverage | 90% lines and branches | 98.8% lines, 98.6% branches | signoff-7, 896bd2d |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | signoff-7, 896bd2d |
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been built yet. The last complete sign-off is signoff-5
-(`make signoff` from a clean checkout of commit f4821b6, record `runs/signoff-5.rst`), which ends SIGNOFF OPEN:
-every check of the sign-off passes but two, both on the pending list. Timing closes in every mode at every corner on
-extracted parasitics, DRC is clean and LVS matches. The table above is that run's.
+The design is **not signed off**. Release 1.0 is built: run signoff-7, `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from a clean checkout of commit **896bd2d** (the release commit) with an empty build folder,
+recorded in `runs/signoff.csv` at commit b1b2125 and described in `runs/signoff-7.rst`. Between 896bd2d and the
+commit tagged `v1.0` only `runs/`, `doc/` and this README change. The figures in this README come from that run.
 
-signoff-6 (`make signoff` at commit 3145923 from an empty build folder, record `runs/signoff-6.rst`) was meant as
-the release build and is not one. The reset tree stage named each net it created after its buffer, which the
-sign-off's Verilog netlist of the final layout cannot hold, so rtl, structure, equivalence, crossings, power, IR and
-the final gate-level simulation stopped on the first clash and the parasitics check failed on the 1,698 reset
-nets. What it did judge before the session ended:
+- `make signoff` ends **SIGNOFF OPEN**: 28 checks pass; open are only the two rows of the pending list, mutants
+  (25 of 30, 26 needed) and the `routing/top_layer` tool row. Timing closes in func, shift and capture at all three
+  corners on extracted parasitics, DRC is clean and LVS matches (20 of 20).
+- `signoff run signoff/lupine.toml --release` on commit b1b2125: **SIGNOFF FAIL**, 29 checks passed, failed: mutants
+  and routing, the two pending rows, since a release admits no open row. The record check passes (18 of 18 figures
+  within their tolerances of `runs/signoff.csv`). Run in 45 minutes on signoff-7's build folder (`-j 6 --out
+  build/signoff/release`).
+- The project's own checks: `make signoff` reports 1 failed outside the pending lists, the clock report (below). The
+  reset report, hold share, utilization, IR at 1.25 times the power on both rails, TopMetal2 spacing, signal layers,
+  scan enable, scan chains, shift and BIST simulations of the final netlist, pinout, internal latency and the four-
+  state check pass. The test of the own checks shows open under its pending row, but has a second failure that the
+  row does not name (below).
 
-- func setup +0.255 ns at slow (signoff-5: +0.069), hold +0.056 ns at fast, RMII output hold +0.059 ns at fast
-  (signoff-5: +0.005) and setup +0.054 ns at slow; shift and capture setup +1.723 ns with no ECO sizing (signoff-5:
-  +0.492 ns after sizing 24 cells on port 5's reset chain);
-- electrical, clocks, grid, macros, placement and antennas pass, LVS matches (20 of 20), and mutants stay at 25
-  of 30 with the same survivors; DRC had not finished when the session ended (all but one of its rule sets with the same results as signoff-5's
-  clean run);
-- on a copy of its final database with the clashing nets renamed, the checks that the clash had stopped pass
-  (gate-level simulation 24 of 24, equivalence, crossings, parasitics, power 129.4 mW, IR 0.76%);
-- own clock report: transmit branch 1.500 to 1.526 ns at slow and 0.641 to 0.651 ns at fast, in its window;
-  port registers within 0.510 ns of ref_clk's mean; 4 clock pins at 0.167 ns at slow (one trimmed leaf), none at
-  typical or fast;
-- reset report: trees 5 deep at placement and 6 on the final layout (limit 5), recovery +5.995 ns in the test modes.
-
-Fixed after signoff-6 and in no full run yet: the net names and a check in the ECO that stops on a name clash
-(0abcc52), the clock trim's repeater rule, which passes every mode and corner of the own clock report on
-signoff-5's layout (run eco-clock-3, 2c218af), the reroute margin for a trimmed leaf (1a12b79), the reset trees
-kept dont_touch through the final electrical repair (951b570), and the removal of a repeater that does not fit
-(17675c8).
+Closed in this release, against signoff-5: the clock windows at their cause (the ECO trims the transmit and receive
+leaves and the clock nets over the slew target on the extracted parasitics: transmit branch 1.501 to 1.527 ns at
+slow and 0.641 to 0.651 ns at fast, RMII output hold at fast +0.005 to +0.059 ns, receive registers within 0.508 ns
+of the mean, signoff-5's five slew misses gone); the reset distribution built as balanced trees after global
+placement (5 deep, recovery from `RST_N` +3.175 ns in shift and capture with no ECO sizing, reset report passing in
+every mode and corner); the mutants pending row renewed with the check's fixed proof limit as its tool part; the
+specification at the measured size and the exact BIST length (5,138 core cycles).
 
 Open:
 
-- Release 1.0: one `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from an empty build folder at a commit that
-  carries the fixes above, then `signoff run signoff/lupine.toml --release` on the commit that records it.
+- Own clock report: port 4's transmit leaf (`sg13g2_buf_2`, chosen by the ECO's clock trim) drives its three
+  registers, 160 um apart, with 0.167 ns of slew at slow, over the 0.150 ns limit, in signoff-6 and signoff-7 alike.
+  On the ECO's own extracted input that leaf size reads 0.166 ns, so the trim's slew check, which should have refused
+  it, did not read extracted figures for that net after the size change. Two fixes (eco-clock-3's repeater rule,
+  1a12b79's leaf margin) have not reached it; the next step is to judge the leaf net on its extracted load in the
+  trim. The sign-off's own clock-slew check passes (101.7 ps at typical).
 - Mutants: 25 of 30 (26 needed). The pending row separates the check's fixed proof limit (a tool row) from the
   survivors that a bench at the pins cannot reach, and names `make sim-bist` as the own check for survivor 29.
 - `routing/top_layer`: a tool row. The check counts the 81 ports on the bond pads (TopMetal2) as signal nets above
   Metal5; the project's own check (`make check-signal-layers`) finds no signal shape above Metal5.
-- The own checks' test: the planted IR fault without VDD's TopMetal2 straps reads 1.20% on signoff-5 and does not
-  fail; the stronger case fails at 2.58%.
-- The own clock report and the new reset report are no longer on the pending list. signoff-6 missed both (above),
-  and the fixes that address them have been judged on signoff-5's layout and at placement only.
-
-Closed in this pass: the specification now gives the measured size of signoff-5 against its first estimate (54,903
-cells after synthesis), and the benches check the BIST length exactly (5,138 core cycles from the first edge that
-samples `BIST_START`). The reset nets are built as balanced trees after global placement (run reset-1: depth 12 to
-4 and shift recovery +0.141 to +4.158 ns at placement), and `fixed_flops` has its reason in `flow/README.rst`.
+- The own checks' test (`make test-checks`): they pass 18 of their 20 cases. The planted IR fault that takes out
+  VDD's TopMetal2 straps reads 1.20% in shift, under the 2% limit, so it does not fail (the case that also narrows
+  the TopMetal1 straps fails as it must); and the planted reset chain could not be made on the final layout, since
+  its script rewires reset tree nets that now stay dont_touch to the end (ODB-0372), so that case fails without
+  reaching the reset report. The pending row of this check names only the IR case.
 
 ## RTL freeze
 
@@ -114,14 +111,14 @@ the others. `make pinout` writes `doc/pinout.rst` from the same database and the
 
 | File | Make target | Corner or mode | Built by |
 |---|---|---|---|
-| `lupine_chip.gds` | `make views` (`make gds`) | pad ring, bond pads, seal ring and fill | signoff-5 |
-| `lupine_chip.lef` | `make views` | abstract of the chip | signoff-5 |
-| `lupine_chip_slow.lib`, `_typ.lib`, `_fast.lib` | `make views` | slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C), func | signoff-5 |
-| `lupine_chip.v` | `make views` | netlist without supply pins | signoff-5 |
-| `lupine_chip_pg.v` | `make views` | netlist with supply pins and the supply pads | signoff-5 |
-| `lupine_chip_slow.spef`, `_typ.spef`, `_fast.spef` | `make views` | one per corner, from the kit's single extraction table | signoff-5 |
-| `lupine_chip_func.sdc`, `_shift.sdc`, `_capture.sdc` | `make views` | func, shift, capture, as the sign-off reads them, with propagated clocks | signoff-5 |
-| `doc/pinout.rst` | `make pinout HANDOFF_RUN="..."` | all 100 pads in func, shift and capture | signoff-5 (the committed copy) |
+| `lupine_chip.gds` | `make views` (`make gds`) | pad ring, bond pads, seal ring and fill | signoff-7 |
+| `lupine_chip.lef` | `make views` | abstract of the chip | signoff-7 |
+| `lupine_chip_slow.lib`, `_typ.lib`, `_fast.lib` | `make views` | slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C), func | signoff-7 |
+| `lupine_chip.v` | `make views` | netlist without supply pins | signoff-7 |
+| `lupine_chip_pg.v` | `make views` | netlist with supply pins and the supply pads | signoff-7 |
+| `lupine_chip_slow.spef`, `_typ.spef`, `_fast.spef` | `make views` | one per corner, from the kit's single extraction table | signoff-7 |
+| `lupine_chip_func.sdc`, `_shift.sdc`, `_capture.sdc` | `make views` | func, shift, capture, as the sign-off reads them, with propagated clocks | signoff-7 |
+| `doc/pinout.rst` | `make pinout HANDOFF_RUN="..."` | all 100 pads in func, shift and capture | signoff-7 (the committed copy) |
 
 The SPEF views are extracted as the sign-off extracts, with the kit's rules and each corner's C scale (1.12 at
 slow, 0.88 at fast) in the header.
