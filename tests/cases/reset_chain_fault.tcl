@@ -11,11 +11,17 @@ foreach inst [$block getInsts] {
 if {[llength $leaves] < 6} {
   error "no reset tree with six leaf buffers"
 }
+# The flow keeps reset tree nets dont_touch to the final layout, and odb
+# refuses to rewire them (ODB-0372): lift the flag on the nets touched here.
 set previous [lindex $leaves 0]
 foreach inst [lrange $leaves 1 5] {
   set input [$inst findITerm A]
+  set target [[$previous findITerm X] getNet]
+  foreach net [list [$input getNet] $target] {
+    $net setDoNotTouch 0
+  }
   $input disconnect
-  $input connect [[$previous findITerm X] getNet]
+  $input connect $target
   set previous $inst
 }
 puts "chained [join [lmap inst [lrange $leaves 0 5] {$inst getName}] { -> }]"
