@@ -34,7 +34,7 @@ cts-repair: $(CTS_DB)
 
 clock-report: $(CLOCK_DB)
 	@mkdir -p $(CLOCK_DIR)
-	@status=0; \
+	@status=0; missed=0; sessions=""; \
 	for mode in $(CLOCK_MODES); do \
 	  for corner in $(CLOCK_CORNERS); do \
 	    out=$(CLOCK_DIR)/$${mode}_$${corner}; \
@@ -43,11 +43,15 @@ clock-report: $(CLOCK_DB)
 	      openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_report.tcl > $$out.log 2>&1 || status=1; \
 	    if tail -n 1 $$out.txt 2>/dev/null | grep -q "limits missed"; then \
 	      grep -h "^MISS" $$out.txt; tail -n 1 $$out.txt; \
+	      count=$$(tail -n 1 $$out.txt | sed -n 's/.*: \([0-9][0-9]*\) limits missed.*/\1/p'); \
+	      if [ "$${count:-x}" != 0 ]; then missed=$$((missed + $${count:-1})); sessions="$$sessions $$mode/$$corner"; fi; \
 	    else \
-	      echo "clock report $$mode $$corner did not finish, see $$out.log"; status=1; \
+	      echo "clock report $$mode $$corner did not finish, see $$out.log"; status=1; sessions="$$sessions $$mode/$$corner"; \
 	    fi; \
 	  done; \
 	done; \
+	if [ $$status -eq 0 ] && [ -z "$$sessions" ]; then echo "clock_report PASS 0 limits missed in every mode and corner"; \
+	else echo "clock_report FAIL $$missed limits missed, in$$sessions"; fi; \
 	exit $$status
 
 check-clock-report: $(CLOCK_DB)

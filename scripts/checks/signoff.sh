@@ -165,7 +165,7 @@ own_check ir_workload check-ir-workload signoff ir_workload
 own_check tm2_spacing check-tm2 gds tm2_spacing
 own_check signal_layers check-signal-layers views signal_layers
 own_check scan_enable check-scan-enable views scan_enable
-own_check clock_report clock-report views ""
+own_check clock_report clock-report views clock_report
 own_check reset_report reset-report views ""
 own_check check_chains check-chains views ""
 own_check sim_shift sim-shift views ""
