@@ -208,6 +208,14 @@ proc eco_clock_plan {} {
 proc eco_trim_leaf {leaf prefix measure accept} {
   global eco_trim_cells clock_leaf_sizes
   set original [[$leaf getMaster] getName]
+  # A leaf keeps at least the size that the tree gave it. In signoff-6 and
+  # signoff-7 the trim took port 4's transmit leaf from sg13g2_buf_4 to _2,
+  # and its three registers, 160 um apart, read 0.167 ns after routing: the
+  # ECO's own extracted input gives 0.166 ns for that size in a session of
+  # its own, so the leaf's net was not read on extracted figures after the
+  # size change, and the slew limit below did not hold it.
+  set first [lsearch -exact $clock_leaf_sizes $original]
+  set sizes [expr {$first < 0 ? $clock_leaf_sizes : [lrange $clock_leaf_sizes $first end]}]
   set input [$leaf findITerm A]
   set cell [sta::sta_to_db_inst [insert_buffer -load_pins [eco_iterm_pin $input] \
     -buffer_cell [lindex [get_lib_cells */[lindex $eco_trim_cells 0]] 0] -location [pin_point $input] \
@@ -220,7 +228,7 @@ proc eco_trim_leaf {leaf prefix measure accept} {
   # are estimated again before every measurement.
   foreach delay_cell $eco_trim_cells {
     eco_swap $cell $delay_cell
-    foreach size $clock_leaf_sizes {
+    foreach size $sizes {
       eco_swap $leaf $size
       eco_estimate_inst $cell
       set missing [{*}$measure]

@@ -253,3 +253,13 @@ floor plan). A later RTL change names the report, review finding or failing test
      - 0 violations
      - 1,254,059
      - `signoff-7 <signoff-7.rst>`__
+   * - eco-clock-4
+     - ECO of the leaf-size rule on signoff-7's filled layout
+     - ECO, views' extraction, own clock report (copy of the build folder)
+     - +0.107 (ECO session, before routing)
+     - --
+     - +0.062 (RMII outputs, fast)
+     - --
+     - 0 violations
+     - --
+     - `eco-clock-4 <eco-clock-4.rst>`__
