@@ -236,7 +236,9 @@ still miss. Each is fixed at its cause in the flow or, where no fix at the pins 
        corner), the clock reports of signoff-6 and of signoff-7, the release build (windows met: transmit branch
        1.501 to 1.527 ns at slow and 0.641 to 0.651 ns at fast, receive registers within 0.508 ns of the mean,
        RMII output hold +0.059 ns at fast; still open: port 4's transmit leaf and its three registers at 0.167 ns of
-       slew at slow in both runs, so the clock report fails on that one leaf)
+       slew at slow in both runs, so the clock report fails on that one leaf), and run eco-clock-4 after the
+       release (a trimmed leaf keeps the tree's size, commit 6fba716: all nine sessions pass on signoff-7's filled
+       layout; in no full run yet)
    * - S2
      - serious
      - Placement repair left each port's reset net as a chain of ``sg13g2_buf_1``, twelve deep on port 5, so

@@ -7,7 +7,7 @@ the leaf and its three registers, which lie 160 um apart along the south pad edg
 ``5_3_fill.odb`` with its extracted parasitics, in a session of its own) the leaf reads 0.099 ns at ``sg13g2_buf_4``
 and 0.166 ns at ``sg13g2_buf_2``, so the trim's limit for a leaf's own net (0.110 ns, from 1a12b79) would have
 refused that size had it read extracted figures; in the ECO session it did not. Why the session reads that net
-differently after the size change was not found. The change (commit after 6b6bfc0): a trimmed leaf keeps at least
+differently after the size change was not found. The change (commit 6fba716): a trimmed leaf keeps at least
 the size that the tree gave it, and the delay comes from the cell in front of it.
 
 Run: the ECO stage of that commit on a copy of signoff-7's build folder (``5_3_fill.odb`` and the ECO's inputs of

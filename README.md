@@ -74,21 +74,28 @@ specification at the measured size and the exact BIST length (5,138 core cycles)
 
 Open:
 
-- Own clock report: port 4's transmit leaf (`sg13g2_buf_2`, chosen by the ECO's clock trim) drives its three
-  registers, 160 um apart, with 0.167 ns of slew at slow, over the 0.150 ns limit, in signoff-6 and signoff-7 alike.
-  On the ECO's own extracted input that leaf size reads 0.166 ns, so the trim's slew check, which should have refused
-  it, did not read extracted figures for that net after the size change. Two fixes (eco-clock-3's repeater rule,
-  1a12b79's leaf margin) have not reached it; the next step is to judge the leaf net on its extracted load in the
-  trim. The sign-off's own clock-slew check passes (101.7 ps at typical).
+- Own clock report of release 1.0: port 4's transmit leaf (`sg13g2_buf_2`, chosen by the ECO's clock trim)
+  drives its three registers, 160 um apart, with 0.167 ns of slew at slow, over the 0.150 ns limit, in signoff-6
+  and signoff-7 alike. Fixed after the release in the flow (commit 6fba716: a trimmed leaf keeps at least the
+  tree's size) and judged by run eco-clock-4, the ECO of that commit on a copy of signoff-7's filled layout: all
+  nine sessions of the clock report pass (worst slew 0.139 ns at slow, RMII output setup +0.106 ns at slow). That
+  commit is in no full `make signoff` yet. Why the ECO session read that leaf's net below its extracted slew after
+  the size change was not found.
 - Mutants: 25 of 30 (26 needed). The pending row separates the check's fixed proof limit (a tool row) from the
   survivors that a bench at the pins cannot reach, and names `make sim-bist` as the own check for survivor 29.
 - `routing/top_layer`: a tool row. The check counts the 81 ports on the bond pads (TopMetal2) as signal nets above
   Metal5; the project's own check (`make check-signal-layers`) finds no signal shape above Metal5.
-- The own checks' test (`make test-checks`): they pass 18 of their 20 cases. The planted IR fault that takes out
-  VDD's TopMetal2 straps reads 1.20% in shift, under the 2% limit, so it does not fail (the case that also narrows
-  the TopMetal1 straps fails as it must); and the planted reset chain could not be made on the final layout, since
-  its script rewires reset tree nets that now stay dont_touch to the end (ODB-0372), so that case fails without
-  reaching the reset report. The pending row of this check names only the IR case.
+- The own checks' test (`make test-checks`): in signoff-7 it passed 18 of its 20 cases. The planted IR fault that
+  takes out VDD's TopMetal2 straps reads 1.20% in shift, under the 2% limit, so it does not fail (the pending row;
+  the case that also narrows the TopMetal1 straps fails as it must). The planted reset chain could not be made on
+  the final layout, whose reset tree nets stay dont_touch (ODB-0372); commit 2cf7a22 lifts the flag in the planting
+  script, and `make test-checks` on signoff-7's final layout at that commit passes 19 of 20, the IR case the only
+  miss.
+
+After release 1.0 (in no full `make signoff` yet): 2cf7a22 (the planted reset chain), 6b6bfc0 (`make
+clock-report` ends with one verdict line, which `make signoff`'s own table shows; in signoff-7 the table printed the
+passing fast session's line beside the FAIL) and 6fba716 (the leaf-size rule of eco-clock-4). The figures of this
+README remain signoff-7's.
 
 ## RTL freeze
 
