@@ -7,8 +7,8 @@
 # - each transmit leaf whose registers lie below eco_tx_target less
 #   clock_trim_tolerance (bare delays from the REF_CLK p2c pin at slow), or
 #   below the fast corner's least delay of its pad window, gets a
-#   delay cell in front of it and the leaf size that comes closest to the
-#   target while keeping that least delay at fast;
+#   delay cell in front of it and the leaf size, no smaller than the tree's,
+#   that comes closest to the target while keeping that least delay at fast;
 # - each receive leaf whose registers are further than the port-register
 #   spread less eco_rx_spread_margin ahead of ref_clk's mean arrival at slow
 #   (with the constraints' derates, as the clock report measures) gets delay
