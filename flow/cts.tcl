@@ -17,6 +17,14 @@ proc instance_name {inst} {
   return [string map {\\ ""} [$inst getName]]
 }
 
+# A name without the hierarchy separator, brackets or dots, for cells made
+# after a driver whose name holds them: written to SPEF as it stood, such a
+# name was read back as a hierarchical one that does not exist (signoff-7:
+# 130 STA-1648/1650 warnings in the ECO, those nets unextracted).
+proc flat_name {name} {
+  return [regsub -all {[^A-Za-z0-9_]} $name _]
+}
+
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -702,7 +710,8 @@ proc split_fanout {driver} {
   for {set first 0} {$first < [llength $loads]} {incr first $size} {
     set group [lrange $loads $first [expr {$first + $size - 1}]]
     set cell [db_inst [insert_buffer -load_pins [lmap iterm $group {sta_pin $iterm}] -buffer_cell $clock_buffer \
-      -location [load_centre_of $group] -buffer_name [instance_name $driver]_fanout]]
+      -location [load_centre_of $group] -buffer_name [flat_name [instance_name $driver]]_fanout \
+      -net_name [flat_name [instance_name $driver]]_fanout]]
     refresh $cell
     lappend cells $cell
   }
@@ -1159,7 +1168,7 @@ for {set round 0} {$round < 3} {incr round} {
     lassign [pin_point [output_iterm $driver]] driver_x driver_y
     set cell [db_inst [insert_buffer -load_pins [lmap iterm $loads {sta_pin $iterm}] -buffer_cell $clock_buffer \
       -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
-      -buffer_name [instance_name $driver]_slew]]
+      -buffer_name [flat_name [instance_name $driver]]_slew -net_name [flat_name [instance_name $driver]]_slew]]
     refresh $cell
     lappend slew_cells $cell
     incr added
@@ -1301,7 +1310,8 @@ proc fix_clock_slew {insert} {
       lassign [pin_point $driver] driver_x driver_y
       set cell [db_inst [insert_buffer -load_pins [lmap iterm $loads {sta_pin $iterm}] -buffer_cell $clock_buffer \
         -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
-        -buffer_name [instance_name [$driver getInst]]_slew]]
+        -buffer_name [flat_name [instance_name [$driver getInst]]]_slew \
+        -net_name [flat_name [instance_name [$driver getInst]]]_slew]]
       refresh $cell
       lappend added $cell
       incr changed

@@ -2,7 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] queries.tcl]
 
-load_stage $db_dir/5_3_fill.odb
+# The clock trim ran in a stage of its own (eco_clock_stage.tcl), whose
+# routed database was extracted again: this stage times that extraction.
+load_stage $db_dir/6_0_eco_clock.odb
 set block [ord::get_db_block]
 set clock_tree_built $::env(LUPINE_CLOCK_TREE)
 read_constraints
@@ -11,25 +13,32 @@ if {$clock_tree_built} {
 }
 
 # PARASITICS
-# Extracted from 5_3_fill in sessions of their own, because extraction drops
-# the router's patches from the database that it runs on.
+# Extracted from 6_0_eco_clock in sessions of their own, because extraction
+# drops the router's patches from the database that it runs on.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(LUPINE_ECO_DIR)/lupine_chip_$corner.spef
 }
-
-# CLOCK WINDOWS ON EXTRACTED PARASITICS (eco_clock.tcl)
+source [file join [file dirname [info script]] eco_targeted.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
-set clock_plan [dict create]
+
+# THE CLOCK TRIM, JUDGED ON EXTRACTED PARASITICS
+# Every cell that the trim kept is measured here on the extraction of its
+# routed nets, against the limits that the clock report holds (the trim aims
+# inside them): anything still missing stops the flow before the repairs
+# below.
 if {$clock_tree_built} {
-  lassign [eco_clock_plan] clock_plan clock_leaves rx_least clock_window
+  lassign [eco_clock_plan 1] judged
+  set clock_stream [open $report_dir/eco_clock.txt a]
+  puts $clock_stream "after the trim, on the extracted parasitics of the routed 6_0_eco_clock: [dict size $judged] items"
+  dict for {key values} $judged {
+    puts $clock_stream "  $key: $values"
+  }
+  close $clock_stream
+  if {[dict size $judged] > 0} {
+    error "the clock trim misses on extracted parasitics: [dict keys $judged] (see $report_dir/eco_clock.txt)"
+  }
+  puts "clock trim judged on the extraction of 6_0_eco_clock: nothing missing"
 }
-set clock_stream [open $report_dir/eco_clock.txt w]
-puts $clock_stream "before the ECO, on the extracted parasitics of 5_3_fill: [dict size $clock_plan] items"
-dict for {key values} $clock_plan {
-  puts $clock_stream "  $key: $values"
-}
-close $clock_stream
-puts "clock trim: [dict size $clock_plan] items: [dict keys $clock_plan]"
 
 # SLACK BEFORE
 # Hold is judged at both corners: the SRAM inputs bind at the slow one.
@@ -70,7 +79,6 @@ puts [format "test modes: %d hold endpoints below the margin, worst %.3f ns" [di
 # sizing along the failing paths, hold by delay cells (eco_targeted.tcl), and
 # only the nets of changed cells are routed again. LUPINE_ECO_FULL=1 takes
 # the full repair instead, with every signal wire taken up.
-source [file join [file dirname [info script]] eco_targeted.tcl]
 # Delay cells of the targeted hold ECO: name, then its delay at the slow corner
 # (upper, 23 fF load) and at the fast corner (lower, 1 fF load), in ns, from the
 # kit's Liberty tables at 0.097 ns input slew.
@@ -79,47 +87,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# Clock trim inside the router's incremental window; returns the nets whose
-# wires must go
-proc eco_clock_changes {plan} {
-  global clock_leaves rx_least clock_window report_dir
-  if {[dict size $plan] == 0} {
-    return {}
-  }
-  lassign [eco_clock_trim $plan $clock_leaves $rx_least $clock_window] lines nets
-  set stream [open $report_dir/eco_clock.txt a]
-  puts $stream "changes, with the nets at added cells estimated from placement:"
-  foreach line $lines {
-    puts $stream "  $line"
-    puts "clock trim: $line"
-  }
-  close $stream
-  return $nets
-}
-
-# Cells that were there before stay where they are, so that only new and
-# resized cells move in legalization.
-proc legalize_new_cells {masters} {
-  global block
-  set unchanged {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend unchanged $inst
-    }
-  }
-  detailed_placement
-  foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-  }
-}
+set masters [eco_masters]
 
 # TEST-MODE SIZES
 # Found on the setup and recovery paths of the shift and capture modes at slow
@@ -145,9 +113,8 @@ set test_sizes [lmap {name final} $test_finals {list $name [dict get $masters $n
 puts "test modes: [llength $test_sizes] cells to size on setup and recovery paths"
 
 set eco_kind none
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [llength $test_sizes] == 0
-    && [dict size $clock_plan] == 0} {
-  puts "nothing to repair, 5_3_fill is taken as it stands"
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [llength $test_sizes] == 0} {
+  puts "nothing to repair, 6_0_eco_clock is taken as it stands"
 } elseif {![info exists ::env(LUPINE_ECO_FULL)] || $::env(LUPINE_ECO_FULL) ne "1"} {
   # TARGETED REPAIR
   # Setup by sizing along the failing paths, then hold by delay cells; only
@@ -172,7 +139,6 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   eco_apply_sizes $sizes original
   remove_fillers
   global_route -start_incremental
-  set clock_nets [eco_clock_changes $clock_plan]
   set touched [eco_apply_sizes $sizes final]
   # Func endpoints and those of the test modes, each at its worst slack
   set worst [dict create]
@@ -196,25 +162,16 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   puts "hold ECO: [llength $endpoints] endpoints below $eco_hold_margin ns in the func and test modes"
   lassign [eco_mend_hold $endpoints $eco_hold_margin $eco_setup_margin $eco_delay_cells $setup_caps] mended hold_nets left
   puts "hold ECO: $mended endpoints mended with $::eco_buffers cells, [llength $left] left: $left"
-  # Setup once more, since the clock trim and the delay cells came after the
-  # first sizing
+  # Setup once more, since the delay cells came after the first sizing
   set late_sizes {}
   if {[worst_slack -max -corner slow] < 0.0} {
     set late_sizes [eco_size_setup $eco_setup_margin 4 50]
-    puts [format "setup ECO after the trim: %d cells sized, worst setup %.3f ns at slow" \
+    puts [format "setup ECO after the delay cells: %d cells sized, worst setup %.3f ns at slow" \
       [llength $late_sizes] [worst_slack -max -corner slow]]
   }
   set late_nets [eco_apply_sizes $late_sizes final]
   legalize_new_cells $masters
-  foreach name [lsort -unique [concat $touched $hold_nets $clock_nets $late_nets]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "ECO: no net $name in the database"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  eco_free_wires [concat $touched $hold_nets $late_nets]
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
   puts [format "after the ECO, before routing: setup %.3f ns at slow, hold %.3f ns" \
     [worst_slack -max -corner slow] [worst_slack -min]]
@@ -234,7 +191,6 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   }
   remove_fillers
   global_route -start_incremental
-  eco_clock_changes $clock_plan
   eco_apply_sizes $test_sizes final
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -243,43 +199,24 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
 }
 
 if {$eco_kind ne "none"} {
-  # ROUTE AND FILL
-  set route_arguments [list -droute_end_iter $detail_route_iterations -verbose 1 -output_drc $report_dir/eco_drc.rpt]
-  detailed_route {*}$route_arguments
-  set round 0
-  while {[check_antennas] > 0 && $round < $antenna_iterations} {
-    with_nets_free {
-      repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
-    }
-    detailed_route {*}$route_arguments
-    incr round
-  }
-  check_antennas -report_file $report_dir/eco_antennas.txt
-  filler_placement $fill_masters
-  check_placement -verbose
-  global_connect
-  set violations [detailed_route_num_drvs]
-  if {$violations > 0} {
-    error "$violations routing violations after the ECO, see $report_dir/eco_drc.rpt"
-  }
-  if {![design_is_routed]} {
-    error "unrouted nets after the ECO"
-  }
+  eco_route_and_fill eco
 }
 puts "ECO: $eco_kind"
 
 # NAMES
-# The clock tree's fanout buffers were named after their driver, whose name
-# holds the hierarchy separator, so that parasitics written for them were read
-# back as hierarchical names that do not exist. They get flat names here.
-set renamed 0
+# The clock stage gives its fanout buffers flat names where it makes them
+# (signoff-7 read 130 STA-1648/1650 warnings on names that held the hierarchy
+# separator, and those nets went unextracted into the ECO). One left would be
+# a regression, so it stops the stage.
+set hierarchical {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match *_fanout* $name] && [string first / $name] >= 0} {
-    $inst rename [format "cts_fanout_%d" [incr renamed]]
+  if {[string match *_fanout* [$inst getName]] && [string first / [$inst getName]] >= 0} {
+    lappend hierarchical [$inst getName]
   }
 }
-puts "fanout buffers renamed: $renamed"
+if {[llength $hierarchical] > 0} {
+  error "[llength $hierarchical] clock fanout buffers have hierarchical names, the first [lindex $hierarchical 0]"
+}
 
 # A net that shares its name with an instance breaks the Verilog views, which
 # declare both in one scope (signoff-6: reset10_l1_1), so it stops the stage.

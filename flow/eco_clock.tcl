@@ -1,5 +1,6 @@
 # CLOCK TRIM ON EXTRACTED PARASITICS
-# Sourced by eco.tcl, with queries.tcl. The clock tree is built and trimmed on
+# Sourced by eco_clock_stage.tcl, with queries.tcl and eco_targeted.tcl, and by
+# eco.tcl, which judges the trim. The clock tree is built and trimmed on
 # estimated parasitics; the extraction of the routed layout moves the RMII pad
 # register branch and a few clock nets away from what the tree was built to
 # (signoff-5: the transmit branch 0.02 to 0.12 ns short at slow, five clock
@@ -7,22 +8,31 @@
 # - each transmit leaf whose registers lie below eco_tx_target less
 #   clock_trim_tolerance (bare delays from the REF_CLK p2c pin at slow), or
 #   below the fast corner's least delay of its pad window, gets a
-#   delay cell in front of it and the leaf size, no smaller than the tree's,
-#   that comes closest to the target while keeping that least delay at fast;
+#   delay cell in front of it and the leaf size that comes closest to the
+#   target while keeping that least delay at fast;
 # - each receive leaf whose registers are further than the port-register
 #   spread less eco_rx_spread_margin ahead of ref_clk's mean arrival at slow
 #   (with the constraints' derates, as the clock report measures) gets delay
 #   the same way;
-# - each clock net with a pin over clock_slew_target less eco_clock_slew_margin
-#   at slow gets a larger driver where the driver is a buffer, else smaller
-#   buffers among its loads, else a repeater.
+# - each clock net with a load pin over clock_slew_target less
+#   eco_clock_slew_margin at slow gets a larger driver where the driver is a
+#   buffer, else smaller buffers among its loads, else a repeater.
 # No other branch is touched. A resized cell keeps the extracted parasitics of
-# its nets; the two nets at an added delay cell are estimated from placement.
-# A slew fix must keep the slew at its loads within clock_slew_target less
+# its nets (run eco-clock-5: port 4's transmit leaf net stays annotated with
+# its 41.0 fF of extracted wire through the size change, and its three
+# registers read 0.166 ns behind sg13g2_buf_2 as the extraction does); the two
+# nets at an added delay cell are estimated from placement. A slew fix must
+# keep the slew at its loads within clock_slew_target less
 # eco_clock_fix_margin, since the nets of every changed cell are routed again
 # and a new route read up to 0.04 ns more (eco-clock-1). So does a trimmed
-# leaf's own net (signoff-6: 0.167 ns behind an sg13g2_buf_2 leaf); the short
-# net from the delay cell to the leaf keeps the plain margin.
+# leaf's own net; the short net from the delay cell to the leaf keeps the
+# plain margin. Slews are read at every input pin but supply pins: register
+# and macro clock pins are of use CLOCK, not SIGNAL, and a measure that kept
+# SIGNAL pins only read 0 ns on every leaf that drives registers, so that
+# signoff-6 and signoff-7 kept port 4's transmit leaf at sg13g2_buf_2.
+# The trimmed layout is routed and extracted again, and eco.tcl plans once
+# more on that extraction before its own repairs: a candidate that misses
+# there stops the flow.
 #
 # eco_clock_plan measures and returns what is missing; eco_clock_trim changes
 # the cells and returns the names of the nets whose wires must go.
@@ -34,6 +44,18 @@ proc eco_output_iterm {inst} {
     }
   }
   return NULL
+}
+
+# Input pins of a net that slew applies to: every input but supply pins, so
+# that register and macro clock pins (use CLOCK) count.
+proc eco_load_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
 }
 
 proc eco_iterm_pin {iterm} {
@@ -124,9 +146,10 @@ proc eco_ref_mean {} {
   return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
 }
 
-# Clock nets with a pin over the slew target at slow: net name -> worst slew
-proc eco_slew_nets {} {
-  global clock_slew_target eco_clock_slew_margin
+# Clock nets with a pin over the slew target at slow (less margin, which the
+# judgement leaves out): net name -> worst slew
+proc eco_slew_nets {{margin 0.0}} {
+  global clock_slew_target
   sta::find_timing
   set nets [dict create]
   foreach net [sta::find_all_clk_nets] {
@@ -138,12 +161,9 @@ proc eco_slew_nets {} {
     if {$driver eq "NULL" || [string match $::io_pad_pattern [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
-        continue
-      }
+    foreach iterm [eco_load_iterms $net] {
       set slew [get_property [eco_iterm_pin $iterm] slew_max]
-      if {$slew > $clock_slew_target - $eco_clock_slew_margin} {
+      if {$slew > $clock_slew_target - $margin} {
         if {![dict exists $nets [$net getName]] || $slew > [dict get $nets [$net getName]]} {
           dict set nets [$net getName] $slew
         }
@@ -156,16 +176,22 @@ proc eco_slew_nets {} {
 proc eco_net_slew {net} {
   sta::find_timing
   set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
-      set worst [expr {max($worst, [get_property [eco_iterm_pin $iterm] slew_max])}]
-    }
+  set loads [eco_load_iterms $net]
+  if {[llength $loads] == 0} {
+    error "ECO clock trim: net [$net getName] has no load pin to read a slew at"
+  }
+  foreach iterm $loads {
+    set worst [expr {max($worst, [get_property [eco_iterm_pin $iterm] slew_max])}]
   }
   return $worst
 }
 
-# Figures before any change, for the report and the ECO's decision
-proc eco_clock_plan {} {
+# Figures before any change, for the report and the ECO's decision. With judge
+# set, the limits that the clock report holds replace the trim's aims: the
+# transmit window at slow, the least delay at fast, the port-register spread
+# and the slew target, so that what is returned is what a trimmed layout
+# still misses.
+proc eco_clock_plan {{judge 0}} {
   global tx_branch_windows eco_tx_target clock_trim_tolerance port_spread_pct port_spread_ns eco_rx_spread_margin
   global block clock_trees io_pad_pattern
   set leaves [eco_branch_leaves]
@@ -181,7 +207,8 @@ proc eco_clock_plan {} {
   unset_timing_derate
   foreach port {0 1 2 3 4 5} {
     lassign [eco_tx_delays [dict get $leaves "tx $port" pins]] slow fast
-    if {$slow < $eco_tx_target - $clock_trim_tolerance || $fast < $fast_low} {
+    if {$judge ? ($slow < $low || $slow > $high || $fast < $fast_low)
+              : ($slow < $eco_tx_target - $clock_trim_tolerance || $fast < $fast_low)} {
       dict set plan "tx $port" [list $slow $fast]
     }
   }
@@ -189,14 +216,14 @@ proc eco_clock_plan {} {
   set_propagated_clock [all_clocks]
   set mean [eco_ref_mean]
   set allowed [expr {max($port_spread_pct / 100.0 * [get_property [get_clocks ref_clk] period], $port_spread_ns)}]
-  set rx_least [expr {$mean - $allowed + $eco_rx_spread_margin}]
+  set rx_least [expr {$mean - $allowed + ($judge ? 0.0 : $eco_rx_spread_margin)}]
   foreach port {0 1 2 3 4 5} {
     set arrival [eco_rx_arrival [dict get $leaves "rx $port" pins]]
     if {$arrival < $rx_least} {
       dict set plan "rx $port" [list $arrival $rx_least]
     }
   }
-  dict for {name slew} [eco_slew_nets] {
+  dict for {name slew} [eco_slew_nets [expr {$judge ? 0.0 : $::eco_clock_slew_margin}]] {
     dict set plan [list slew $name] $slew
   }
   return [list $plan $leaves $rx_least [list $low $high $fast_low]]
@@ -207,15 +234,10 @@ proc eco_clock_plan {} {
 # missing (ns, positive when short) and accept whether a pair is allowed.
 proc eco_trim_leaf {leaf prefix measure accept} {
   global eco_trim_cells clock_leaf_sizes
-  set original [[$leaf getMaster] getName]
-  # A leaf keeps at least the size that the tree gave it. In signoff-6 and
-  # signoff-7 the trim took port 4's transmit leaf from sg13g2_buf_4 to _2,
-  # and its three registers, 160 um apart, read 0.167 ns after routing: the
-  # ECO's own extracted input gives 0.166 ns for that size in a session of
-  # its own, so the leaf's net was not read on extracted figures after the
-  # size change, and the slew limit below did not hold it.
-  set first [lsearch -exact $clock_leaf_sizes $original]
-  set sizes [expr {$first < 0 ? $clock_leaf_sizes : [lrange $clock_leaf_sizes $first end]}]
+  # Every leaf size is tried: the slew limit below holds the leaf's net on its
+  # extracted parasitics. (6fba716 kept a leaf at least at the tree's size
+  # while the measure read 0 ns at register clock pins; run eco-clock-5.)
+  set sizes $clock_leaf_sizes
   set input [$leaf findITerm A]
   set cell [sta::sta_to_db_inst [insert_buffer -load_pins [eco_iterm_pin $input] \
     -buffer_cell [lindex [get_lib_cells */[lindex $eco_trim_cells 0]] 0] -location [pin_point $input] \
@@ -305,6 +327,12 @@ proc eco_clock_trim {plan leaves rx_least window} {
       continue
     }
     set net [$block findNet $name]
+    # A trimmed leaf's net was held to the limit with its leaf's size.
+    if {[lsearch -exact $nets $name] >= 0} {
+      lappend lines [format "clock net %s: slew %.3f ns -> judged with its leaf's trim: %.3f ns" \
+        $name $slew [eco_net_slew $net]]
+      continue
+    }
     set driver [$net getFirstOutput]
     set driver_inst [$driver getInst]
     set ref [[$driver_inst getMaster] getName]

@@ -229,3 +229,74 @@ proc eco_apply_sizes {sizes which} {
   }
   return [lsort -unique $nets]
 }
+
+# Cells that were there before stay where they are, so that only new and
+# resized cells move in legalization. masters: instance name -> master name
+# as read.
+proc legalize_new_cells {masters} {
+  global block
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc eco_masters {} {
+  global block
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# The wires of the named nets go, for the router to lay them again.
+proc eco_free_wires {names} {
+  global block
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: no net $name in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Detailed routing of what the incremental global route left open, antenna
+# repair, fill, and the checks that stop the stage on a routing violation or
+# an open net. label names the DRC and antenna reports.
+proc eco_route_and_fill {label} {
+  global report_dir detail_route_iterations antenna_iterations antenna_diode antenna_ratio_margin fill_masters
+  set route_arguments [list -droute_end_iter $detail_route_iterations -verbose 1 -output_drc $report_dir/${label}_drc.rpt]
+  detailed_route {*}$route_arguments
+  set round 0
+  while {[check_antennas] > 0 && $round < $antenna_iterations} {
+    with_nets_free {
+      repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    }
+    detailed_route {*}$route_arguments
+    incr round
+  }
+  check_antennas -report_file $report_dir/${label}_antennas.txt
+  filler_placement $fill_masters
+  check_placement -verbose
+  global_connect
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    error "$violations routing violations after the $label stage, see $report_dir/${label}_drc.rpt"
+  }
+  if {![design_is_routed]} {
+    error "unrouted nets after the $label stage"
+  }
+}

@@ -33,12 +33,28 @@ $(DB)/5_3_fill.odb: $(STAMPS)/finish.sum
 	$(call OPENROAD_STAGE,finish)
 
 # ECO
-# Parasitics of the filled database come from sessions of their own, one a
-# corner, since extraction drops the router's patches from its database.
+# The clock trim runs first, on the parasitics of the filled database, and is
+# routed (6_0_eco_clock); the ECO judges it on a new extraction of that
+# database and repairs timing there. Parasitics come from sessions of their
+# own, one a corner, since extraction drops the router's patches from its
+# database.
 VIEW_SESSION = /usr/bin/time -f "STAGE $(1) elapsed %e s peak %M kB" \
 	openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl 2>&1 | tee $(LOGS)/$(1).log
 
-$(ECO_DIR)/lupine_chip_%.spef: $(DB)/5_3_fill.odb flow/views.tcl $(STAGE_TCL)
+$(ECO_DIR)/fill/lupine_chip_%.spef: $(DB)/5_3_fill.odb flow/views.tcl $(STAGE_TCL)
+	mkdir -p $(ECO_DIR)/fill
+	LUPINE_VIEW_DB=$< LUPINE_VIEW_DIR=$(ECO_DIR)/fill LUPINE_VIEW_CORNER=$* \
+	  $(call VIEW_SESSION,eco_fill_parasitics_$*)
+
+$(STAMPS)/eco_clock_stage.sum: $(DB)/5_3_fill.odb $(ECO_DIR)/fill/lupine_chip_slow.spef $(ECO_DIR)/fill/lupine_chip_fast.spef \
+    flow/eco_clock_stage.tcl flow/eco_clock.tcl flow/eco_targeted.tcl flow/queries.tcl flow/reports.tcl \
+    $(STAGE_TCL) $(SDC_PATH) FORCE
+	@STAMP_SETTINGS="$(LUPINE_CLOCK_TREE)" flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(DB)/6_0_eco_clock.odb: $(STAMPS)/eco_clock_stage.sum
+	$(call OPENROAD_STAGE,eco_clock_stage)
+
+$(ECO_DIR)/lupine_chip_%.spef: $(DB)/6_0_eco_clock.odb flow/views.tcl $(STAGE_TCL)
 	mkdir -p $(ECO_DIR)
 	LUPINE_VIEW_DB=$< LUPINE_VIEW_DIR=$(ECO_DIR) LUPINE_VIEW_CORNER=$* \
 	  $(call VIEW_SESSION,eco_parasitics_$*)
@@ -46,16 +62,16 @@ $(ECO_DIR)/lupine_chip_%.spef: $(DB)/5_3_fill.odb flow/views.tcl $(STAGE_TCL)
 # Hold endpoints of the test modes, one session a mode and a corner, for the
 # ECO: hold_MODE_CORNER.txt.
 ECO_TEST_LISTS := $(foreach mode,shift capture,$(foreach corner,slow fast,$(ECO_DIR)/hold_$(mode)_$(corner).txt))
-$(ECO_TEST_LISTS): $(DB)/5_3_fill.odb $(ECO_DIR)/lupine_chip_slow.spef $(ECO_DIR)/lupine_chip_fast.spef \
+$(ECO_TEST_LISTS): $(DB)/6_0_eco_clock.odb $(ECO_DIR)/lupine_chip_slow.spef $(ECO_DIR)/lupine_chip_fast.spef \
     flow/eco_endpoints.tcl flow/eco_targeted.tcl $(STAGE_TCL) constraints/shift.sdc constraints/capture.sdc
 	mode_corner=$$(basename $@ .txt); mode_corner=$${mode_corner#hold_}; \
-	LUPINE_VIEW_DB=$(DB)/5_3_fill.odb LUPINE_SDC=$(abspath constraints)/$${mode_corner%_*}.sdc \
+	LUPINE_VIEW_DB=$(DB)/6_0_eco_clock.odb LUPINE_SDC=$(abspath constraints)/$${mode_corner%_*}.sdc \
 	  LUPINE_ECO_CORNER=$${mode_corner##*_} LUPINE_ENDPOINTS=$@ \
 	  /usr/bin/time -f "STAGE eco_endpoints_$${mode_corner} elapsed %e s peak %M kB" \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/eco_endpoints.tcl 2>&1 | tee $(LOGS)/eco_endpoints_$${mode_corner}.log
 	test -f $@
 
-$(STAMPS)/eco.sum: $(DB)/5_3_fill.odb $(ECO_DIR)/lupine_chip_slow.spef $(ECO_DIR)/lupine_chip_fast.spef \
+$(STAMPS)/eco.sum: $(DB)/6_0_eco_clock.odb $(ECO_DIR)/lupine_chip_slow.spef $(ECO_DIR)/lupine_chip_fast.spef \
     $(ECO_TEST_LISTS) \
     flow/eco.tcl flow/eco_targeted.tcl flow/eco_clock.tcl flow/queries.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
 	@STAMP_SETTINGS="$(LUPINE_CLOCK_TREE)" flow/stamp.sh $@ $(filter-out FORCE,$^)
@@ -118,9 +134,10 @@ $(VIEWS_DIR)/lupine_chip.gds: $(FINAL_GDS_FILE)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-.PHONY: route finish eco gds views
+.PHONY: route finish eco-clock eco gds views
 route: $(DB)/5_2_detail_route.odb
 finish: $(DB)/5_3_fill.odb
+eco-clock: $(DB)/6_0_eco_clock.odb
 eco: $(DB)/6_1_eco.odb
 gds: $(FINAL_GDS_FILE)
 views: $(VIEW_FILES)
