@@ -45,7 +45,12 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONF
 
 # Each stage is an OpenROAD session that reads the database of the stage before.
 # Its stamp holds the checksums of its inputs, so a stage reruns only when the
-# content of a script, a setting or the database before it has changed.
+# content of a script, a setting or the database before it has changed, not
+# when a new checkout gives the scripts new dates. Paths in a stamp's settings
+# are relative (FLOW/ for the build folder), so that a checkout can move with
+# its build. Stamp recipes carry '+', so that make -n runs them and lists only
+# what a build would redo.
+stamp_path = $(patsubst $(CURDIR)/%,%,$(patsubst $(FLOW_ABS)/%,FLOW/%,$(1)))
 STAGE_TCL := flow/common.tcl flow/settings.tcl flow/rc.tcl
 OPENROAD_STAGE = /usr/bin/time -f "STAGE $(1) elapsed %e s peak %M kB" \
 	openroad -exit -no_init -threads $(NUM_CORES) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
@@ -54,7 +59,7 @@ OPENROAD_STAGE = /usr/bin/time -f "STAGE $(1) elapsed %e s peak %M kB" \
 FORCE:
 
 $(STAMPS)/synth.sum: $(VERILOG_FILES) $(SDC_PATH) flow/config.mk FORCE
-	@STAMP_SETTINGS="$(VERILOG_FILES)" flow/stamp.sh $@ $(filter-out FORCE,$^)
+	+@STAMP_SETTINGS="$(call stamp_path,$(VERILOG_FILES))" flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(SYNTH_DB): $(STAMPS)/synth.sum
 	rm -f $(ORFS_RESULTS)/1_*
@@ -62,37 +67,40 @@ $(SYNTH_DB): $(STAMPS)/synth.sum
 	/usr/bin/time -f "STAGE synth elapsed %e s peak %M kB" $(ORFS) synth 2>&1 | tee $(LOGS)/synth.log
 
 $(STAMPS)/floorplan.sum: $(SYNTH_DB) flow/floorplan.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
-	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+	+@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(DB)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum
 	mkdir -p $(DB) $(LOGS)
 	$(call OPENROAD_STAGE,floorplan)
 
 $(STAMPS)/scan_replace.sum: $(DB)/2_1_floorplan.odb flow/scan_replace.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
-	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+	+@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(DB)/2_2_scan_replace.odb: $(STAMPS)/scan_replace.sum
 	$(call OPENROAD_STAGE,scan_replace)
 
 $(STAMPS)/pdn.sum: $(DB)/2_2_scan_replace.odb flow/pdn.tcl $(STAGE_TCL) FORCE
-	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+	+@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(DB)/2_3_pdn.odb: $(STAMPS)/pdn.sum
 	$(call OPENROAD_STAGE,pdn)
 
 $(STAMPS)/global_place.sum: $(DB)/2_3_pdn.odb flow/global_place.tcl flow/reset_tree.tcl flow/queries.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
-	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+	+@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(DB)/3_1_global_place.odb: $(STAMPS)/global_place.sum
 	$(call OPENROAD_STAGE,global_place)
 
 $(STAMPS)/detail_place.sum: $(DB)/3_1_global_place.odb flow/detail_place.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
-	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+	+@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(DB)/3_2_detail_place.odb: $(STAMPS)/detail_place.sum
 	$(call OPENROAD_STAGE,detail_place)
 
-$(FLOW_ABS)/reports/place.png: $(DB)/3_2_detail_place.odb flow/picture.tcl
+$(STAMPS)/place_picture.sum: $(DB)/3_2_detail_place.odb flow/picture.tcl FORCE
+	+@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(FLOW_ABS)/reports/place.png: $(STAMPS)/place_picture.sum
 	rm -f $@
 	openroad -gui -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	test -s $@

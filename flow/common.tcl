@@ -71,3 +71,37 @@ proc with_nets_free {body} {
   }
   return -options $options $result
 }
+
+# HOLD-FIXING CELLS
+# Every cell that a hold repair inserts is written to
+# reports/hold_cells_LABEL.txt (name, master, mode), which the hold_fix_share
+# check reads against the final database. record_hold_repair runs a repair
+# that inserts cells of its own in the given mode and lists what is new after
+# it; write_hold_cells writes a list that a stage keeps itself (the ECO).
+proc write_hold_cells {label entries} {
+  global report_dir
+  set stream [open $report_dir/hold_cells_$label.txt.part w]
+  puts $stream "# hold-fixing cells inserted by the $label stage: instance master mode"
+  foreach entry $entries {
+    puts $stream [join $entry " "]
+  }
+  close $stream
+  file rename -force $report_dir/hold_cells_$label.txt.part $report_dir/hold_cells_$label.txt
+  puts "hold-fixing cells of $label: [llength $entries] listed in $report_dir/hold_cells_$label.txt"
+}
+
+proc record_hold_repair {label mode body} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  uplevel 1 $body
+  set entries {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend entries [list [$inst getName] [[$inst getMaster] getName] $mode]
+    }
+  }
+  write_hold_cells $label $entries
+}

@@ -92,7 +92,11 @@ set_propagated_clock [all_clocks]
 # because a margin of 0.03 ns left nothing after extraction.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# Every cell that the hold repair inserts is listed for the hold_fix_share
+# check (reports/hold_cells_cts_repair.txt).
+record_hold_repair cts_repair func {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 
 # LEGALIZATION
 detailed_placement

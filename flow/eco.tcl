@@ -54,14 +54,19 @@ puts [format "before the ECO: setup %.3f ns at slow, hold %.3f ns at fast, %.3f 
 # Hold endpoints of the shift and capture modes, from sessions of their own,
 # one a mode and a corner: pin -> {worst hold slack, least setup slack}.
 set test_hold [dict create]
+set test_mode [dict create]
 set test_hold_slack 1e30
 foreach list [glob $::env(LUPINE_ECO_DIR)/hold_{shift,capture}_{slow,fast}.txt] {
+  regexp {hold_([a-z]+)_} [file tail $list] -> list_mode
   set stream [open $list]
   foreach line [split [read $stream] "\n"] {
     if {[string trim $line] eq ""} {
       continue
     }
     lassign $line pin slack setup
+    if {![dict exists $test_hold $pin] || $slack < [lindex [dict get $test_hold $pin] 0]} {
+      dict set test_mode $pin $list_mode
+    }
     if {[dict exists $test_hold $pin]} {
       lassign [dict get $test_hold $pin] old_slack old_setup
       set slack [expr {min($slack, $old_slack)}]
@@ -141,16 +146,20 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   global_route -start_incremental
   set touched [eco_apply_sizes $sizes final]
   # Func endpoints and those of the test modes, each at its worst slack
+  # and the mode of that slack, for the list of hold-fixing cells
   set worst [dict create]
+  set worst_mode [dict create]
   foreach entry [eco_hold_endpoints $eco_hold_margin 100000] {
     lassign $entry pin slack
     dict set worst $pin $slack
+    dict set worst_mode $pin func
   }
   set setup_caps [dict create]
   dict for {pin values} $test_hold {
     lassign $values slack setup
     if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
       dict set worst $pin $slack
+      dict set worst_mode $pin [dict get $test_mode $pin]
     }
     dict set setup_caps $pin $setup
   }
@@ -162,6 +171,10 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   puts "hold ECO: [llength $endpoints] endpoints below $eco_hold_margin ns in the func and test modes"
   lassign [eco_mend_hold $endpoints $eco_hold_margin $eco_setup_margin $eco_delay_cells $setup_caps] mended hold_nets left
   puts "hold ECO: $mended endpoints mended with $::eco_buffers cells, [llength $left] left: $left"
+  write_hold_cells eco [lmap entry $::eco_hold_inserted {
+    lassign $entry name master pin
+    list $name $master [dict get $worst_mode $pin]
+  }]
   # Setup once more, since the delay cells came after the first sizing
   set late_sizes {}
   if {[worst_slack -max -corner slow] < 0.0} {
@@ -193,13 +206,17 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   global_route -start_incremental
   eco_apply_sizes $test_sizes final
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  record_hold_repair eco func {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
   legalize_new_cells $masters
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 }
 
 if {$eco_kind ne "none"} {
   eco_route_and_fill eco
+} else {
+  write_hold_cells eco {}
 }
 puts "ECO: $eco_kind"
 

@@ -36,6 +36,8 @@ proc eco_setup_slack {pin} {
 # Delay cells from the shortest up; each is taken only where the endpoint's
 # setup slack keeps its margin after the cell's slow-corner delay.
 set ::eco_buffers 0
+# Delay cells inserted: {instance master endpoint pin}
+set ::eco_hold_inserted {}
 # setup_caps: pin -> the least setup slack of that pin in the other modes,
 # which a delay cell must keep as well.
 proc eco_mend_hold {endpoints hold_margin setup_margin cells {setup_caps {}}} {
@@ -90,6 +92,7 @@ proc eco_mend_hold {endpoints hold_margin setup_margin cells {setup_caps {}}} {
         set name [format "eco_hold_%d" [incr ::eco_buffers]]
         insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -net $net -load_pins $pin_object \
           -location [list $x $y] -buffer_name $name -net_name ${name}_net
+        lappend ::eco_hold_inserted [list $name $cell $pin]
         lappend touched [[sta::sta_to_db_net [get_nets -of_objects $pin_object]] getName]
       }
       puts [format "hold ECO: %s, slack %.3f ns, setup %.3f ns: %s" $pin $slack $setup [join $chain " + "]]

@@ -109,10 +109,14 @@ if {$clock_tree_built} {
   estimate_parasitics -global_routing
   report_setup_summary $report_dir/route_global_setup_before_repair.txt
   repair_timing -setup -setup_margin $grt_setup_margin -verbose
-  repair_timing -hold -hold_margin $grt_hold_margin -verbose
+  record_hold_repair global_route func {
+    repair_timing -hold -hold_margin $grt_hold_margin -verbose
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
+} else {
+  write_hold_cells global_route {}
 }
 
 # ANTENNAS

@@ -6,13 +6,13 @@ export LUPINE_CTS_INPUT := $(abspath $(CTS_INPUT))
 CTS_DB := $(DB)/4_2_cts_repair.odb
 
 $(STAMPS)/cts.sum: $(CTS_INPUT) flow/cts.tcl flow/queries.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
-	@STAMP_SETTINGS="$(LUPINE_CTS_INPUT)" flow/stamp.sh $@ $(filter-out FORCE,$^)
+	+@STAMP_SETTINGS="$(call stamp_path,$(LUPINE_CTS_INPUT))" flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(DB)/4_1_cts.odb: $(STAMPS)/cts.sum
 	$(call OPENROAD_STAGE,cts)
 
 $(STAMPS)/cts_repair.sum: $(DB)/4_1_cts.odb flow/cts_repair.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
-	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+	+@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(CTS_DB): $(STAMPS)/cts_repair.sum
 	$(call OPENROAD_STAGE,cts_repair)

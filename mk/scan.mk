@@ -10,19 +10,25 @@ SIM_NETLIST ?= $(VIEWS_DIR)/lupine_chip.v
 SIM_DB ?= $(DB)/6_1_eco.odb
 
 $(STAMPS)/scan_stitch.sum: $(DB)/3_2_detail_place.odb flow/scan_stitch.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
-	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+	+@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(SCAN_DB): $(STAMPS)/scan_stitch.sum
 	$(call OPENROAD_STAGE,scan_stitch)
 
-$(STITCHED_NETLIST): $(SCAN_DB) scripts/scan/write_netlist.tcl
+$(STAMPS)/stitched_netlist.sum: $(SCAN_DB) scripts/scan/write_netlist.tcl FORCE
+	+@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(STITCHED_NETLIST): $(STAMPS)/stitched_netlist.sum
 	mkdir -p $(SCAN_ABS)
-	NETLIST_DB=$< NETLIST_OUT=$@ openroad -exit -no_init scripts/scan/write_netlist.tcl > $(SCAN_ABS)/write_netlist.log 2>&1
+	NETLIST_DB=$(SCAN_DB) NETLIST_OUT=$@ openroad -exit -no_init scripts/scan/write_netlist.tcl > $(SCAN_ABS)/write_netlist.log 2>&1
 
 # Chain lengths for the shift simulation, kept only when the check passes
-$(SCAN_CHAINS): $(SCAN_DB) scripts/scan/check_chains scripts/scan/check_chains.tcl flow/settings.tcl
+$(STAMPS)/scan_chains.sum: $(SCAN_DB) scripts/scan/check_chains scripts/scan/check_chains.tcl flow/settings.tcl FORCE
+	+@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(SCAN_CHAINS): $(STAMPS)/scan_chains.sum
 	mkdir -p $(SCAN_ABS)
-	scripts/scan/check_chains $< $@.new
+	scripts/scan/check_chains $(SCAN_DB) $@.new
 	mv $@.new $@
 
 .PHONY: scan-stitch check-chains sim-shift sim-bist

@@ -24,7 +24,7 @@ CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 need_file = test -f "$(1)" || { echo "$(2) FAIL no file '$(1)' (the final files are those of [files] in signoff/lupine.toml)"; exit 1; }
 
 .PHONY: signoff signoff-run test-checks
-.PHONY: check-hold-synth check-hold-final check-utilization check-sources check-ir-shift check-ir-workload check-tm2 check-signal-layers check-scan-enable
+.PHONY: check-hold-synth check-hold-final check-hold-fix-cts check-hold-fix-final check-utilization check-sources check-ir-shift check-ir-workload check-tm2 check-signal-layers check-scan-enable
 
 signoff:
 	MAKE="$(MAKE)" SIGNOFF_STAGES="$(SIGNOFF_STAGES)" SIGNOFF_OUT="$(SIGNOFF_OUT)" scripts/checks/signoff.sh
@@ -44,6 +44,22 @@ check-hold-final:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call need_file,$(FINAL_DB),hold_share)
 	$(CHECK_OPENROAD) -db $(FINAL_DB) scripts/checks/hold_share.tcl 2>&1 | tee $(CHECKS_DIR)/hold_share_final.log
+
+# Hold-fixing cells, by the lists that the hold repairs write: after the
+# clock-tree repair on its database, and all of them on the final database
+HOLD_CELL_DIR := $(FLOW_ABS)/reports
+HOLD_LISTS_FINAL := $(foreach stage,cts_repair global_route eco,$(HOLD_CELL_DIR)/hold_cells_$(stage).txt)
+check-hold-fix-cts:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call need_file,$(CTS_DB),hold_fix_share)
+	HOLD_LISTS="$(HOLD_CELL_DIR)/hold_cells_cts_repair.txt" \
+	  $(CHECK_OPENROAD) -db $(CTS_DB) scripts/checks/hold_fix_share.tcl 2>&1 | tee $(CHECKS_DIR)/hold_fix_cts.log
+
+check-hold-fix-final:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call need_file,$(FINAL_DB),hold_fix_share)
+	HOLD_LISTS="$(HOLD_LISTS_FINAL)" \
+	  $(CHECK_OPENROAD) -db $(FINAL_DB) scripts/checks/hold_fix_share.tcl 2>&1 | tee $(CHECKS_DIR)/hold_fix_final.log
 
 check-utilization:
 	@mkdir -p $(CHECKS_DIR)
@@ -87,7 +103,7 @@ check-scan-enable:
 
 # Each own check against its planted faults
 test-checks:
-	SYNTH_DB=$(SYNTH_DB) START_DB=$(START_DB) LAYOUT_DB=$(or $(FINAL_DB),$(DB)/3_2_detail_place.odb) ROUTED_DB=$(FINAL_DB) \
+	HOLD_LISTS="$(HOLD_LISTS_FINAL)" SYNTH_DB=$(SYNTH_DB) START_DB=$(START_DB) LAYOUT_DB=$(or $(FINAL_DB),$(DB)/3_2_detail_place.odb) ROUTED_DB=$(FINAL_DB) \
 	  CHECK_THREADS=$(CHECK_THREADS) PYTHON_EXE=$(PYTHON_EXE) tests/own_checks.sh
 
 # Nets over LONG_MIN_UM on timed paths, from a routed database and its

@@ -117,6 +117,26 @@ RESET_DB=$work/reset_chain.odb RESET_MODE=shift RESET_CORNER=slow RESET_REPORT=$
   openroad_run scripts/reset_report.tcl > "$work/reset_chain.log" 2>&1
 expect "reset report, six leaf buffers of one tree chained" FAIL "of 5, worst" "$work/reset_chain.log" $?
 
+# HOLD-FIXING CELLS
+# The lists that the hold repairs of the build wrote, on the final database
+hold_lists="${HOLD_LISTS:-build/flow/reports/hold_cells_cts_repair.txt build/flow/reports/hold_cells_global_route.txt build/flow/reports/hold_cells_eco.txt}"
+if [ -n "${ROUTED_DB:-}" ] && [ -f "$ROUTED_DB" ]; then
+  HOLD_LISTS=$hold_lists openroad_run -db "$ROUTED_DB" scripts/checks/hold_fix_share.tcl > "$work/hold_fix_clean.log" 2>&1
+  expect "hold-fixing cells, final database" PASS "hold-fixing cells" "$work/hold_fix_clean.log" $?
+  FAULT_LIST=$work/hold_cells_planted.txt FAULT_DB=$work/hold_fix_planted.odb \
+    openroad_run -db "$ROUTED_DB" tests/cases/hold_fix_faults.tcl > "$work/hold_fix_planted.plant.log" 2>&1
+  HOLD_LISTS="$hold_lists $work/hold_cells_planted.txt" openroad_run -db "$work/hold_fix_planted.odb" \
+    scripts/checks/hold_fix_share.tcl > "$work/hold_fix_planted.log" 2>&1
+  expect "hold-fixing cells, a planted repair of delay cells at a tenth of the cell area" FAIL "limit 8%" "$work/hold_fix_planted.log" $?
+  HOLD_LISTS="$hold_lists $work/hold_cells_none.txt" openroad_run -db "$ROUTED_DB" \
+    scripts/checks/hold_fix_share.tcl > "$work/hold_fix_missing.log" 2>&1
+  expect "hold-fixing cells, one repair's list missing" FAIL "no list" "$work/hold_fix_missing.log" $?
+  rm -f "$work/hold_fix_planted.odb"
+else
+  echo "FAIL hold-fixing cells: no routed database (ROUTED_DB='${ROUTED_DB:-}')"
+  failed=$((failed + 1))
+fi
+
 # SIGNAL LAYERS
 # Only on a routed database: the placed one has no signal wires.
 if [ -n "${ROUTED_DB:-}" ] && [ -f "$ROUTED_DB" ]; then

@@ -158,6 +158,8 @@ own_check() {
 
 own_check hold_share_synth check-hold-synth synth hold_share
 own_check hold_share_final check-hold-final views hold_share
+own_check hold_fix_cts check-hold-fix-cts route hold_fix_share
+own_check hold_fix_final check-hold-fix-final views hold_fix_share
 own_check utilization check-utilization views utilization
 own_check power_sources check-sources views power_sources
 own_check ir_shift check-ir-shift views ir_shift
