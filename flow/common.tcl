@@ -82,8 +82,9 @@ proc write_hold_cells {label entries} {
   global report_dir
   set stream [open $report_dir/hold_cells_$label.txt.part w]
   puts $stream "# hold-fixing cells inserted by the $label stage: instance master mode"
+  # Each line is a Tcl list, so that escaped names read back as they stand.
   foreach entry $entries {
-    puts $stream [join $entry " "]
+    puts $stream [list {*}$entry]
   }
   close $stream
   file rename -force $report_dir/hold_cells_$label.txt.part $report_dir/hold_cells_$label.txt
