@@ -263,3 +263,23 @@ floor plan). A later RTL change names the report, review finding or failing test
      - 0 violations
      - --
      - `eco-clock-4 <eco-clock-4.rst>`__
+   * - eco-clock-5
+     - a1dc0c5, ECO on a copy of signoff-7's filled layout
+     - clock stage, ECO judged on a new extraction, views' extraction, own clock report (all nine sessions pass)
+     - +0.102 (ECO session, before routing; +0.102 at an RMII output, own report)
+     - --
+     - +0.059 (RMII outputs, fast)
+     - --
+     - 0 violations
+     - --
+     - `eco-clock-5 <eco-clock-5.rst>`__
+   * - stamps-1
+     - a1fe260, empty build folder, then moved and checked out anew
+     - detailed placement; ``make -n`` after a move and a new checkout, and after an RTL change
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `stamps-1 <stamps-1.rst>`__
