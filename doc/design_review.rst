@@ -255,3 +255,54 @@ still miss. Each is fixed at its cause in the flow or, where no fix at the pins 
        survivors need a memory fault or a state that no input reaches. The pending row gives each one's reason.
      - mutants check of signoff-5, signoff-6 and signoff-7 (25 of 30 each time, the same survivors), ``make
        sim-bist`` (a planted macro fault raises ``BIST_FAIL``)
+
+Findings after release 1.0
+--------------------------
+
+The release check of 1.0 and the own checks of signoff-7 left three findings. Each is fixed at its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The ECO's clock trim kept port 4's transmit leaf at ``sg13g2_buf_2`` in signoff-6 and signoff-7, and the
+       own clock report read 0.167 ns of slew at slow on its three registers (0.150 ns limit). The trim's slew
+       measure read only load pins of use ``SIGNAL``, and register clock pins are of use ``CLOCK``, so it read
+       0 ns on every register leaf and its leaf limit never held. The ECO also read 130 STA-1648/1650 warnings a
+       corner, because the clock fanout buffers carried the hierarchy separator in their names, so their nets were
+       timed on estimates.
+     - Slews are read at every non-supply input pin. The trim runs in a stage of its own and is routed; that
+       layout is extracted again and the ECO plans once more on it against the clock report's limits, and stops
+       the flow on any miss, before its repairs, which then time the trimmed clock on extracted parasitics. The
+       clock stage names its fanout and slew buffers flat where it makes them. The leaf-size floor of 6fba716 is
+       dropped, since the mended limit refuses the small leaf on extracted figures.
+     - run eco-clock-5 (the probe of the trim's session on signoff-7's layout; the ECO of a1dc0c5 on a copy of
+       that layout: judgement 0 items, 0 STA-1648/1650 warnings, the own clock report passes in all nine
+       sessions, worst slew 0.139 ns at slow); signoff-8 from an empty build
+   * - R2
+     - serious
+     - The physical target "hold buffers under 8% of cell area" was measured only as the area of the six
+       ``u_hold_buffer`` units. In physical design it reads as the cells that the flow inserts to fix hold, which
+       no check counted.
+     - Each hold repair (clock-tree repair, global-route repair, ECO) writes the cells that it inserted, with their
+       mode, and the own check ``hold_fix_share`` measures them on the clock-tree repair's database and on the
+       final database; the units' share keeps its own check ``hold_share``. The specification states both figures
+       and the reason for ``HOLD_SEGMENTS`` = 1 (the setting nearest the planned size).
+     - ``make test-checks`` (the final database passes; a planted repair of delay cells at a tenth of the cell area
+       fails; a missing list fails); signoff-8's own table (``hold_fix_cts``, ``hold_fix_final``)
+   * - R3
+     - minor
+     - The synthesis stamp held the worktree's absolute RTL paths, and the clock-tree and routing stamps their
+       input database's, so a checkout at another path reran every stage; the views, the GDS, the ECO's
+       parasitics and the scan products were remade by date, so a new checkout remade them.
+     - Every product is remade on a content stamp whose settings hold relative paths; the stamp recipes run under
+       ``make -n``.
+     - run stamps-1 (nothing to redo after a move and after a new checkout; synthesis and every later stage after
+       an RTL change); signoff-8's worktree moved after the run

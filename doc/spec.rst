@@ -804,10 +804,25 @@ the oldest word, plus four control flops per slot and six per buffer.
      - 19.4%
      - 26.1%
 
-Only one slot per port stays under the 8% limit, and only with gated word registers. Word registers loaded through
-an enable mux (``sg13g2_mux2_1`` on every flop) and a full drain mux would put one slot at 8.4%. We therefore chose
-``HOLD_SEGMENTS`` = 1 with gated word registers. The first estimate of about 29,500 cells lay below the planned
-33,000.
+Only one slot per port keeps the units under 8%, and only with gated word registers. Word registers loaded through
+an enable mux (``sg13g2_mux2_1`` on every flop) and a full drain mux would put one slot at 8.4%. The first estimate
+of about 29,500 cells lay below the planned 33,000.
+
+Two figures, one limit. The requirement "hold buffers under 8% of cell area" is held by two figures, each under 8%
+of the standard-cell area (macros, pads, fill, decap and taps left out):
+
+- Hold-fixing cells (check ``hold_fix_share``), the reading of physical design: the buffers and delay cells that
+  the flow inserts to fix hold, by the clock-tree repair, by the repair on the global routes and by the ECO. Each
+  repair writes the cells that it inserted, with the mode whose miss called for them (func for the flow's repairs;
+  func, shift or capture for the ECO's delay cells), to a list of its own; the check finds the cells by those
+  lists, not by their type, since the clock trim uses delay cells as well. It is measured on the clock-tree
+  repair's database (that repair's list) and on the final database (all three lists).
+- The hold-buffer units (check ``hold_share``), the units that the architecture sizes by ``HOLD_SEGMENTS``: the six
+  ``u_hold_buffer`` instances, every flop at the scan flop's area, at synthesis and in the final layout.
+
+``HOLD_SEGMENTS`` = 1. One slot already gives 54,903 cells after synthesis against the 33,000 planned (see Measured
+size), so one slot is the setting nearest the planned size; the units' share, under 8% only at one slot with gated
+word registers, is the second figure. The hold-fixing cells do not depend on the setting.
 
 Measured size. The synthesized netlist of signoff-5 (commit f4821b6) has 54,903 cells and 10,049 flip-flops. The
 planned size is therefore this count, not 33,000, and nothing was added to reach it. Every area below leaves out fill,
@@ -981,7 +996,9 @@ flip-flop as well, because its di-bit select replaces the shift register. The ot
 
 Hold-buffer share. The hold buffers take 57,143 um2 at synthesis, 22% above the first estimate, mainly because of
 the fourth-word register. Their share is still lower, 5.39% at synthesis and 4.66% in the final layout, since the rest
-of the standard cells grew more. One slot per port stays under the 8% limit.
+of the standard cells grew more. One slot per port stays under the 8% limit. The hold-fixing cells, the second
+figure under the same limit, are counted from the flow's own lists (check ``hold_fix_share``; figures in the run
+records from signoff-8 on).
 
 Whole units are too coarse to balance the scan groups on the first estimate, so the groups are assigned from placed
 counts (see Clocking).
