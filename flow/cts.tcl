@@ -20,7 +20,12 @@ proc instance_name {inst} {
 # A name without the hierarchy separator, brackets or dots, for cells made
 # after a driver whose name holds them: written to SPEF as it stood, such a
 # name was read back as a hierarchical one that does not exist (signoff-7:
-# 130 STA-1648/1650 warnings in the ECO, those nets unextracted).
+# 130 STA-1648/1650 warnings in the ECO, those nets unextracted). The nets of
+# such cells take a base of their own (_net): insert_buffer numbers a cell and
+# its net from one counter but checks each against its own kind only, so a
+# driver split into several groups gave one group's net the number of the
+# next group's cell (18 clashes in a trial build, read back from SPEF as
+# instance pins, STA-1652).
 proc flat_name {name} {
   return [regsub -all {[^A-Za-z0-9_]} $name _]
 }
@@ -711,7 +716,7 @@ proc split_fanout {driver} {
     set group [lrange $loads $first [expr {$first + $size - 1}]]
     set cell [db_inst [insert_buffer -load_pins [lmap iterm $group {sta_pin $iterm}] -buffer_cell $clock_buffer \
       -location [load_centre_of $group] -buffer_name [flat_name [instance_name $driver]]_fanout \
-      -net_name [flat_name [instance_name $driver]]_fanout]]
+      -net_name [flat_name [instance_name $driver]]_fanout_net]]
     refresh $cell
     lappend cells $cell
   }
@@ -1168,7 +1173,7 @@ for {set round 0} {$round < 3} {incr round} {
     lassign [pin_point [output_iterm $driver]] driver_x driver_y
     set cell [db_inst [insert_buffer -load_pins [lmap iterm $loads {sta_pin $iterm}] -buffer_cell $clock_buffer \
       -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
-      -buffer_name [flat_name [instance_name $driver]]_slew -net_name [flat_name [instance_name $driver]]_slew]]
+      -buffer_name [flat_name [instance_name $driver]]_slew -net_name [flat_name [instance_name $driver]]_slew_net]]
     refresh $cell
     lappend slew_cells $cell
     incr added
@@ -1311,7 +1316,7 @@ proc fix_clock_slew {insert} {
       set cell [db_inst [insert_buffer -load_pins [lmap iterm $loads {sta_pin $iterm}] -buffer_cell $clock_buffer \
         -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
         -buffer_name [flat_name [instance_name [$driver getInst]]]_slew \
-        -net_name [flat_name [instance_name [$driver getInst]]]_slew]]
+        -net_name [flat_name [instance_name [$driver getInst]]]_slew_net]]
       refresh $cell
       lappend added $cell
       incr changed
