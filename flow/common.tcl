@@ -80,6 +80,14 @@ proc with_nets_free {body} {
 # it; write_hold_cells writes a list that a stage keeps itself (the ECO).
 proc write_hold_cells {label entries} {
   global report_dir
+  # A listed name that the database does not hold stops the stage (signoff-8
+  # listed the ECO's 86 delay cells by the names asked for, not those made).
+  set block [ord::get_db_block]
+  foreach entry $entries {
+    if {[$block findInst [lindex $entry 0]] eq "NULL"} {
+      error "hold-fixing cells of $label: no instance [lindex $entry 0] in the database"
+    }
+  }
   set stream [open $report_dir/hold_cells_$label.txt.part w]
   puts $stream "# hold-fixing cells inserted by the $label stage: instance master mode"
   # Each line is a Tcl list, so that escaped names read back as they stand.

@@ -90,9 +90,11 @@ proc eco_mend_hold {endpoints hold_margin setup_margin cells {setup_caps {}}} {
         set net [get_nets -of_objects $pin_object]
         lappend touched [[sta::sta_to_db_net $net] getName]
         set name [format "eco_hold_%d" [incr ::eco_buffers]]
-        insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -net $net -load_pins $pin_object \
-          -location [list $x $y] -buffer_name $name -net_name ${name}_net
-        lappend ::eco_hold_inserted [list $name $cell $pin]
+        # insert_buffer adds a number to the name that it is given, so the
+        # list takes the name of the cell that it made.
+        set made [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -net $net -load_pins $pin_object \
+          -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+        lappend ::eco_hold_inserted [list [[sta::sta_to_db_inst $made] getName] $cell $pin]
         lappend touched [[sta::sta_to_db_net [get_nets -of_objects $pin_object]] getName]
       }
       puts [format "hold ECO: %s, slack %.3f ns, setup %.3f ns: %s" $pin $slack $setup [join $chain " + "]]

@@ -131,6 +131,9 @@ if [ -n "${ROUTED_DB:-}" ] && [ -f "$ROUTED_DB" ]; then
   HOLD_LISTS="$hold_lists $work/hold_cells_none.txt" openroad_run -db "$ROUTED_DB" \
     scripts/checks/hold_fix_share.tcl > "$work/hold_fix_missing.log" 2>&1
   expect "hold-fixing cells, one repair's list missing" FAIL "no list" "$work/hold_fix_missing.log" $?
+  HOLD_LISTS="$hold_lists $work/hold_cells_planted.txt" openroad_run -db "$ROUTED_DB" \
+    scripts/checks/hold_fix_share.tcl > "$work/hold_fix_absent.log" 2>&1
+  expect "hold-fixing cells, a list naming cells that the database does not hold" FAIL "not in the database" "$work/hold_fix_absent.log" $?
   rm -f "$work/hold_fix_planted.odb"
 else
   echo "FAIL hold-fixing cells: no routed database (ROUTED_DB='${ROUTED_DB:-}')"

@@ -8,9 +8,10 @@
 # standard-cell area in the database given with -db is taken as a share of
 # the standard-cell area without fill, decap and taps.
 #
-# HOLD_LISTS: the list files, each of which must exist and parse. A listed
-# cell that the database no longer holds (a later repair removed it) is
-# counted apart and adds no area.
+# HOLD_LISTS: the list files, each of which must exist and parse, and every
+# cell of which the database must hold: a listed cell that is not there (a
+# later repair removed it, or a list named it wrongly, as signoff-8's ECO list
+# did) fails the check, since its area is then unknown.
 set limit_pct 8.0
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
@@ -107,7 +108,8 @@ foreach mode {func shift capture} {
 }
 puts [format "standard cells: %d, %.0f um2 (fill, decap and taps left out)" $cells $cell_area]
 set share [expr {100.0 * $total_area / $cell_area}]
-set verdict [expr {$share < $limit_pct ? "PASS" : "FAIL"}]
-puts [format "hold_fix_share %s %.2f%% of standard-cell area in %d hold-fixing cells (%.0f um2), limit %.0f%%" \
-  $verdict $share $total_cells $total_area $limit_pct]
+set verdict [expr {$share < $limit_pct && $gone == 0 ? "PASS" : "FAIL"}]
+set missing [expr {$gone == 0 ? "" : ", $gone listed cells not in the database"}]
+puts [format "hold_fix_share %s %.2f%% of standard-cell area in %d hold-fixing cells (%.0f um2), limit %.0f%%%s" \
+  $verdict $share $total_cells $total_area $limit_pct $missing]
 exit [expr {$verdict ne "PASS"}]
