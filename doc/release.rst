@@ -67,3 +67,15 @@ Hand-off views
 the LEF abstract, Liberty models at the slow, typical and fast corners, the netlist with and without supply pins,
 SPEF at each corner and the SDC of func, shift and capture. ``doc/pinout.rst`` is the pinout and
 ``doc/integration.rst`` the integration notes, both with the figures of signoff-7.
+
+Release 1.0.1 (built, not released)
+-----------------------------------
+
+Run signoff-8 (``runs/signoff-8.rst``) built commit 932b6c1 from an empty build folder for release 1.0.1: the clock
+trim judged on extracted parasitics, flat names for the clock stage's buffers, the hold-fixing cells listed and
+checked, and stamps on content. Its sign-off ends SIGNOFF OPEN on the same two pending rows as 1.0, and the
+project's clock report now passes in all nine sessions. It is not released, because its own check of the
+hold-fixing cells counted none of the ECO's 86 delay cells (the ECO listed them under the names that it asked for,
+not those made), and passed; commit dfa0efb mends the list and the check. Release 1.0.1 is the next full run at that
+commit or later. Until then release 1.0 above is the release, and this document, the integration notes and the
+pinout describe it.

@@ -8,7 +8,7 @@ RTL freeze: the RTL is frozen at commit 8d09ff9, after run signoff-1, with a squ
 from (355.20, 355.32) to (2,304.96, 2,302.02) um (1,949.76 x 1,946.70 um, what the pad ring leaves; 50.5% at the
 floor plan). A later RTL change names the report, review finding or failing test that calls for it.
 
-``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the last full run, signoff-7.
+``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the last full run, signoff-8.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +283,23 @@ floor plan). A later RTL change names the report, review finding or failing test
      - --
      - --
      - `stamps-1 <stamps-1.rst>`__
+   * - signoff-8
+     - 932b6c1, empty build folder (not the release: the ECO's hold-cell list named none of its cells)
+     - full sign-off and own checks: SIGNOFF OPEN, open only on the pending rows; clock report passes
+     - +0.126 (+0.102 at an RMII output)
+     - 0
+     - +0.026 (shift, fast)
+     - 0
+     - 0 violations
+     - 1,254,079
+     - `signoff-8 <signoff-8.rst>`__
+   * - hold-list-1
+     - dfa0efb, ECO on a copy of signoff-8's layout
+     - ECO only: the same final DEF, all 86 ECO delay cells listed; hold-fixing share 1.00%
+     - --
+     - --
+     - --
+     - --
+     - 0 violations
+     - --
+     - `signoff-8 <signoff-8.rst>`__
