@@ -16,7 +16,7 @@ bond pads, the core grid and fill, the twelve SRAMs in four rows of three), draw
 The design is **not signed off**: the last full build ends SIGNOFF OPEN, not PASS. Figures are from signoff-8:
 `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 932b6c1 with an empty build folder
 (record `runs/signoff-8.rst`), built for release 1.0.1 but not released (see Status). Timing is the sign-off's, on
-parasitics extracted from the final layout. The current release is still 1.0 (tag `v1.0`, run signoff-7).
+parasitics extracted from the final layout. The current release is still 1.0 (run signoff-7, documented at commit f503865).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -47,7 +47,8 @@ parasitics extracted from the final layout. The current release is still 1.0 (ta
 
 ## Status
 
-The design is **not signed off**. The current release is **1.0** (tag `v1.0`): run signoff-7, `make signoff` from a
+The design is **not signed off**. The current release is **1.0**, documented at commit f503865 (the tag `v1.0`
+made on it did not come through to this repository, which holds no tags): run signoff-7, `make signoff` from a
 clean checkout of commit 896bd2d with an empty build folder (`runs/signoff-7.rst`, `doc/release.rst`); the
 integration notes and the pinout are that release's.
 
@@ -80,7 +81,8 @@ Closed since release 1.0, in signoff-8 (each judged first on its own run):
 - Hold-fixing cells listed by each hold repair and checked under 8% (`hold_fix_share`), beside the hold-buffer
   units' share (`hold_share`); the specification states both and the reason for `HOLD_SEGMENTS` = 1.
 - Stamps on the content of every product of the flow, with relative paths: nothing to redo after a move or a new
-  checkout, synthesis and every later stage after an RTL change (run stamps-1; and signoff-8's worktree, moved after the run, lists nothing to redo).
+  checkout, synthesis and every later stage after an RTL change (run stamps-1; signoff-8's worktree, moved after
+  the run, lists nothing to redo).
 
 Open:
 
