@@ -3,8 +3,9 @@ Release 1.0
 
 Release 1.0 is the layout of commit 896bd2d, built by run signoff-7 (``runs/signoff-7.rst``): ``make signoff
 NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout of that commit with an empty build folder, so that every
-stage from synthesis to the hand-off views ran anew. Commit b1b2125 records its figures in ``runs/signoff.csv``;
-between 896bd2d and the commit that documents the release, only ``runs/``, ``doc/`` and the README change.
+stage from synthesis to the hand-off views ran anew. Commit b1b2125 recorded its figures in ``runs/signoff.csv``
+(renewed since by signoff-8); between 896bd2d and the commit that documents the release (f503865), only ``runs/``,
+``doc/`` and the README change.
 
 The release is **not signed off**. ``make signoff`` ends SIGNOFF OPEN: 28 checks pass, and the two that do not
 (mutants and one item of the routing check) are both on the pending list. ``signoff run signoff/lupine.toml
