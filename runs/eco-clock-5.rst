@@ -120,7 +120,7 @@ signoff-7's layout was built before that change; nothing else in it changed.
 
 The judgement was also run on an untrimmed layout, signoff-7's ``5_3_fill.odb`` with its extraction
 (``eco-clock-5/judge_untrimmed.tcl``): it finds 10 items against the clock report's limits (the six transmit
-leaves below 1.47 ns at slow, port 2's receive registers 0.013 ns early, three clock nets over 0.150 ns of slew),
+leaves below 1.47 ns at slow, port 2's receive registers 0.012 ns early, three clock nets over 0.150 ns of slew),
 so the ECO would stop there; the trim's aims, tighter, found 13 on the same layout.
 
 This is an ECO on a copy of the release build, not a sign-off. The full run of these changes from an empty build
