@@ -61,14 +61,13 @@ the figures of this README:
   of 30, 26 needed) and the `routing/top_layer` tool row. Timing closes in func, shift and capture at all three
   corners on extracted parasitics, DRC is clean and LVS matches (20 of 20).
 - The project's own checks all pass in its table, the clock report in all nine sessions among them (signoff-7 failed
-  it on port 4's transmit leaf), and the test of the own checks fails only its pending case (22 of 23; the planted reset chain now fails as
-  it must).
+  it on port 4's transmit leaf), and the test of the own checks fails only its pending case (22 of 23; the planted
+  reset chain now fails as it must).
 - But the own check of the hold-fixing cells on the final layout passed at 0.91% without counting the ECO's 86 delay
   cells: the ECO listed them by the names that it asked for, not those that the tool made. Commit dfa0efb mends the
   list, stops a stage whose list names an absent cell, and fails the check on one; its ECO on a copy of signoff-8's
-  layout (run hold-list-1) gives the same final layout and 1.00% (785 cells). A release needs one full run at one
-  commit, so release 1.0.1 is the next full `make signoff` at dfa0efb or later; its figures are expected to equal
-  signoff-8's, the hold-fixing line aside.
+  layout (run hold-list-1) writes signoff-8's final DEF byte for byte and lists all 86 cells: 1.00% (785 cells). A
+  release needs one full run at one commit, so release 1.0.1 is the next full `make signoff` at dfa0efb or later.
 
 Closed since release 1.0, in signoff-8 (each judged first on its own run):
 
@@ -86,7 +85,8 @@ Closed since release 1.0, in signoff-8 (each judged first on its own run):
 
 Open:
 
-- Release 1.0.1 itself: one full run at dfa0efb or later (about 3 hours at 8 threads on this machine in signoff-8).
+- Release 1.0.1 itself: one full run at dfa0efb or later (`make signoff` took 158 minutes at 8 threads in
+  signoff-8), then `signoff run signoff/lupine.toml --release` on the commit that records it.
 - Mutants: 25 of 30 (26 needed). The pending row separates the check's fixed proof limit (a tool row) from the
   survivors that a bench at the pins cannot reach, and names `make sim-bist` as the own check for survivor 29.
 - `routing/top_layer`: a tool row. The check counts the 81 ports on the bond pads (TopMetal2) as signal nets above
