@@ -34,9 +34,9 @@ func 700, shift 52, capture 33). Release 1.0.1 is therefore the next full run, a
    * - Stage
      - Result
      - Time
-   * - synthesis, floor plan
+   * - synthesis, floor plan, power grid
      - 54,903 cells after synthesis
-     - 1 min
+     - 2 min
    * - global and detailed placement, reset trees, scan stitching
      - --
      - 4 min
