@@ -815,14 +815,16 @@ of the standard-cell area (macros, pads, fill, decap and taps left out):
   the flow inserts to fix hold, by the clock-tree repair, by the repair on the global routes and by the ECO. Each
   repair writes the cells that it inserted, with the mode whose miss called for them (func for the flow's repairs;
   func, shift or capture for the ECO's delay cells), to a list of its own; the check finds the cells by those
-  lists, not by their type, since the clock trim uses delay cells as well. It is measured on the clock-tree
-  repair's database (that repair's list) and on the final database (all three lists).
+  lists, not by their type, since the clock trim uses delay cells as well, and fails on a listed cell that the
+  database does not hold. It is measured on the clock-tree repair's database (that repair's list) and on the
+  final database (all three lists).
 - The hold-buffer units (check ``hold_share``), the units that the architecture sizes by ``HOLD_SEGMENTS``: the six
   ``u_hold_buffer`` instances, every flop at the scan flop's area, at synthesis and in the final layout.
 
 ``HOLD_SEGMENTS`` = 1. One slot already gives 54,903 cells after synthesis against the 33,000 planned (see Measured
 size), so one slot is the setting nearest the planned size; the units' share, under 8% only at one slot with gated
-word registers, is the second figure. The hold-fixing cells do not depend on the setting.
+word registers, is the second figure. No other setting was built, so the hold-fixing cells are measured at this
+one only.
 
 Measured size. The synthesized netlist of signoff-5 (commit f4821b6) has 54,903 cells and 10,049 flip-flops. The
 planned size is therefore this count, not 33,000, and nothing was added to reach it. Every area below leaves out fill,
