@@ -92,7 +92,7 @@ foreach list $::env(HOLD_LISTS) {
     }
     dict set by_mode "$mode area" [expr {[dict get $by_mode "$mode area"] + $area}]
   }
-  puts [format "%-34s %6d cells in the database, %8.1f um2 (%.2f%%), %d listed cells no longer there" \
+  puts [format "%-34s %6d cells in the database, %8.1f um2 (%.2f%%), %d listed cells not in the database" \
     [file tail $list] $stage_cells $stage_area [expr {100.0 * $stage_area / $cell_area}] $stage_gone]
   incr total_cells $stage_cells
   incr gone $stage_gone
