@@ -283,6 +283,17 @@ floor plan). A later RTL change names the report, review finding or failing test
      - --
      - --
      - `stamps-1 <stamps-1.rst>`__
+   * - signoff-8 trial
+     - f73f119, empty build folder
+     - stopped in its ECO: 18 clock fanout nets named as other fanout cells, 1,001 STA-1652 warnings a session
+       (fixed in 932b6c1)
+     - --
+     - --
+     - --
+     - --
+     - 0 violations (router)
+     - --
+     - `signoff-8 <signoff-8.rst>`__
    * - signoff-8
      - 932b6c1, empty build folder (not the release: the ECO's hold-cell list named none of its cells)
      - full sign-off and own checks: SIGNOFF OPEN, open only on the pending rows; clock report passes
