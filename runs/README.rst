@@ -8,7 +8,8 @@ RTL freeze: the RTL is frozen at commit 8d09ff9, after run signoff-1, with a squ
 from (355.20, 355.32) to (2,304.96, 2,302.02) um (1,949.76 x 1,946.70 um, what the pad ring leaves; 50.5% at the
 floor plan). A later RTL change names the report, review finding or failing test that calls for it.
 
-``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the last full run, signoff-8.
+``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the last full run, signoff-9 (release
+1.0.1); they are signoff-8's to the last digit.
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +315,14 @@ floor plan). A later RTL change names the report, review finding or failing test
      - 0 violations
      - --
      - `signoff-8 <signoff-8.rst>`__
+   * - signoff-9
+     - 5ce5652, empty build folder (release 1.0.1)
+     - full sign-off and own checks: SIGNOFF OPEN, open only on the pending rows; every own check passes, the
+       hold-fixing cells 1.00%; final DEF identical to signoff-8's
+     - +0.126 (+0.102 at an RMII output)
+     - 0
+     - +0.026 (shift, fast)
+     - 0
+     - 0 violations
+     - 1,254,079
+     - `signoff-9 <signoff-9.rst>`__
