@@ -286,7 +286,8 @@ The release check of 1.0 and the own checks of signoff-7 left three findings. Ea
      - run eco-clock-5 (the probe of the trim's session on signoff-7's layout; the ECO of a1dc0c5 on a copy of
        that layout: judgement 0 items, 0 STA-1648/1650 warnings, the own clock report passes in all nine
        sessions, worst slew 0.139 ns at slow); signoff-8 from an empty build (the same trim, judgement 0 items,
-       0 such warnings in every ECO session, the own clock report passes in all nine sessions)
+       0 such warnings in every ECO session, the own clock report passes in all nine sessions); signoff-9, the build of
+       release 1.0.1 from an empty build (the same figures)
    * - R2
      - serious
      - The physical target "hold buffers under 8% of cell area" was measured only as the area of the six
@@ -300,7 +301,8 @@ The release check of 1.0 and the own checks of signoff-7 left three findings. Ea
        fails; a missing list fails; from dfa0efb, a list naming absent cells fails); signoff-8's own table
        (``hold_fix_cts`` 0.89%; ``hold_fix_final`` passed at 0.91% but missed the ECO's 86 cells, listed under the
        names asked for, which dfa0efb mends); run hold-list-1 (the ECO of dfa0efb on signoff-8's layout: 1.00%,
-       785 cells); the next full run for release 1.0.1
+       785 cells); signoff-9, the build of release 1.0.1 from an empty build (``hold_fix_cts`` 0.89%, ``hold_fix_final``
+       1.00% in 785 cells with the ECO's 86; the four hold-fixing cases of ``make test-checks`` as they must be)
    * - R3
      - minor
      - The synthesis stamp held the worktree's absolute RTL paths, and the clock-tree and routing stamps their
@@ -309,4 +311,5 @@ The release check of 1.0 and the own checks of signoff-7 left three findings. Ea
      - Every product is remade on a content stamp whose settings hold relative paths; the stamp recipes run under
        ``make -n``.
      - run stamps-1 (nothing to redo after a move and after a new checkout; synthesis and every later stage after
-       an RTL change); signoff-8's worktree moved after the run (``make -n`` of every stage lists nothing to redo)
+       an RTL change); the worktrees of signoff-8 and signoff-9 moved after their runs (``make -n`` of every stage
+       lists nothing to redo)

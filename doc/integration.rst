@@ -8,11 +8,10 @@ die edge, and the kit's seal ring surrounds the bond pads. The document "Lupine-
 its side, position, cell, signal, use in each mode and bond-pad centre. It is generated from the final database,
 so it replaces any hand-made list.
 
-**The design is not signed off.** Release 1.0 is the build of run signoff-7 (commit 896bd2d, from an empty build
+**The design is not signed off.** Release 1.0.1 is the build of run signoff-9 (commit 5ce5652, from an empty build
 folder). Its sign-off ended SIGNOFF OPEN, not SIGNOFF PASS, with the mutation analysis and one item of the routing
-check open, and the project's clock report misses one clock-slew limit, as listed under Open items below. The
-figures in the sections on power, clocks, pin timing, test and IR are those of signoff-7 unless another run is
-named.
+check open, as listed under Open items below; the project's own checks all pass. The figures in the sections on
+power, clocks, pin timing, test and IR are those of signoff-9 unless another run is named.
 
 Supplies and pads
 -----------------
@@ -44,7 +43,7 @@ alone. The IR analysis feeds the core grid at all ten core supply pads, so each 
      - 4: west 18, south 8, east 14, north 13
      - pad ring only
 
-The sign-off's power analysis of signoff-7, at the typical corner on the bench workload (all six ports at line rate
+The sign-off's power analysis of signoff-9, at the typical corner on the bench workload (all six ports at line rate
 in both directions, host streaming), gives 129.4 mW: 110.8 mW in the core and 18.6 mW in the pads. Its activity
 comes from a simulation without cell delays, so glitch power is left out. The static drop of the core grid is given
 under Static IR drop.
@@ -59,8 +58,8 @@ Clocks
 
 The three clocks are asynchronous to each other, and the chip assumes nothing about their phase. ``REF_CLK`` times
 the RMII pins of all six ports, so the six PHYs and the chip must share one reference clock. The insertion below
-runs from the clock pin to the register clock pins, with the extracted parasitics of signoff-7 (commit 896bd2d) and
-without derate, as the project's clock report of signoff-7 measured it in func mode.
+runs from the clock pin to the register clock pins, with the extracted parasitics of signoff-9 (commit 5ce5652) and
+without derate, as the project's clock report of signoff-9 measured it in func mode.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +86,8 @@ without derate, as the project's clock report of signoff-7 measured it in func m
      - 0.862 to 0.906
 
 The board sees the insertion at the port registers. The 18 RMII transmit registers sit 1.501 to 1.527 ns from the
-``REF_CLK`` pad cell's output at the slow corner (0.641 to 0.651 ns fast), inside the report's window of 1.47 to 1.67
-ns (at least 0.62 ns fast), and the 36 RMII registers lie within 0.508 ns of the tree's mean of 2.380 ns. The 43
+``REF_CLK`` pad cell's output at the slow corner (0.637 to 0.651 ns fast), inside the report's window of 1.47 to 1.67
+ns (at least 0.62 ns fast), and the 36 RMII registers lie within 0.484 ns of the tree's mean of 2.380 ns. The 43
 host-port registers lie within 0.072 ns of their tree's mean of 2.093 ns. In operation no data pin is timed against
 ``CORE_CLK``, since the BIST pins are asynchronous.
 
@@ -117,7 +116,7 @@ budgets leave 35% of the period on the chip, because the PHY's timing and the sh
    * - ``RMII<n>_TXD[1:0]``, ``RMII<n>_TX_EN`` (out)
      - ``REF_CLK``
      - 13.0 ns, -2.0 ns
-     - 0.054 ns (slow)
+     - 0.102 ns (slow)
      - 0.059 ns (fast)
    * - ``HOST_IN_DATA[15:0]``, ``HOST_IN_VALID``, ``HOST_OUT_READY`` (in)
      - ``HOST_CLK``
@@ -130,9 +129,9 @@ budgets leave 35% of the period on the chip, because the PHY's timing and the sh
      - 3.879 ns (slow)
      - 2.073 ns (fast)
 
-The slacks are the worst of the func-mode timing of signoff-7 (commit 896bd2d) over the slow, typical and fast
+The slacks are the worst of the func-mode timing of signoff-9 (commit 5ce5652) over the slow, typical and fast
 corners, with extracted parasitics and 5% OCV. Every port path passes. The RMII outputs have little room either way
-(0.054 ns of setup against 13.0 ns at ``RMII4_TXD[1]``, 0.059 ns of hold against -2.0 ns at ``RMII5_TXD[1]``), so the
+(0.102 ns of setup against 13.0 ns at ``RMII4_TXD[1]``, 0.059 ns of hold against -2.0 ns at ``RMII5_TXD[1]``), so the
 board must not add skew between ``REF_CLK`` at the chip and at the PHYs beyond what these budgets already hold.
 
 ``RST_N`` and ``BIST_START`` are asynchronous and reach only synchronizers in operation. ``BIST_DONE`` and
@@ -171,11 +170,11 @@ Test
 
 ``TEST_MODE``, ``SCAN_EN`` and ``RST_N`` are static in the test constraints. The tester changes them only while
 ``CORE_CLK`` is stopped low, and we ask it to keep the clock stopped for at least two test clock periods (20 ns)
-around each change. In the sign-off of signoff-7 (commit 896bd2d), ``RST_N`` reaches the last register input
+around each change. In the sign-off of signoff-9 (commit 5ce5652), ``RST_N`` reaches the last register input
 8.55 ns after the pin at the slow corner with derate (a data input behind the frame encoder's logic), and meets its
-10 ns bound in shift and capture by 1.089 ns; at the registers' reset pins its recovery passes by 3.175 ns.
+10 ns bound in shift and capture by 1.092 ns; at the registers' reset pins its recovery passes by 3.179 ns.
 ``TEST_MODE`` and ``SCAN_EN`` are constants in the test constraints, so the sign-off does not time them, and their
-delays to the last register input were not measured on signoff-7. The stopped clock is there to cover them.
+delays to the last register input were not measured on signoff-9. The stopped clock is there to cover them.
 
 Shift. The tester sets ``TEST_MODE`` and ``SCAN_EN`` high, pulses ``RST_N`` low for at least 100 ns and releases
 it, all with the clock stopped. It then runs ``CORE_CLK`` at 100 MHz. The phase counter starts at 0 with ``RST_N``,
@@ -198,7 +197,7 @@ C- on all twelve memories at once. ``BIST_DONE`` and ``BIST_FAIL`` are low while
 once ``BIST_DONE`` is high. Every port, ``host_in`` and ``host_out`` are held in reset meanwhile, so ``TX_EN`` and
 ``HOST_IN_READY`` stay low, and afterwards the memories are empty and the ports unarmed.
 
-Both procedures were simulated on the final netlist of signoff-7 (commit 896bd2d) with the testbenches of that
+Both procedures were simulated on the final netlist of signoff-9 (commit 5ce5652) with the testbenches of that
 commit (``make sim-shift``, ``make sim-bist``):
 
 .. list-table::
@@ -221,7 +220,7 @@ Static IR drop
 --------------
 
 The limit is 2% of the supply per rail at 1.25 times the power of each of two loads, peak traffic and shift at 50%
-toggle. The project's IR checks of signoff-7 measured, at the typical corner with its extracted parasitics:
+toggle. The project's IR checks of signoff-9 measured, at the typical corner with its extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -233,13 +232,13 @@ toggle. The project's IR checks of signoff-7 measured, at the typical corner wit
    * - Peak traffic (bench workload activity)
      - 111.7 mW
      - 17.60 mV (1.47%)
-     - 10.85 mV (0.90%)
+     - 10.86 mV (0.90%)
    * - Shift, 50% toggle at 25 MHz per group
      - 65.4 mW
      - 6.69 mV (0.56%)
      - 7.05 mV (0.59%)
 
-The sign-off's own IR analysis of signoff-7 found 9.1 mV (0.76%) on VDD and 7.2 mV (0.60%) on VSS at 110.8 mW.
+The sign-off's own IR analysis of signoff-9 found 9.1 mV (0.76%) on VDD and 7.2 mV (0.60%) on VSS at 110.8 mW.
 Both loads pass. The pad ring's own drop on IOVDD and IOVSS was not analysed.
 
 Hand-off views
@@ -269,26 +268,21 @@ pinout document. None of them is kept in the repository.
 Open items
 ----------
 
-Run signoff-7 (commit 896bd2d) ended SIGNOFF OPEN with 28 checks passed and none failed outside the pending list.
-Two sign-off checks and two of our own stand open, with the figures of signoff-7:
+Run signoff-9 (commit 5ce5652), the build of release 1.0.1, ended SIGNOFF OPEN with 28 checks passed and none
+failed outside the pending list, and every one of the project's own checks passed. Two sign-off checks and one test
+of our checks stand open, with the figures of signoff-9:
 
 - Test quality. The mutation analysis catches 25 of 30 mutants over all modules (83.3%, where 85% is required),
   one fewer than needed. The control logic passes with 18 of 20.
 - The sign-off's routing check counts the 81 ports on the bond pads as signal nets above Metal5, a fault of the
   check. Our own layer check finds no signal or clock shape above Metal5 outside the bond pads.
-- Clock report. At the slow corner port 4's transmit leaf and its three registers (``RMII4_TXD[1:0]``,
-  ``RMII4_TX_EN``) see 167 ps of clock slew, where the report allows 150 ps; every other clock pin is within it, and
-  the sign-off's clock-slew check at typical passes (101.7 ps at most). The transmit branch, the receive registers
-  and the RMII pin timing above meet their windows, with port 4 the lowest RMII setup (+0.054 ns at slow).
-- Checks of our checks. They pass 18 of their 20 cases. The planted IR fault that takes out VDD's TopMetal2 straps
+- Checks of our checks. They pass 23 of their 24 cases. The planted IR fault that takes out VDD's TopMetal2 straps
   reads 1.20% in shift, under the 2% limit, so it does not fail (the case that also narrows the TopMetal1 straps
-  fails as it must); and the planted reset chain could not be made on the final layout, since its script rewires
-  reset tree nets that now stay dont_touch to the end (ODB-0372), so that case fails without reaching the reset
-  report. The pending row of this check names only the IR case.
+  fails as it must). The pending row of this check names this case.
 
-Closed since signoff-5: the transmit branch window at both corners and with it the RMII output hold at fast (+0.005
-to +0.059 ns), the receive registers' offset from the mean (0.606 to 0.508 ns), the reset trees (5 deep; recovery
-from ``RST_N`` +3.175 ns in the test modes with no ECO sizing), and signoff-5's five clock-slew misses at a slot
-gate of port 4; the miss above is at a leaf that the ECO's clock trim resized.
+Closed since release 1.0: port 4's transmit leaf, whose three registers (``RMII4_TXD[1:0]``, ``RMII4_TX_EN``) saw
+167 ps of clock slew at slow in 1.0, is now within the clock report's 150 ps (0.139 ns at most over all clock pins at
+slow), and with it the RMII output setup rose from +0.054 to +0.102 ns; the clock report meets every limit in all
+nine sessions. The hold-fixing cells that the flow inserts are 1.00% of the standard-cell area (limit 8%).
 Slew, load and fanout stay within their limits at every corner. The segment latency is held by the internal check
-(130.2 ns on signoff-7); the 241.3 ns at the pins is an upper bound only.
+(130.2 ns on signoff-9); the 241.3 ns at the pins is an upper bound only.

@@ -363,9 +363,26 @@ sessions and the ECO (signoff-7's ECO: 260). The lines are signoff-8's but for t
 Release run
 -----------
 
-``signoff run signoff/lupine.toml --release -j 6 --out build/signoff/release`` on commit RECORDCOMMIT, the commit
+``signoff run signoff/lupine.toml --release -j 6 --out build/signoff/release`` on commit 239bb8f, the commit
 that carries this record and the renewed documents (its ``runs/signoff.csv`` is the one that this run wrote), in
-this run's worktree and build folder: RELEASEVERDICT
+this run's worktree (moved to ``/work/rel9m``) and build folder, from 23:35 to 00:13 (38 minutes)::
+
+  FAIL  routing      4 of 5 items passed, 577 s
+          fail top_layer: 81 nets above Metal5: BIST_DONE on TopMetal2 at 2216.000 105.000 um, ... and 76 more [open: tool: ...]
+  PASS  drc          3 of 3 items passed, 1205 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  FAIL  mutants      1 of 2 items passed, 1312 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent); ... [open: tool: ...]
+  PASS  lvs          20 of 20 items passed, 2225 s
+  PASS  faults       2 of 2 items passed, 46 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL lupine (not signed off): 29 passed; failed: mutants, routing; not applicable: frozen, rebuilt, levels
+
+The release admits no open row, so the two pending rows fail it: mutants (25 of 30, 26 needed) and
+``routing/top_layer`` (the tool row for the ports on the bond pads). Every other check passes, the record check
+among them (18 of 18 figures of the build against ``runs/signoff.csv``: setup slack 0.10235 ns, hold slack 0.026155
+ns, power 129.44 mW and the rest). In a release the DRC leaves out the kit's six extra rule sets (a design of over
+10,000 cells); ``make signoff`` above ran them, with no violation.
 
 Stamps after the run
 --------------------

@@ -8,91 +8,91 @@ each way. The chip is built in IHP SG13G2 with a 100-pad ring, a 120 MHz core an
 
 <img src="doc/img/lupine_chip.png" width="500" alt="Chip layout: seal ring, pad ring with bond pads, core with fill, twelve SRAMs in four rows">
 
-The picture is the GDS of run signoff-8, the last full build (commit 932b6c1; seal ring, the 100 pads with their
-bond pads, the core grid and fill, the twelve SRAMs in four rows of three), drawn by `scripts/layout_picture.py`.
+The picture is the GDS of run signoff-9, the build of release 1.0.1 (commit 5ce5652; seal ring, the 100 pads with
+their bond pads, the core grid and fill, the twelve SRAMs in four rows of three), drawn by `scripts/layout_picture.py`.
 
 ## Targets and results
 
-The design is **not signed off**: the last full build ends SIGNOFF OPEN, not PASS. Figures are from signoff-8:
-`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 932b6c1 with an empty build folder
-(record `runs/signoff-8.rst`), built for release 1.0.1 but not released (see Status). Timing is the sign-off's, on
-parasitics extracted from the final layout. The current release is still 1.0 (run signoff-7, documented at commit f503865).
+The design is **not signed off**: release 1.0.1 ends SIGNOFF OPEN, not PASS. Figures are from run signoff-9, the
+build of release 1.0.1: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of the release commit
+5ce5652 with an empty build folder (record `runs/signoff-9.rst`, committed in 239bb8f). Timing is the sign-off's, on
+parasitics extracted from the final layout.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock setup, func, slow / typical / fast | >= 0 at 8.333 ns | +0.126 / +3.348 / +4.985 ns at registers | signoff-8, 932b6c1 |
-| Hold, func, slow / typical / fast | >= 0 | +0.133 / +0.089 / +0.050 ns (fast: a BIST data input of port 5's sample buffer) | signoff-8, 932b6c1 |
-| Setup and recovery, shift and capture, slow | >= 0 | setup +1.092 ns (lockup latches +2.872 ns), recovery from `RST_N` +3.179 ns, no ECO sizing | signoff-8, 932b6c1 |
-| Hold, shift and capture, worst corner | >= 0 | +0.026 ns (fast, a host-input register) | signoff-8, 932b6c1 |
-| RMII output window (pin timing) | 13.0 / -2.0 ns | setup +0.102 ns slow (`RMII4_TXD[1]`), hold +0.059 ns fast (`RMII5_TXD[1]`) | signoff-8, 932b6c1 |
-| Slew, load and fanout (Liberty limits, fanout 8) | none over | none over at any corner or mode | signoff-8, 932b6c1 |
-| Clock-pin slew, typical (sign-off) | <= 150 ps | none over; 81.2 ps at most | signoff-8, 932b6c1 |
-| REF_CLK and HOST_CLK insertion | <= 3.5 ns | ref_clk 2.24 ns, host_clk 1.97 ns mean arrival at slow (sign-off) | signoff-8, 932b6c1 |
-| Own clock report (slew at slow, leads, transmit branch, port registers) | windows of the specification | passes in all nine sessions: worst clock-pin slew 0.139 ns at slow; transmit branch 1.501 to 1.527 ns at slow and 0.637 to 0.651 ns at fast, receive registers within 0.484 ns of the mean, macro leads 0.718 to 0.856 ns | signoff-8, 932b6c1 (own check) |
-| Reset trees (own reset report) | depth <= 5, recovery and removal >= 0 | 5 deep; recovery from `RST_N` +3.179 ns in shift and capture at slow, removal +0.167 ns at fast, no ECO sizing | signoff-8, 932b6c1 (own check) |
-| DRC, LVS, antennas | clean | 0 DRC violations, LVS 20 of 20, antennas clean | signoff-8, 932b6c1 |
-| Static IR, workload (sign-off) | <= 1.6% | 0.76% (9.1 mV) at 129.4 mW | signoff-8, 932b6c1 |
-| Static IR, 1.25x power, per rail | <= 2% | shift: VDD 0.56%, VSS 0.59% at 1.25 x 65.4 mW; workload: VDD 1.47%, VSS 0.90% at 1.25 x 111.7 mW | signoff-8, 932b6c1 (own check) |
-| TopMetal2 5 um rule | 0 | 0 violations | signoff-8, 932b6c1 (own check) |
-| Hold-fixing cells (hold repairs after the clock tree, on the global routes and in the ECO) | < 8% of cell area | 1.00% final (785 cells: func 700, shift 52, capture 33), 0.89% after the clock-tree repair; signoff-8's own check read 0.91% without the ECO's 86 cells (a list bug, fixed in dfa0efb) | hold-list-1, dfa0efb on signoff-8's layout (own check) |
-| Hold-buffer units (six `u_hold_buffer`) | < 8% of cell area | 5.39% synthesis, 4.65% final | signoff-8, 932b6c1 (own check) |
-| Scan groups and chains | <= 30% a group, chains within 5% | 16 chains of 623 to 633 flops (1.6%), 10,047 flops, 24 lockup latches; chain check 8 of 8 cases; shift simulation of every flop and latch passes, 2 planted faults caught | signoff-8, 932b6c1 |
-| Die and core | square, 52% start or pad ring | 2,660 um die (goal: 7,075,600 um2), 1,949.76 x 1,946.70 um core, 52.0% start, 58.2% final | signoff-8, 932b6c1 |
-| Cell count | about 33,000 planned | 54,903 after synthesis, 65,396 placed (cell area 1,254,079 um2) | signoff-8, 932b6c1 |
-| Power, bench workload (typical) | none set | 129.4 mW: clock trees 66.8, sequential 41.2, combinational 2.0, macros 0.9, pads 18.6 mW; by domain core_clk 103.2, ref_clk 17.9, host_clk 8.2 mW | signoff-8, 932b6c1 |
-| Line rate, six ports both ways | 100% | 100% | signoff-8 (bench) |
-| Segment latency | <= 150 ns | 130.2 ns inside the chip (`make latency`, the check that holds the limit; the planted drain delay fails at 155.2 ns); 241.3 ns at the pins, an upper bound only, since the pins do not show the sample-buffer write | signoff-8 |
-| Coverage | 90% lines and branches | 98.8% lines, 98.6% branches | signoff-8, 932b6c1 |
-| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | signoff-8, 932b6c1 |
+| Core clock setup, func, slow / typical / fast | >= 0 at 8.333 ns | +0.126 / +3.348 / +4.985 ns at registers | signoff-9, 5ce5652 |
+| Hold, func, slow / typical / fast | >= 0 | +0.133 / +0.089 / +0.050 ns (fast: a BIST data input of port 5's sample buffer) | signoff-9, 5ce5652 |
+| Setup and recovery, shift and capture, slow | >= 0 | setup +1.092 ns (lockup latches +2.872 ns), recovery from `RST_N` +3.179 ns, no ECO sizing | signoff-9, 5ce5652 |
+| Hold, shift and capture, worst corner | >= 0 | +0.026 ns (fast, a host-input register) | signoff-9, 5ce5652 |
+| RMII output window (pin timing) | 13.0 / -2.0 ns | setup +0.102 ns slow (`RMII4_TXD[1]`), hold +0.059 ns fast (`RMII5_TXD[1]`) | signoff-9, 5ce5652 |
+| Slew, load and fanout (Liberty limits, fanout 8) | none over | none over at any corner or mode | signoff-9, 5ce5652 |
+| Clock-pin slew, typical (sign-off) | <= 150 ps | none over; 81.2 ps at most | signoff-9, 5ce5652 |
+| REF_CLK and HOST_CLK insertion | <= 3.5 ns | ref_clk 2.24 ns, host_clk 1.97 ns mean arrival at slow (sign-off) | signoff-9, 5ce5652 |
+| Own clock report (slew at slow, leads, transmit branch, port registers) | windows of the specification | passes in all nine sessions: worst clock-pin slew 0.139 ns at slow; transmit branch 1.501 to 1.527 ns at slow and 0.637 to 0.651 ns at fast, receive registers within 0.484 ns of the mean, macro leads 0.718 to 0.856 ns | signoff-9, 5ce5652 (own check) |
+| Reset trees (own reset report) | depth <= 5, recovery and removal >= 0 | 5 deep; recovery from `RST_N` +3.179 ns in shift and capture at slow, removal +0.167 ns at fast, no ECO sizing | signoff-9, 5ce5652 (own check) |
+| DRC, LVS, antennas | clean | 0 DRC violations, LVS 20 of 20, antennas clean | signoff-9, 5ce5652 |
+| Static IR, workload (sign-off) | <= 1.6% | 0.76% (9.1 mV) at 129.4 mW | signoff-9, 5ce5652 |
+| Static IR, 1.25x power, per rail | <= 2% | shift: VDD 0.56%, VSS 0.59% at 1.25 x 65.4 mW; workload: VDD 1.47%, VSS 0.90% at 1.25 x 111.7 mW | signoff-9, 5ce5652 (own check) |
+| TopMetal2 5 um rule | 0 | 0 violations | signoff-9, 5ce5652 (own check) |
+| Hold-fixing cells (hold repairs after the clock tree, on the global routes and in the ECO) | < 8% of cell area | 1.00% final (785 cells: func 700, shift 52, capture 33), 0.89% after the clock-tree repair (678 cells) | signoff-9, 5ce5652 (own check) |
+| Hold-buffer units (six `u_hold_buffer`) | < 8% of cell area | 5.39% synthesis, 4.65% final | signoff-9, 5ce5652 (own check) |
+| Scan groups and chains | <= 30% a group, chains within 5% | 16 chains of 623 to 633 flops (1.6%), 10,047 flops, 24 lockup latches; chain check 8 of 8 cases; shift simulation of every flop and latch passes, 2 planted faults caught | signoff-9, 5ce5652 |
+| Die and core | square, 52% start or pad ring | 2,660 um die (goal: 7,075,600 um2), 1,949.76 x 1,946.70 um core, 52.0% start, 58.2% final | signoff-9, 5ce5652 |
+| Cell count | about 33,000 planned | 54,903 after synthesis, 65,396 placed (cell area 1,254,079 um2) | signoff-9, 5ce5652 |
+| Power, bench workload (typical) | none set | 129.4 mW: clock trees 66.8, sequential 41.2, combinational 2.0, macros 0.9, pads 18.6 mW; by domain core_clk 103.2, ref_clk 17.9, host_clk 8.2 mW | signoff-9, 5ce5652 |
+| Line rate, six ports both ways | 100% | 100% | signoff-9 (bench) |
+| Segment latency | <= 150 ns | 130.2 ns inside the chip (`make latency`, the check that holds the limit; the planted drain delay fails at 155.2 ns); 241.3 ns at the pins, an upper bound only, since the pins do not show the sample-buffer write | signoff-9 |
+| Coverage | 90% lines and branches | 98.8% lines, 98.6% branches | signoff-9, 5ce5652 |
+| Mutants | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | signoff-9, 5ce5652 |
 
 ## Status
 
-The design is **not signed off**. The current release is **1.0**, documented at commit f503865 (the tag `v1.0`
-made on it did not come through to this repository, which holds no tags): run signoff-7, `make signoff` from a
-clean checkout of commit 896bd2d with an empty build folder (`runs/signoff-7.rst`, `doc/release.rst`); the
-integration notes and the pinout are that release's.
-
-Release 1.0.1 (the clock trim judged on extracted parasitics, the hold-fixing cells measured, stamps on content) is
-built but **not released**. Run signoff-8, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean checkout of
-commit **932b6c1** with an empty build folder (`runs/signoff-8.rst`, figures recorded in `runs/signoff.csv`), gives
-the figures of this README:
+The design is **not signed off**. The current release is **1.0.1**: run signoff-9, `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from a clean checkout of the release commit **5ce5652** with an empty build folder, recorded
+in commit 239bb8f (`runs/signoff-9.rst`, `runs/signoff.csv`) and documented in the commit that follows it
+(`doc/release.rst`, the integration notes, the pinout and this README; it carries the tag `v1.0.1` where the
+repository keeps tags). Between 5ce5652 and the documenting commit only `runs/`, `doc/` and this README change.
 
 - `make signoff` ends **SIGNOFF OPEN**: 28 checks pass; open are only the two rows of the pending list, mutants (25
   of 30, 26 needed) and the `routing/top_layer` tool row. Timing closes in func, shift and capture at all three
   corners on extracted parasitics, DRC is clean and LVS matches (20 of 20).
-- The project's own checks all pass in its table, the clock report in all nine sessions among them (signoff-7 failed
-  it on port 4's transmit leaf), and the test of the own checks fails only its pending case (22 of 23; the planted
-  reset chain now fails as it must).
-- But the own check of the hold-fixing cells on the final layout passed at 0.91% without counting the ECO's 86 delay
-  cells: the ECO listed them by the names that it asked for, not those that the tool made. Commit dfa0efb mends the
-  list, stops a stage whose list names an absent cell, and fails the check on one; its ECO on a copy of signoff-8's
-  layout (run hold-list-1) writes signoff-8's final DEF byte for byte and lists all 86 cells: 1.00% (785 cells). A
-  release needs one full run at one commit, so release 1.0.1 is the next full `make signoff` at dfa0efb or later.
+- Every one of the project's own checks in its table passes: the clock report in all nine sessions, the reset
+  report, and the hold-fixing cells at 1.00% (785 cells, the ECO's 86 among them) after the clock-tree repair's
+  0.89%. The test of the own checks fails only its pending case (23 of 24).
+- `signoff run signoff/lupine.toml --release` on 239bb8f, the commit that carries the record, ends **SIGNOFF
+  FAIL** with 29 checks passed (38 minutes at 6 jobs): it fails mutants and routing, the same two rows, since a
+  release admits no open row, and its record check passes (18 of 18 figures against `runs/signoff.csv`).
+- The final DEF is byte for byte signoff-8's (932b6c1), and so is every figure of the sign-off and of the own
+  checks but the hold-fixing share, which signoff-8 read as 0.91% without the ECO's cells (a list bug, fixed in
+  dfa0efb). Release 1.0 (run signoff-7, commit 896bd2d, documented at f503865; its tag did not come through to
+  this repository) is replaced.
 
-Closed since release 1.0, in signoff-8 (each judged first on its own run):
+Closed in release 1.0.1 (each judged first on its own run, then in signoff-8 and signoff-9 from empty build folders):
 
 - The clock trim: its slew measure read only load pins of use SIGNAL, so it read 0 ns at every register clock pin
-  and kept port 4's transmit leaf too small. It now reads every load pin, runs in a stage of its own that is routed
-  and extracted again, and the ECO judges it on that extraction against the clock report's limits before its
-  repairs (run eco-clock-5). The leaf-size floor of 6fba716 is dropped.
+  and kept port 4's transmit leaf too small (0.167 ns of clock slew at slow in release 1.0). It now reads every load
+  pin, runs in a stage of its own that is routed and extracted again, and the ECO judges it on that extraction
+  against the clock report's limits before its repairs (run eco-clock-5). The leaf-size floor of 6fba716 is dropped.
 - Flat names for the clock stage's fanout and slew buffers and their nets: 0 STA-1648/1650/1652 warnings in the ECO
-  (260 in signoff-7).
-- Hold-fixing cells listed by each hold repair and checked under 8% (`hold_fix_share`), beside the hold-buffer
-  units' share (`hold_share`); the specification states both and the reason for `HOLD_SEGMENTS` = 1.
+  (260 in release 1.0).
+- Hold-fixing cells listed by each hold repair under the names of the cells made, and checked under 8%
+  (`hold_fix_share`, on the clock-tree repair's database and the final one), beside the hold-buffer units' share
+  (`hold_share`); the specification states both and the reason for `HOLD_SEGMENTS` = 1.
 - Stamps on the content of every product of the flow, with relative paths: nothing to redo after a move or a new
-  checkout, synthesis and every later stage after an RTL change (run stamps-1; signoff-8's worktree, moved after
+  checkout, synthesis and every later stage after an RTL change (run stamps-1; signoff-9's worktree, moved after
   the run, lists nothing to redo).
+- The planted reset chain of the own checks' test fails as it must (depth 8 of 5).
 
 Open:
 
-- Release 1.0.1 itself: one full run at dfa0efb or later (`make signoff` took 158 minutes at 8 threads in
-  signoff-8), then `signoff run signoff/lupine.toml --release` on the commit that records it.
 - Mutants: 25 of 30 (26 needed). The pending row separates the check's fixed proof limit (a tool row) from the
   survivors that a bench at the pins cannot reach, and names `make sim-bist` as the own check for survivor 29.
 - `routing/top_layer`: a tool row. The check counts the 81 ports on the bond pads (TopMetal2) as signal nets above
   Metal5; the project's own check (`make check-signal-layers`) finds no signal shape above Metal5.
 - The own checks' test: the planted IR fault that takes out VDD's TopMetal2 straps reads 1.20% in shift, under the
   2% limit, so it does not fail (the pending row; the case that also narrows the TopMetal1 straps fails as it must).
+- The own check `pinout` of `make signoff` rewrites `doc/pinout.rst` in the checkout without a run name, so a
+  checkout is not clean after `make signoff`; the committed pinout is written with `make pinout HANDOFF_RUN=...`.
 
 ## RTL freeze
 
@@ -115,14 +115,14 @@ the others. `make pinout` writes `doc/pinout.rst` from the same database and the
 
 | File | Make target | Corner or mode | Built by |
 |---|---|---|---|
-| `lupine_chip.gds` | `make views` (`make gds`) | pad ring, bond pads, seal ring and fill | signoff-8 |
-| `lupine_chip.lef` | `make views` | abstract of the chip | signoff-8 |
-| `lupine_chip_slow.lib`, `_typ.lib`, `_fast.lib` | `make views` | slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C), func | signoff-8 |
-| `lupine_chip.v` | `make views` | netlist without supply pins | signoff-8 |
-| `lupine_chip_pg.v` | `make views` | netlist with supply pins and the supply pads | signoff-8 |
-| `lupine_chip_slow.spef`, `_typ.spef`, `_fast.spef` | `make views` | one per corner, from the kit's single extraction table | signoff-8 |
-| `lupine_chip_func.sdc`, `_shift.sdc`, `_capture.sdc` | `make views` | func, shift, capture, as the sign-off reads them, with propagated clocks | signoff-8 |
-| `doc/pinout.rst` | `make pinout HANDOFF_RUN="..."` | all 100 pads in func, shift and capture | signoff-8 (the committed copy) |
+| `lupine_chip.gds` | `make views` (`make gds`) | pad ring, bond pads, seal ring and fill | signoff-9 |
+| `lupine_chip.lef` | `make views` | abstract of the chip | signoff-9 |
+| `lupine_chip_slow.lib`, `_typ.lib`, `_fast.lib` | `make views` | slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C), func | signoff-9 |
+| `lupine_chip.v` | `make views` | netlist without supply pins | signoff-9 |
+| `lupine_chip_pg.v` | `make views` | netlist with supply pins and the supply pads | signoff-9 |
+| `lupine_chip_slow.spef`, `_typ.spef`, `_fast.spef` | `make views` | one per corner, from the kit's single extraction table | signoff-9 |
+| `lupine_chip_func.sdc`, `_shift.sdc`, `_capture.sdc` | `make views` | func, shift, capture, as the sign-off reads them, with propagated clocks | signoff-9 |
+| `doc/pinout.rst` | `make pinout HANDOFF_RUN="..."` | all 100 pads in func, shift and capture | signoff-9 (the committed copy) |
 
 The SPEF views are extracted as the sign-off extracts, with the kit's rules and each corner's C scale (1.12 at
 slow, 0.88 at fast) in the header.
