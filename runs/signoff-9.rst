@@ -12,8 +12,8 @@ build of release 1.0.1. Against signoff-8 (932b6c1) it carries only:
 The stages gave signoff-8's results in every figure that they log, and the final DEF (``build/flow/db/6_1_eco.def``)
 is byte for byte signoff-8's and hold-list-1's (``cmp``), so the sign-off's figures are signoff-8's; what changed is
 the own check of the hold-fixing cells, which now counts the ECO's 86 cells. No other run shared the machine during
-this one but ``make ci`` on a clean clone of the same commit (its first 11 minutes, during synthesis, placement and the start of the clock tree)
-and the power split of this record (4 threads, after the sign-off's power check).
+this one but ``make ci`` on a clean clone of the same commit (its first 11 minutes, during synthesis, placement and
+the start of the clock tree) and the power split of this record (4 threads, after the sign-off's power check).
 
 .. list-table:: Stages (8 threads)
    :header-rows: 1
@@ -364,7 +364,8 @@ Release run
 -----------
 
 ``signoff run signoff/lupine.toml --release -j 6 --out build/signoff/release`` on commit 239bb8f, the commit
-that carries this record and the renewed documents (its ``runs/signoff.csv`` is the one that this run wrote), in
+that carries this record (with this section still to be written) and the pinout from this run's database; its
+``runs/signoff.csv`` is the one that this run wrote, and the README and release notes were renewed after it. In
 this run's worktree (moved to ``/work/rel9m``) and build folder, from 23:35 to 00:13 (38 minutes)::
 
   FAIL  routing      4 of 5 items passed, 577 s
