@@ -82,7 +82,8 @@ Open
    * - Own check ``pinout`` in ``make signoff``
      - --
      - It writes ``doc/pinout.rst`` in the checkout without a run name, so a checkout is not clean after ``make
-       signoff``; the committed pinout is written with ``make pinout HANDOFF_RUN=...``
+       signoff``; the committed pinout is written with ``make pinout HANDOFF_RUN=...``; mended after the release in
+       b87bdc3 (it writes ``build/checks/pinout.rst``), not yet in a full run
 
 Hand-off views
 ~~~~~~~~~~~~~~
