@@ -148,7 +148,7 @@ its Python module in `$PYTHON_EXE`) and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make reset-report` | Depth and recovery or removal slack of every reset tree, each mode and corner (on the final layout once it exists, else at detailed placement) |
 | `make route`, `make finish`, `make eco-clock`, `make eco`, `make gds`, `make views` | Routing, fill cells, the clock trim on the filled layout's extracted parasitics (routed), the ECO (the trim judged on a new extraction, then setup and hold repair), GDS with seal ring and fill, hand-off views |
 | `make latency`, `make xcheck` | The internal segment latency check and the four-state reset check |
-| `make check-*`, `make test-checks` | The own checks one at a time (hold-buffer units' share, hold-fixing cells' share after the clock-tree repair and final, utilization, power sources, IR, TopMetal2 spacing, signal layers, scan enable, the pinout into `build/checks/`), and each against its planted faults |
+| `make check-*`, `make test-checks` | The own checks one at a time (hold-buffer units' share, hold-fixing cells' share after the clock-tree repair and final, utilization, power sources, IR, TopMetal2 spacing, signal layers, scan enable) and each against its planted faults; `make check-pinout` writes the pinout into `build/checks/` |
 | `make pinout`, `make long-nets`, `make rc-correlation` | The generated pinout; nets over 1 mm with driver, load and slack; the resizer's parasitics against the sign-off's extraction |
 
 `build/` holds every result and may be a link to a cache folder. Every product of the flow is remade on the content of its inputs (checksums in `build/flow/stamps/`, paths relative to the checkout), so a moved or new checkout with the same build folder redoes nothing, and `make -n` lists what a build would redo (run stamps-1).
