@@ -52,14 +52,14 @@ PINOUT_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/lupine_chip_$(mode).sdc)
 
 .PHONY: pinout
 pinout: $(DB)/6_1_eco.odb $(PINOUT_SDC) scripts/pinout.tcl flow/settings.tcl
+	@mkdir -p $(dir $(PINOUT))
 	PINOUT_DB=$< PINOUT_OUT=$(PINOUT) PINOUT_RUN="$(HANDOFF_RUN)" \
 	  PINOUT_SDC="$(foreach mode,$(VIEW_MODES),$(mode) $(VIEWS_DIR)/lupine_chip_$(mode).sdc)" \
 	  openroad -exit -no_init -threads 2 scripts/pinout.tcl
 
-# The own check of make signoff: the same pinout, written into the build folder,
+# The own check of make signoff: the same pinout, written into the checks folder,
 # so that make signoff leaves the committed doc/pinout.rst (written with
 # HANDOFF_RUN) as it is and the checkout clean.
 .PHONY: check-pinout
-check-pinout:
-	mkdir -p build/checks
-	$(MAKE) --no-print-directory pinout PINOUT=build/checks/pinout.rst
+check-pinout: PINOUT = $(CHECKS_DIR)/pinout.rst
+check-pinout: pinout
