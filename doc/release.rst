@@ -7,7 +7,8 @@ Release 1.0.1
 Release 1.0.1 is the layout of the release commit 5ce5652, built by run signoff-9 (``runs/signoff-9.rst``): ``make
 signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout of that commit in a new worktree with an empty
 build folder, so that every stage from synthesis to the hand-off views ran anew and nothing was taken from an earlier
-build. Commit 239bb8f records the run (``runs/signoff-9.rst``, ``runs/signoff.csv``, the pinout from its database);
+build. Commit 239bb8f records the run (``runs/signoff-9.rst``, the pinout from its database; the run wrote
+``runs/signoff.csv`` anew with signoff-8's figures, so its content did not change);
 commit 7d91485 documents the release (this document, the integration notes and the README) and carries the tag
 ``v1.0.1``. Between 5ce5652 and 7d91485, only ``runs/``, ``doc/`` and the README change.
 

@@ -49,7 +49,8 @@ parasitics extracted from the final layout.
 
 The design is **not signed off**. The current release is **1.0.1**: run signoff-9, `make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record` from a clean checkout of the release commit **5ce5652** with an empty build folder, recorded
-in commit 239bb8f (`runs/signoff-9.rst`, `runs/signoff.csv`, the pinout) and documented in commit **7d91485**
+in commit 239bb8f (`runs/signoff-9.rst` and the pinout; the run wrote `runs/signoff.csv` anew with signoff-8's
+figures, so its content did not change) and documented in commit **7d91485**
 (`doc/release.rst`, the integration notes and this README; tagged `v1.0.1` when it was made, though a tag may not
 come through to a copy of the repository, as `v1.0` did not). Between 5ce5652 and 7d91485, and in this README's
 later naming of 7d91485, only `runs/`, `doc/` and this README change.
