@@ -11,6 +11,7 @@ module cdc_fifo #(
   output logic [DEPTH_LOG2:0] wr_free,    // free entries as seen by the writer
   input  logic                rd_clk,
   input  logic                rd_rst_n,
+  input  logic                scan_en,    // opens the data clock gates
   output logic                rd_valid,
   output logic [WIDTH-1:0]    rd_data,
   input  logic                rd_ready

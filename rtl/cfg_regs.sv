@@ -4,6 +4,7 @@ module cfg_regs #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,          // opens the data clock gates
 
   // access from host_in
   input  logic             cfg_wr_valid,

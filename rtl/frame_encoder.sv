@@ -3,6 +3,7 @@ module frame_encoder (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic [5:0]            port_rst_n,
+  input  logic                  scan_en,              // opens the data clock gates
 
   // configuration and bank state
   input  logic [5:0]            tx_enable,

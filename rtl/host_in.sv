@@ -4,6 +4,7 @@ module host_in (
   input  logic             host_rst_n,
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             scan_en,        // opens the data clock gates
 
   // pads
   input  logic [15:0]      host_in_data,
@@ -120,6 +121,7 @@ module host_in (
     .wr_free  (fifo_wr_free),
     .rd_clk   (core_clk),
     .rd_rst_n (core_rst_n),
+    .scan_en  (scan_en),
     .rd_valid (fifo_rd_valid),
     .rd_data  (fifo_rd_data),
     .rd_ready (fifo_rd_ready)

@@ -4,6 +4,7 @@ module host_out (
   input  logic             core_rst_n,
   input  logic             host_clk,
   input  logic             host_rst_n,
+  input  logic             scan_en,        // opens the data clock gates
 
   // sample buffers
   input  logic [5:0]       port_in_reset,
@@ -257,6 +258,7 @@ module host_out (
     .wr_free  (fifo_wr_free),
     .rd_clk   (host_clk),
     .rd_rst_n (host_rst_n),
+    .scan_en  (scan_en),
     .rd_valid (fifo_rd_valid),
     .rd_data  (fifo_rd_data),
     .rd_ready (fifo_rd_ready)

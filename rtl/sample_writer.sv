@@ -2,6 +2,7 @@
 module sample_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,            // opens the data clock gates
 
   // decoder
   input  logic        frame_start,

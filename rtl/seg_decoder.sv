@@ -2,6 +2,7 @@
 module seg_decoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,            // opens the data clock gates
 
   // receive FIFO
   input  logic        fifo_valid,

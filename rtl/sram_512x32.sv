@@ -2,6 +2,7 @@
 module sram_512x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,        // opens the data clock gates
 
   // functional port: rdata is valid two cycles after req
   input  logic        req,
@@ -12,6 +13,7 @@ module sram_512x32 (
 
   // BIST collar, driven by mbist
   input  logic        bist_mode,      // 1 while BIST owns the macro
+  input  logic        bist_busy,      // 1 from BIST start until the collar's last load
   input  logic        bist_req,
   input  logic        bist_we,
   input  logic [8:0]  bist_addr,
