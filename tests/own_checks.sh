@@ -107,6 +107,9 @@ expect "scan enable, every scan flop on SCAN_EN" PASS "through buffers only" "$w
 plant "$layout_db" tests/cases/scan_enable_fault.tcl scan_enable_fault
 openroad_run -db "$work/scan_enable_fault.odb" scripts/checks/scan_enable.tcl > "$work/scan_enable_fault.log" 2>&1
 expect "scan enable, one SCE pin moved to the flop's output" FAIL "1 of" "$work/scan_enable_fault.log" $?
+plant "$layout_db" tests/cases/scan_enable_gate_fault.tcl scan_enable_gate_fault
+openroad_run -db "$work/scan_enable_gate_fault.odb" scripts/checks/scan_enable.tcl > "$work/scan_enable_gate_fault.log" 2>&1
+expect "scan enable, one data clock gate's SCE tied low" FAIL "1 of" "$work/scan_enable_gate_fault.log" $?
 
 # RESET REPORT
 RESET_DB=$layout_db RESET_MODE=shift RESET_CORNER=slow RESET_REPORT=$work/reset_clean.txt \

@@ -6,7 +6,9 @@
 # are unused; in capture (SCAN_EN = 0) every scan flop takes its data pin, so
 # the paths to the chain heads' scan inputs are unused. Both hold only if each
 # flop's SCE pin follows SCAN_EN without inversion or other logic, which is
-# what this script traces on the database given with -db.
+# what this script traces on the database given with -db. The data clock
+# gates (sg13g2_slgcp_1) are traced the same way, since shifting relies on
+# their SCE pins holding every gate open.
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
   puts "scan_enable FAIL no database loaded"
@@ -61,13 +63,17 @@ proc trace {net depth} {
 }
 
 set flops 0
+set gates 0
 set misses {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match sg13g2_sdfrbp* $master]} {
+  if {[string match sg13g2_sdfrbp* $master]} {
+    incr flops
+  } elseif {$master eq "sg13g2_slgcp_1"} {
+    incr gates
+  } else {
     continue
   }
-  incr flops
   set sce [$inst findITerm SCE]
   set net [expr {$sce eq "NULL" ? "NULL" : [$sce getNet]}]
   if {$net eq "NULL"} {
@@ -79,7 +85,7 @@ foreach inst [$block getInsts] {
     lappend misses "[$inst getName]: SCE $result"
   }
 }
-puts "scan_enable: $flops scan flops traced"
+puts "scan_enable: $flops scan flops and $gates data clock gates traced"
 foreach miss [lrange $misses 0 19] {
   puts "MISS $miss"
 }
@@ -88,7 +94,8 @@ if {$flops == 0} {
   exit 1
 }
 if {[llength $misses]} {
-  puts "scan_enable FAIL [llength $misses] of $flops scan flops have a scan enable that is not SCAN_EN through buffers"
+  puts "scan_enable FAIL [llength $misses] of [expr {$flops + $gates}] scan flops and data clock gates have a scan enable\
+    that is not SCAN_EN through buffers"
   exit 1
 }
-puts "scan_enable PASS all $flops scan flops take SCAN_EN through buffers only"
+puts "scan_enable PASS all $flops scan flops and $gates data clock gates take SCAN_EN through buffers only"
