@@ -1453,13 +1453,19 @@ proc loads_of_tree {net} {
   return $sinks
 }
 
+# Where every register around a gate is gated too, the gate's own clock pin
+# as first built stands for them, so the move takes up its leaf tree's delay.
 proc gate_lateness {gated neighbours} {
+  if {[string is double -strict $neighbours]} {
+    return [expr {$neighbours - [mean_arrival $gated]}]
+  }
   return [expr {[mean_arrival $neighbours] - [mean_arrival $gated]}]
 }
 
 set gate_cells {}
 report_line ""
-report_line "Data clock gates, mean arrival of their registers and of the registers around them (ns)"
+report_line "Data clock gates, mean arrival of their registers and of the registers around them (ns;\
+  0 neighbours: against the gate's own clock pin)"
 report_line [format "%-52s %8s %8s %8s" gate neighbours before after]
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne $data_clock_gate || [llength [loads_of [[output_iterm $gate] getNet]]] == 0} {
@@ -1470,8 +1476,10 @@ foreach gate [$block getInsts] {
   set top [[[lindex $candidates end] getFirstOutput] getInst]
   set gated [gated_registers $gate]
   set neighbours [neighbour_registers $gate $top]
-  if {[llength $neighbours] == 0} {
-    continue
+  set count [llength $neighbours]
+  if {$count == 0} {
+    sta::find_timing
+    set neighbours [clock_arrival [sta_pin $clock_pin] slow max]
   }
   set before [gate_lateness $gated $neighbours]
   if {$before > -$clock_trim_tolerance} {
@@ -1482,7 +1490,7 @@ foreach gate [$block getInsts] {
   reconnected
   lappend gate_cells {*}[early_tap [list $clock_pin] $candidates $target [list gate_lateness $gated $neighbours] \
     [clean_name [instance_name $gate]]_clock]
-  report_line [format "%-52s %8d %8.3f %8.3f" [instance_name $gate] [llength $neighbours] $before \
+  report_line [format "%-52s %8d %8.3f %8.3f" [instance_name $gate] $count $before \
     [gate_lateness $gated $neighbours]]
 }
 legalize_and_fix $gate_cells

@@ -127,6 +127,7 @@ module latency_tb;
     .wr_free  (),
     .rd_clk   (rx_core_clk),
     .rd_rst_n (port_core_rst_n[0]),
+    .scan_en  (1'b0),
     .rd_valid (rx_rd_valid),
     .rd_data  (rx_rd_data),
     .rd_ready (rx_rd_ready)
@@ -135,6 +136,7 @@ module latency_tb;
   seg_decoder u_seg_decoder (
     .clk                (rx_core_clk),
     .rst_n              (port_core_rst_n[0]),
+    .scan_en            (1'b0),
     .fifo_valid         (rx_rd_valid),
     .fifo_data          (rx_rd_data),
     .fifo_ready         (rx_rd_ready),
@@ -178,6 +180,7 @@ module latency_tb;
   sample_writer u_sample_writer (
     .clk                (rx_core_clk),
     .rst_n              (port_core_rst_n[0]),
+    .scan_en            (1'b0),
     .frame_start        (frame_start),
     .frame_end          (frame_end),
     .frame_fcs_error    (frame_fcs_error),
@@ -204,12 +207,14 @@ module latency_tb;
   sram_512x32 u_sample_buf (
     .clk         (rx_core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (1'b0),
     .req         (mem_req),
     .we          (mem_we),
     .addr        (mem_addr),
     .wdata       (mem_wdata),
     .rdata       (sample_rdata),
     .bist_mode   (1'b0),
+    .bist_busy   (1'b0),
     .bist_req    (1'b0),
     .bist_we     (1'b0),
     .bist_addr   (9'd0),
