@@ -56,3 +56,15 @@ clock-report: $(CLOCK_DB)
 
 check-clock-report: $(CLOCK_DB)
 	tests/clock_report.sh $(CLOCK_DB)
+
+# DATA CLOCK GATE ENABLES
+# Setup at slow and hold at fast of every data clock gate's enable, on the
+# repaired clock-tree database unless GATE_TIMING_DB names another.
+GATE_TIMING_DB ?= $(CTS_DB)
+GATE_TIMING_REPORT ?= $(FLOW_ABS)/reports/gate_timing.txt
+
+.PHONY: gate-timing
+gate-timing:
+	@mkdir -p $(dir $(GATE_TIMING_REPORT))
+	GATE_TIMING_DB=$(abspath $(GATE_TIMING_DB)) GATE_TIMING_REPORT=$(abspath $(GATE_TIMING_REPORT)) \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/gate_timing.tcl 2>&1 | tee $(basename $(GATE_TIMING_REPORT)).log
