@@ -115,8 +115,6 @@ module cfg_regs #(
   logic [5:0][COUNTERS-1:0]       counter_event;
   logic [5:0][COUNTERS-1:0][15:0] counter;
   logic [5:0]                     config_write;
-  logic [5:0][7:0]                config_addr;
-  logic [5:0][31:0]               config_data;
   logic [5:0]                     bank_select;
   logic [5:0][7:0]                bank_addr;
   logic [5:0][31:0]               bank_data;
@@ -129,46 +127,144 @@ module cfg_regs #(
     // broadcast from host_in ends at a register placed with the bank. COMMAND
     // writes act at once, because host_in judges the next gate-command write on
     // the swap and reset state they set.
+    logic [7:0]  config_addr;
+    logic [31:0] config_data;
+    logic        config_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+      if (!rst_n)
         config_write[p] <= 1'b0;
-        config_addr[p]  <= '0;
-        config_data[p]  <= '0;
-      end else begin
+      else
         config_write[p] <= port_write[p] && cfg_addr != ADDR_COMMAND;
-        if (port_write[p]) begin
-          config_addr[p] <= cfg_addr;
-          config_data[p] <= cfg_wdata;
-        end
+    end
+
+    data_clock_gate u_config_gate (.clk (clk), .enable (port_write[p]), .scan_en (scan_en), .gclk (config_clk));
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        config_addr <= '0;
+        config_data <= '0;
+      end else begin
+        config_addr <= cfg_addr;
+        config_data <= cfg_wdata;
       end
     end
 
-    // configuration
+    // configuration words
+    logic [31:0] local_mac_low;
+    logic [15:0] local_mac_high;
+    logic [31:0] peer_mac_low;
+    logic [15:0] peer_mac_high;
+    logic [15:0] ethertype_value;
+    logic [23:0] tx_period_value;
+    logic        local_mac_low_load;
+    logic        local_mac_high_load;
+    logic        peer_mac_low_load;
+    logic        peer_mac_high_load;
+    logic        ethertype_load;
+    logic        tx_period_load;
+    logic        local_mac_low_clk;
+    logic        local_mac_high_clk;
+    logic        peer_mac_low_clk;
+    logic        peer_mac_high_clk;
+    logic        ethertype_clk;
+    logic        tx_period_clk;
+
+    assign local_mac_low_load  = config_write[p] && config_addr == ADDR_LOCAL_MAC_LO;
+    assign local_mac_high_load = config_write[p] && config_addr == ADDR_LOCAL_MAC_HI;
+    assign peer_mac_low_load   = config_write[p] && config_addr == ADDR_PEER_MAC_LO;
+    assign peer_mac_high_load  = config_write[p] && config_addr == ADDR_PEER_MAC_HI;
+    assign ethertype_load      = config_write[p] && config_addr == ADDR_ETHERTYPE;
+    assign tx_period_load      = config_write[p] && config_addr == ADDR_TX_PERIOD;
+
+    data_clock_gate u_local_mac_low_gate (.clk (clk), .enable (local_mac_low_load), .scan_en (scan_en), .gclk (local_mac_low_clk));
+    data_clock_gate u_local_mac_high_gate (.clk (clk), .enable (local_mac_high_load), .scan_en (scan_en), .gclk (local_mac_high_clk));
+    data_clock_gate u_peer_mac_low_gate (.clk (clk), .enable (peer_mac_low_load), .scan_en (scan_en), .gclk (peer_mac_low_clk));
+    data_clock_gate u_peer_mac_high_gate (.clk (clk), .enable (peer_mac_high_load), .scan_en (scan_en), .gclk (peer_mac_high_clk));
+    data_clock_gate u_ethertype_gate (.clk (clk), .enable (ethertype_load), .scan_en (scan_en), .gclk (ethertype_clk));
+    data_clock_gate u_tx_period_gate (.clk (clk), .enable (tx_period_load), .scan_en (scan_en), .gclk (tx_period_clk));
+
+    always_ff @(posedge local_mac_low_clk or negedge rst_n) begin
+      if (!rst_n)
+        local_mac_low <= '0;
+      else
+        local_mac_low <= config_data;
+    end
+
+    always_ff @(posedge local_mac_high_clk or negedge rst_n) begin
+      if (!rst_n)
+        local_mac_high <= '0;
+      else
+        local_mac_high <= config_data[15:0];
+    end
+
+    always_ff @(posedge peer_mac_low_clk or negedge rst_n) begin
+      if (!rst_n)
+        peer_mac_low <= '0;
+      else
+        peer_mac_low <= config_data;
+    end
+
+    always_ff @(posedge peer_mac_high_clk or negedge rst_n) begin
+      if (!rst_n)
+        peer_mac_high <= '0;
+      else
+        peer_mac_high <= config_data[15:0];
+    end
+
+    always_ff @(posedge ethertype_clk or negedge rst_n) begin
+      if (!rst_n)
+        ethertype_value <= '0;
+      else
+        ethertype_value <= config_data[15:0];
+    end
+
+    always_ff @(posedge tx_period_clk or negedge rst_n) begin
+      if (!rst_n)
+        tx_period_value <= '0;
+      else
+        tx_period_value <= config_data[23:0];
+    end
+
+    assign local_mac[p] = {local_mac_high, local_mac_low};
+    assign peer_mac[p]  = {peer_mac_high, peer_mac_low};
+    assign ethertype[p] = ethertype_value;
+    assign tx_period[p] = tx_period_value;
+
+    // enables and segment count
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         rx_enable[p]   <= 1'b0;
         tx_enable[p]   <= 1'b0;
-        local_mac[p]   <= '0;
-        peer_mac[p]    <= '0;
-        ethertype[p]   <= '0;
         tx_segments[p] <= 7'(MIN_SEGMENTS);
-        tx_period[p]   <= '0;
       end else if (config_write[p]) begin
-        case (config_addr[p])
+        case (config_addr)
           ADDR_CONTROL: begin
-            rx_enable[p] <= config_data[p][0];
-            tx_enable[p] <= config_data[p][1];
+            rx_enable[p] <= config_data[0];
+            tx_enable[p] <= config_data[1];
           end
-          ADDR_LOCAL_MAC_LO: local_mac[p][31:0]  <= config_data[p];
-          ADDR_LOCAL_MAC_HI: local_mac[p][47:32] <= config_data[p][15:0];
-          ADDR_PEER_MAC_LO:  peer_mac[p][31:0]   <= config_data[p];
-          ADDR_PEER_MAC_HI:  peer_mac[p][47:32]  <= config_data[p][15:0];
-          ADDR_ETHERTYPE:    ethertype[p]        <= config_data[p][15:0];
-          ADDR_TX_SEGMENTS:  tx_segments[p]      <= clamp_segments(config_data[p]);
-          ADDR_TX_PERIOD:    tx_period[p]        <= config_data[p][23:0];
+          ADDR_TX_SEGMENTS: tx_segments[p] <= clamp_segments(config_data);
           default: ;
         endcase
       end
+    end
+
+    // HOLD CHECKS
+    always_ff @(posedge clk) begin
+      if (rst_n && !port_write[p])
+        a_config_hold : assert ({config_addr, config_data} == (port_write[p] ? {cfg_addr, cfg_wdata} : {config_addr, config_data}));
+      if (rst_n && !local_mac_low_load)
+        a_local_mac_low_hold : assert (local_mac_low == (config_write[p] && config_addr == ADDR_LOCAL_MAC_LO ? config_data : local_mac_low));
+      if (rst_n && !local_mac_high_load)
+        a_local_mac_high_hold : assert (local_mac_high == (config_write[p] && config_addr == ADDR_LOCAL_MAC_HI ? config_data[15:0] : local_mac_high));
+      if (rst_n && !peer_mac_low_load)
+        a_peer_mac_low_hold : assert (peer_mac_low == (config_write[p] && config_addr == ADDR_PEER_MAC_LO ? config_data : peer_mac_low));
+      if (rst_n && !peer_mac_high_load)
+        a_peer_mac_high_hold : assert (peer_mac_high == (config_write[p] && config_addr == ADDR_PEER_MAC_HI ? config_data[15:0] : peer_mac_high));
+      if (rst_n && !ethertype_load)
+        a_ethertype_hold : assert (ethertype_value == (config_write[p] && config_addr == ADDR_ETHERTYPE ? config_data[15:0] : ethertype_value));
+      if (rst_n && !tx_period_load)
+        a_tx_period_hold : assert (tx_period_value == (config_write[p] && config_addr == ADDR_TX_PERIOD ? config_data[23:0] : tx_period_value));
     end
 
     // bank state
@@ -235,7 +331,10 @@ module cfg_regs #(
     // counters clear through the whole hold. Refusals during the hold must be counted, so the two refusal
     // counters clear only in the command cycle.
     for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
-      logic clear;
+      logic [15:0] count;
+      logic        clear;
+      logic        load;
+      logic        count_clk;
 
       if (c < PORT_EVENTS) begin : g_port_event
         assign clear = soft_reset_hold[p];
@@ -243,24 +342,41 @@ module cfg_regs #(
         assign clear = soft_reset_write[p];
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      // The soft-reset clear mostly comes in cycles without an event, so it
+      // must open the gate as well.
+      assign load = clear || counter_event[p][c];
+
+      data_clock_gate u_count_gate (.clk (clk), .enable (load), .scan_en (scan_en), .gclk (count_clk));
+
+      always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n)
-          counter[p][c] <= '0;
+          count <= '0;
         else if (clear)
-          counter[p][c] <= '0;
-        else if (counter_event[p][c])
-          counter[p][c] <= counter[p][c] + 16'd1;
+          count <= '0;
+        else
+          count <= count + 16'd1;
+      end
+
+      assign counter[p][c] = count;
+
+      // HOLD CHECK
+      always_ff @(posedge clk) begin
+        if (rst_n && !load)
+          a_counter_hold : assert (count == (clear ? '0 : counter_event[p][c] ? count + 16'd1 : count));
       end
     end
   end
 
   // GLOBAL COUNTER
   logic [15:0] host_in_errors;
+  logic        host_in_errors_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  data_clock_gate u_host_in_errors_gate (.clk (clk), .enable (ev_host_in_err), .scan_en (scan_en), .gclk (host_in_errors_clk));
+
+  always_ff @(posedge host_in_errors_clk or negedge rst_n) begin
     if (!rst_n)
       host_in_errors <= '0;
-    else if (ev_host_in_err)
+    else
       host_in_errors <= host_in_errors + 16'd1;
   end
 
@@ -278,6 +394,12 @@ module cfg_regs #(
   logic [5:0][31:0] port_read;
   logic [31:0] global_read;
   logic [31:0] read_data;
+  logic        read_load;         // read registers load, then clear
+
+  // The read registers take their answer with read_request and return to 0 in
+  // the next cycle, so every bank's gate opens for both cycles, whichever bank
+  // was read. They are 0 at any other time.
+  assign read_load = read_request || read_loaded;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_read
     always_comb begin
@@ -305,15 +427,33 @@ module cfg_regs #(
       if (!rst_n) begin
         bank_select[p] <= 1'b0;
         bank_addr[p]   <= '0;
-        bank_data[p]   <= '0;
       end else begin
         // Loaded for this bank's own reads only, which also keeps synthesis
         // from merging the six copies into one register.
         bank_select[p] <= read_take && cfg_port == 4'(p);
         if (read_take && cfg_port == 4'(p))
           bank_addr[p] <= cfg_addr;
-        bank_data[p] <= bank_select[p] ? port_read[p] : '0;
       end
+    end
+
+    logic [31:0] bank_word;
+    logic        bank_clk;
+
+    data_clock_gate u_bank_gate (.clk (clk), .enable (read_load), .scan_en (scan_en), .gclk (bank_clk));
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n)
+        bank_word <= '0;
+      else
+        bank_word <= bank_select[p] ? port_read[p] : '0;
+    end
+
+    assign bank_data[p] = bank_word;
+
+    // HOLD CHECK
+    always_ff @(posedge clk) begin
+      if (rst_n && !read_load)
+        a_bank_data_hold : assert (bank_word == (bank_select[p] ? port_read[p] : '0));
     end
   end
 
@@ -376,7 +516,6 @@ module cfg_regs #(
       read_port     <= '0;
       read_addr     <= '0;
       global_select <= 1'b0;
-      global_data   <= '0;
     end else begin
       read_request  <= read_take;
       read_loaded   <= read_request;
@@ -385,8 +524,32 @@ module cfg_regs #(
         read_port   <= cfg_port;
         read_addr   <= cfg_addr;
       end
-      global_data <= global_select ? global_read : '0;
     end
+  end
+
+  logic global_clk;
+
+  data_clock_gate u_global_gate (.clk (clk), .enable (read_load), .scan_en (scan_en), .gclk (global_clk));
+
+  always_ff @(posedge global_clk or negedge rst_n) begin
+    if (!rst_n)
+      global_data <= '0;
+    else
+      global_data <= global_select ? global_read : '0;
+  end
+
+  logic resp_data_load;
+  logic resp_data_clk;
+
+  assign resp_data_load = !resp_valid && read_loaded;
+
+  data_clock_gate u_resp_data_gate (.clk (clk), .enable (resp_data_load), .scan_en (scan_en), .gclk (resp_data_clk));
+
+  always_ff @(posedge resp_data_clk or negedge rst_n) begin
+    if (!rst_n)
+      resp_data <= '0;
+    else
+      resp_data <= read_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -395,7 +558,6 @@ module cfg_regs #(
       resp_has_data <= 1'b0;
       resp_port     <= '0;
       resp_addr     <= '0;
-      resp_data     <= '0;
     end else if (resp_valid) begin
       if (resp_ready)
         resp_valid <= 1'b0;
@@ -404,13 +566,22 @@ module cfg_regs #(
       resp_has_data <= 1'b1;
       resp_port     <= read_port;
       resp_addr     <= read_addr;
-      resp_data     <= read_data;
     end else if (event_take) begin
       resp_valid    <= 1'b1;
       resp_has_data <= 1'b0;
       resp_port     <= {1'b0, event_port};
       resp_addr     <= |event_grant[5:0] ? EVENT_SWAP_DONE : EVENT_SWAP_REFUSED;
     end
+  end
+
+  // HOLD CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n && !ev_host_in_err)
+      a_host_in_errors_hold : assert (host_in_errors == (ev_host_in_err ? host_in_errors + 16'd1 : host_in_errors));
+    if (rst_n && !read_load)
+      a_global_data_hold : assert (global_data == (global_select ? global_read : '0));
+    if (rst_n && !resp_data_load)
+      a_resp_data_hold : assert (resp_data == (resp_valid || !read_loaded ? resp_data : read_data));
   end
 
   assign resp_header = {resp_has_data ? PKT_CFG_DATA : PKT_EVENT, resp_port, resp_addr, 7'd0, 8'd0, resp_has_data};
