@@ -130,9 +130,12 @@ module frame_encoder (
   stage_t      s5;
   stage_t      s6;
   logic [5:0]  gc_read;
+  logic [5:0]  buffer_write;
   logic [5:0][8:0]  buffer_address;   // one register set per gate-command buffer
   logic [5:0][31:0] buffer_data;
   logic [5:0]  header_select;         // S2: port whose header loads
+  logic        header_load;
+  logic        header_clk;
   logic [47:0] header_peer_next;
   logic [47:0] header_local_next;
   logic [15:0] header_ethertype_next;
@@ -199,6 +202,10 @@ module frame_encoder (
     logic        period_done_q;
     logic [15:0] segment_crc_q;
     logic [31:0] frame_crc_q;
+    logic        segment_load;
+    logic        segment_clk;
+    logic        frame_load;
+    logic        frame_clk;
     logic        swap_take_q;
     logic        ev_tx_frame_q;
 
@@ -213,8 +220,6 @@ module frame_encoder (
         started_q     <= 1'b0;
         elapsed_q     <= 24'd0;
         period_done_q <= 1'b0;
-        segment_crc_q <= 16'd0;
-        frame_crc_q   <= 32'd0;
         swap_take_q   <= 1'b0;
         ev_tx_frame_q <= 1'b0;
       end else begin
@@ -236,13 +241,47 @@ module frame_encoder (
         // which is harmless because the new frame is still open then.
         elapsed_q     <= start[p] ? 24'd1 : elapsed_step;
         period_done_q <= elapsed_step >= tx_period[p];
-
-        // running CRCs, written by the pipeline
-        if (s5.valid && s5.port == 3'(p))
-          segment_crc_q <= segment_next;
-        if (s6.valid && s6.port == 3'(p))
-          frame_crc_q <= frame_next;
       end
+    end
+
+    // running CRCs, written by the pipeline
+    assign segment_load = s5.valid && s5.port == 3'(p);
+    assign frame_load   = s6.valid && s6.port == 3'(p);
+
+    data_clock_gate u_segment_gate (
+      .clk     (clk),
+      .enable  (segment_load),
+      .scan_en (scan_en),
+      .gclk    (segment_clk)
+    );
+
+    always_ff @(posedge segment_clk or negedge port_rst_n[p]) begin
+      if (!port_rst_n[p])
+        segment_crc_q <= 16'd0;
+      else
+        segment_crc_q <= segment_next;
+    end
+
+    data_clock_gate u_frame_gate (
+      .clk     (clk),
+      .enable  (frame_load),
+      .scan_en (scan_en),
+      .gclk    (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk or negedge port_rst_n[p]) begin
+      if (!port_rst_n[p])
+        frame_crc_q <= 32'd0;
+      else
+        frame_crc_q <= frame_next;
+    end
+
+    // HOLD CHECKS
+    always_ff @(posedge clk) begin
+      if (port_rst_n[p] && !segment_load)
+        a_segment_crc_hold : assert (segment_crc_q == ((s5.valid && s5.port == 3'(p)) ? segment_next : segment_crc_q));
+      if (port_rst_n[p] && !frame_load)
+        a_frame_crc_hold : assert (frame_crc_q == ((s6.valid && s6.port == 3'(p)) ? frame_next : frame_crc_q));
     end
 
     assign word[p]           = word_q;
@@ -282,22 +321,24 @@ module frame_encoder (
   assign s1_segment = s1.valid && !s1.header && !s1.fcs;
   assign gcw_ready  = !(s1_segment && s1.port == gcw_port);
 
+  for (genvar p = 0; p < 6; p++) begin : g_write
+    assign buffer_write[p] = gcw_valid && gcw_ready && gcw_port == 3'(p);
+  end
+
+  // The address registers load in every cycle, a read address when no host
+  // write comes, so they keep no enable and no gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gc_read        <= 6'd0;
       gc_we          <= 6'd0;
       buffer_address <= '0;
-      buffer_data    <= '0;
       header_select  <= 6'd0;
       s2             <= '0;
     end else begin
       for (int p = 0; p < 6; p++) begin
         gc_read[p]       <= s1_segment && s1.port == 3'(p);
-        gc_we[p]         <= gcw_valid && gcw_ready && gcw_port == 3'(p);
-        buffer_address[p] <= (gcw_valid && gcw_ready && gcw_port == 3'(p)) ? gcw_addr
-                                                                            : {frame_bank[s1.port], s1_word - 8'd4};
-        if (gcw_valid && gcw_ready && gcw_port == 3'(p))
-          buffer_data[p] <= gcw_data;
+        gc_we[p]         <= buffer_write[p];
+        buffer_address[p] <= buffer_write[p] ? gcw_addr : {frame_bank[s1.port], s1_word - 8'd4};
         header_select[p] <= s1.valid && s1.header && s1.position == 2'd0 && s1.port == 3'(p);
       end
       a_read_or_write : assert ((gc_read & gc_we) == 6'd0);
@@ -305,10 +346,34 @@ module frame_encoder (
     end
   end
 
+  // write data, on its own gate per buffer
   for (genvar p = 0; p < 6; p++) begin : g_buffer
-    assign gc_req[p]   = gc_read[p] || gc_we[p];
-    assign gc_addr[p]  = buffer_address[p];
-    assign gc_wdata[p] = buffer_data[p];
+    logic        data_clk;
+    logic [31:0] data_q;
+
+    data_clock_gate u_data_gate (
+      .clk     (clk),
+      .enable  (buffer_write[p]),
+      .scan_en (scan_en),
+      .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+      if (!rst_n)
+        data_q <= 32'd0;
+      else
+        data_q <= gcw_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && !buffer_write[p])
+        a_buffer_data_hold : assert (data_q == ((gcw_valid && gcw_ready && gcw_port == 3'(p)) ? gcw_data : data_q));
+    end
+
+    assign buffer_data[p] = data_q;
+    assign gc_req[p]      = gc_read[p] || gc_we[p];
+    assign gc_addr[p]     = buffer_address[p];
+    assign gc_wdata[p]    = buffer_data[p];
   end
 
   // S2: HEADER
@@ -326,18 +391,36 @@ module frame_encoder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign header_load = header_select != 6'd0;
+
+  data_clock_gate u_header_gate (
+    .clk     (clk),
+    .enable  (header_load),
+    .scan_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       header_peer_mac  <= 48'd0;
       header_local_mac <= 48'd0;
       header_ethertype <= 16'd0;
-    end else if (header_select != 6'd0) begin
-      a_one_select  : assert ((header_select & (header_select - 6'd1)) == 6'd0);
-      a_header_free : assert (!(s3.valid && s3.header));
+    end else begin
       header_peer_mac  <= header_peer_next;
       header_local_mac <= header_local_next;
       header_ethertype <= header_ethertype_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && header_select != 6'd0) begin
+      a_one_select  : assert ((header_select & (header_select - 6'd1)) == 6'd0);
+      a_header_free : assert (!(s3.valid && s3.header));
+    end
+    if (rst_n && !header_load)
+      a_header_hold : assert ({header_peer_mac, header_local_mac, header_ethertype}
+                              == ((header_select != 6'd0) ? {header_peer_next, header_local_next, header_ethertype_next}
+                                                          : {header_peer_mac, header_local_mac, header_ethertype}));
   end
 
   // S2, S3: BUFFER READ
