@@ -140,6 +140,9 @@ module mbist (
   // BROADCAST
   // bist_check follows a read's bist_req by two cycles, the latency of the
   // macro and the read register behind each collar's input register.
+  // bist_we and bist_expect are held low outside the march, so the bus rests
+  // at the collars' reset values whenever bist_busy is low and the collar
+  // gates are closed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_clear     <= 1'b0;
@@ -154,11 +157,11 @@ module mbist (
     end else begin
       bist_clear     <= state == IDLE && start_synced && !start_prev;
       bist_req       <= state == MARCH;
-      bist_we        <= write_operation;
+      bist_we        <= state == MARCH && write_operation;
       bist_addr      <= address;
       write_bit      <= element[0];
       read_pending   <= bist_req && !bist_we;
-      expect_pending <= !write_bit;
+      expect_pending <= bist_req && !write_bit;
       bist_check     <= read_pending;
       expect_bit     <= expect_pending;
     end
