@@ -41,9 +41,23 @@ module sram_512x32 (
   logic        macro_bist_men;
   logic        macro_bist_ren;
   logic [31:0] macro_dout;
+  logic        collar_load;
+  logic        collar_clk;
 
   // BROADCAST REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gated on bist_busy, not bist_mode, because mbist drops the mode seven
+  // cycles before the collar's last loads (mode back to 0, last compare).
+  // Outside a run mbist holds the broadcast at the reset values.
+  assign collar_load = bist_busy;
+
+  data_clock_gate u_collar_gate (
+    .clk     (clk),
+    .enable  (collar_load),
+    .scan_en (scan_en),
+    .gclk    (collar_clk)
+  );
+
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_q   <= 1'b0;
       req_q    <= 1'b0;
@@ -154,6 +168,15 @@ module sram_512x32 (
   // miscompare must stay recorded until the next clear.
   a_fail_sticky : assert property (@(posedge clk)
     !rst_n || !$past(rst_n) || $past(clear_q) || bist_fail == ($past(bist_fail) || $past(check_q && rdata != expect_q))
+  );
+
+  // HOLD CHECK
+  // Release 1.0.1 loaded the collar in every cycle, so a closed gate must
+  // find the broadcast equal to the registers.
+  a_collar_hold : assert property (@(posedge clk)
+    !rst_n || collar_load ||
+    {bist_mode, bist_req, bist_we, bist_addr, bist_wdata, bist_check, bist_expect, bist_clear} ==
+    {mode_q, req_q, we_q, addr_q, wdata_q, check_q, expect_q, clear_q}
   );
 
 endmodule
