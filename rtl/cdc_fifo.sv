@@ -44,6 +44,7 @@ module cdc_fifo #(
   pointer_t         rd_gray;
   pointer_t         wr_gray_synced;
   pointer_t         rd_pointer_next;
+  logic [DEPTH-1:0] word_write;
 
   // WRITE SIDE
   sync_2ff #(
@@ -71,13 +72,41 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      for (int i = 0; i < DEPTH; i++)
-        storage[i] <= '0;
-    end else if (wr_push) begin
-      storage[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+  // STORAGE
+  // Each word has its own clock gate. Words narrower than 16 bits keep a
+  // D-input enable instead, because their gate would save less than it costs.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    assign word_write[i] = wr_push && wr_pointer[DEPTH_LOG2-1:0] == DEPTH_LOG2'(i);
+
+    if (WIDTH >= 16) begin : g_gated
+      logic word_clk;
+
+      data_clock_gate u_word_gate (
+        .clk     (wr_clk),
+        .enable  (word_write[i]),
+        .scan_en (scan_en),
+        .gclk    (word_clk)
+      );
+
+      always_ff @(posedge word_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n)
+          storage[i] <= '0;
+        else
+          storage[i] <= wr_data;
+      end
+    end else begin : g_plain
+      always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n)
+          storage[i] <= '0;
+        else if (word_write[i])
+          storage[i] <= wr_data;
+      end
     end
+
+    // HOLD CHECK
+    a_storage_hold : assert property (@(posedge wr_clk)
+      !wr_rst_n || word_write[i] || !(wr_push && wr_pointer[DEPTH_LOG2-1:0] == DEPTH_LOG2'(i)) || storage[i] == wr_data
+    );
   end
 
   // READ SIDE
