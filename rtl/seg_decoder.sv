@@ -71,24 +71,40 @@ module seg_decoder (
   logic        fcs_bad;
   logic        long_frame;
   logic        end_now;
+  logic        in_load;
+  logic        in_clk;
+  logic        crc_load;
+  logic        crc_clk;
 
   // INPUT REGISTER
   // The FIFO word is registered before any logic, because the FIFO sits in the
   // receive band away from the decoder. It is loaded only with fifo_valid,
   // since the FIFO storage is written in the REF_CLK domain. One word every two
-  // cycles is far above line rate.
+  // cycles is far above line rate. The word loads while in_valid is low, so
+  // its gate must never open on word_valid or act.
+  assign fifo_ready = !in_valid;
+  assign in_load    = fifo_valid && fifo_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       in_valid <= 1'b0;
-      in_word  <= '0;
-    end else begin
-      if (fifo_valid && fifo_ready)
-        in_word <= fifo_data;
+    else
       in_valid <= in_valid ? !taken : fifo_valid;
-    end
   end
 
-  assign fifo_ready = !in_valid;
+  data_clock_gate u_in_gate (
+    .clk     (clk),
+    .enable  (in_load),
+    .scan_en (scan_en),
+    .gclk    (in_clk)
+  );
+
+  always_ff @(posedge in_clk or negedge rst_n) begin
+    if (!rst_n)
+      in_word <= '0;
+    else
+      in_word <= fifo_data;
+  end
 
   // word decode
   assign is_first    = in_word[33:32] == TAG_FIRST;
@@ -112,8 +128,29 @@ module seg_decoder (
   assign last_segment = frame_segments[5:0] - 6'd1;    // N = 64 gives 63
 
   // CRC
+  // Both CRCs step on every accepted word, header and FCS words included, and
+  // the CRC-16 reloads on a segment's fourth word.
   assign crc16_next = crc16_word(crc16, in_word[31:0]);
   assign crc32_next = crc32_word(state == IDLE ? 32'hFFFF_FFFF : crc32, in_word[31:0]);
+
+  assign crc_load = act;
+
+  data_clock_gate u_crc_gate (
+    .clk     (clk),
+    .enable  (crc_load),
+    .scan_en (scan_en),
+    .gclk    (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc16 <= 16'hFFFF;
+      crc32 <= 32'hFFFF_FFFF;
+    end else begin
+      crc16 <= word == 2'd3 ? 16'hFFFF : crc16_next;
+      crc32 <= crc32_next;
+    end
+  end
 
   // SEGMENT CHECK
   // seg_ok must stay a pure function of registers through the CRC-16 tree and
@@ -166,8 +203,6 @@ module seg_decoder (
       segment            <= '0;
       header_ok          <= 1'b0;
       frame_segments     <= '0;
-      crc16              <= 16'hFFFF;
-      crc32              <= 32'hFFFF_FFFF;
       fcs_bad            <= 1'b0;
       long_frame         <= 1'b0;
       frame_start        <= 1'b0;
@@ -179,16 +214,11 @@ module seg_decoder (
     end else begin
       state <= next_state;
 
-      // word position and running CRCs
+      // word position
       if (next_state == IDLE)
         word <= '0;
       else if (act)
         word <= word + 2'd1;
-
-      if (act) begin
-        crc16 <= word == 2'd3 ? 16'hFFFF : crc16_next;
-        crc32 <= crc32_next;
-      end
 
       // destination address
       if (act && word == 2'd0)
@@ -227,5 +257,15 @@ module seg_decoder (
 
   assign ev_fcs_err = frame_fcs_error;
   assign ev_len_err = frame_length_error;
+
+  // HOLD CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n && !in_load)
+      a_in_hold : assert (in_word == (fifo_valid && fifo_ready ? fifo_data : in_word));
+    if (rst_n && !crc_load) begin
+      a_crc16_hold : assert (crc16 == (act ? (word == 2'd3 ? 16'hFFFF : crc16_next) : crc16));
+      a_crc32_hold : assert (crc32 == (act ? crc32_next : crc32));
+    end
+  end
 
 endmodule
