@@ -61,6 +61,8 @@ module host_in (
   logic                     transfer;
   logic                     high_half;
   logic [15:0]              low_data;
+  logic                     low_load;
+  logic                     low_clk;
   logic                     fifo_wr_valid;
   logic                     fifo_wr_ready;
   logic [FIFO_DEPTH_LOG2:0] fifo_wr_free;
@@ -68,15 +70,27 @@ module host_in (
   assign transfer      = pad_valid && ready_seen;
   assign fifo_wr_valid = transfer && high_half;
 
+  assign low_load      = transfer && !high_half;
+
   always_ff @(posedge host_clk or negedge host_rst_n) begin
-    if (!host_rst_n) begin
+    if (!host_rst_n)
       high_half <= 1'b0;
-      low_data  <= '0;
-    end else if (transfer) begin
+    else if (transfer)
       high_half <= !high_half;
-      if (!high_half)
-        low_data <= pad_data;
-    end
+  end
+
+  data_clock_gate u_low_gate (
+    .clk     (host_clk),
+    .enable  (low_load),
+    .scan_en (scan_en),
+    .gclk    (low_clk)
+  );
+
+  always_ff @(posedge low_clk or negedge host_rst_n) begin
+    if (!host_rst_n)
+      low_data <= '0;
+    else
+      low_data <= pad_data;
   end
 
   // HOST CLOCK: READY
@@ -152,6 +166,8 @@ module host_in (
   logic [8:0]  words_left;
   logic        bank;
   logic [31:0] payload;
+  logic        payload_load;
+  logic        payload_clk;
   logic        write_last;
   logic [5:0]  port_select;
 
@@ -185,6 +201,26 @@ module host_in (
     endcase
   end
 
+  // PAYLOAD
+  // A gate-command word is taken only while gcw_valid is low, and a register
+  // word in S_CFG_DATA.
+  assign payload_load = fifo_rd_valid && ((state == S_GC_WRITE && !gcw_valid) || state == S_CFG_DATA);
+
+  data_clock_gate u_payload_gate (
+    .clk     (core_clk),
+    .enable  (payload_load),
+    .scan_en (scan_en),
+    .gclk    (payload_clk)
+  );
+
+  always_ff @(posedge payload_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      payload <= '0;
+    else
+      payload <= fifo_rd_data;
+  end
+
+  // PARSER STATE
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state        <= S_HEADER;
@@ -193,7 +229,6 @@ module host_in (
       offset       <= '0;
       words_left   <= '0;
       bank         <= 1'b0;
-      payload      <= '0;
       gcw_valid    <= 1'b0;
       cfg_wr_valid <= 1'b0;
       cfg_rd_valid <= 1'b0;
@@ -235,7 +270,6 @@ module host_in (
               state <= S_HEADER;
           end else if (!gcw_valid && fifo_rd_valid) begin
             gcw_valid  <= 1'b1;
-            payload    <= fifo_rd_data;
             words_left <= words_left - 9'd1;
           end
         end
@@ -250,7 +284,6 @@ module host_in (
 
         S_CFG_DATA: begin
           if (fifo_rd_valid) begin
-            payload      <= fifo_rd_data;
             cfg_wr_valid <= 1'b1;
             state        <= S_CFG_WAIT;
           end
@@ -286,5 +319,17 @@ module host_in (
   assign cfg_port  = header_port;
   assign cfg_addr  = offset;
   assign cfg_wdata = payload;
+
+  // HOLD CHECKS
+  always_ff @(posedge host_clk) begin
+    if (host_rst_n && !low_load)
+      a_low_hold : assert (low_data == (transfer && !high_half ? pad_data : low_data));
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && !payload_load)
+      a_payload_hold : assert (payload == ((state == S_GC_WRITE && !(gcw_valid && gcw_ready) && !gcw_valid && fifo_rd_valid)
+                                           || (state == S_CFG_DATA && fifo_rd_valid) ? fifo_rd_data : payload));
+  end
 
 endmodule
