@@ -81,6 +81,11 @@ module host_out (
   logic                     data_due;      // the word read two cycles ago is on rd_data
   logic                     push_valid;
   logic [31:0]              push_data;
+  logic                     push_load;
+  logic [31:0]              push_word;
+  logic                     push_clk;
+  logic                     status_load;
+  logic                     status_clk;
   logic                     fifo_wr_ready;
   logic [FIFO_DEPTH_LOG2:0] fifo_wr_free;
   logic                     go;
@@ -118,6 +123,81 @@ module host_out (
       port_data |= {32{data_select[p]}} & rd_data[p];
   end
 
+  // PUSH WORD
+  // Every word for the FIFO is chosen here, and push_valid follows push_load.
+  always_comb begin
+    push_load = 1'b0;
+    push_word = '0;
+    if (data_due && state == S_SEGMENTS) begin
+      push_load = 1'b1;
+      push_word = aborted ? '0 : port_data;
+    end
+    if (go) begin
+      case (state)
+        S_IDLE: begin
+          if (take_resp) begin
+            push_load = 1'b1;
+            push_word = resp_header;
+          end
+        end
+
+        S_RESP_DATA: begin
+          push_load = 1'b1;
+          push_word = resp_data;
+        end
+
+        S_STATUS: begin
+          if (pipe_empty && !aborted && read_left == '0) begin
+            push_load = 1'b1;
+            push_word = {PKT_RECORD, 1'b0, port, 8'd0, 7'd0, stored, 2'b01};
+          end
+        end
+
+        default: begin
+          if (pipe_empty && read_left == '0) begin
+            push_load = 1'b1;
+            push_word = 32'(status) | 32'(aborted) << STATUS_ABORTED;
+          end else if (aborted && pipe_empty) begin
+            push_load = 1'b1;
+            push_word = '0;
+          end
+        end
+      endcase
+    end
+  end
+
+  data_clock_gate u_push_gate (
+    .clk     (core_clk),
+    .enable  (push_load),
+    .scan_en (scan_en),
+    .gclk    (push_clk)
+  );
+
+  always_ff @(posedge push_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      push_data <= '0;
+    else
+      push_data <= push_word;
+  end
+
+  // RECORD STATUS
+  assign status_load = data_due && state == S_STATUS;
+
+  data_clock_gate u_status_gate (
+    .clk     (core_clk),
+    .enable  (status_load),
+    .scan_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      status <= '0;
+    else
+      status <= port_data[19:0];
+  end
+
+  // TRANSFER STATE
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state         <= S_IDLE;
@@ -126,7 +206,6 @@ module host_out (
       last_port     <= 3'(PORTS - 1);
       last_was_resp <= 1'b0;
       read_left     <= '0;
-      status        <= '0;
       aborted       <= 1'b0;
       issued        <= 1'b0;
       read_taken    <= 1'b0;
@@ -135,7 +214,6 @@ module host_out (
       rec_done      <= '0;
       resp_ready    <= 1'b0;
       push_valid    <= 1'b0;
-      push_data     <= '0;
     end else begin
       a_port_select : assert (port_select == 6'b1 << port);
       a_data_select : assert (data_select == (data_due ? port_select : 6'd0));
@@ -145,17 +223,9 @@ module host_out (
       rd_req     <= '0;
       rec_done   <= '0;
       resp_ready <= 1'b0;
-      push_valid <= 1'b0;
+      push_valid <= push_load;
       read_left  <= read_left - {8'd0, read_taken};
       aborted    <= (state == S_STATUS || state == S_SEGMENTS) && (aborted || port_resetting);
-
-      // returned words
-      if (data_due && state == S_STATUS)
-        status <= port_data[19:0];
-      if (data_due && state == S_SEGMENTS) begin
-        push_valid <= 1'b1;
-        push_data  <= aborted ? '0 : port_data;
-      end
 
       // decisions
       if (go) begin
@@ -163,8 +233,6 @@ module host_out (
           S_IDLE: begin
             if (take_resp) begin
               issued        <= 1'b1;
-              push_valid    <= 1'b1;
-              push_data     <= resp_header;
               last_was_resp <= 1'b1;
               if (resp_has_data)
                 state <= S_RESP_DATA;
@@ -184,8 +252,6 @@ module host_out (
 
           S_RESP_DATA: begin
             issued     <= 1'b1;
-            push_valid <= 1'b1;
-            push_data  <= resp_data;
             resp_ready <= 1'b1;
             state      <= S_IDLE;
           end
@@ -198,8 +264,6 @@ module host_out (
                 state <= S_IDLE;
               end else begin
                 issued     <= 1'b1;
-                push_valid <= 1'b1;
-                push_data  <= {PKT_RECORD, 1'b0, port, 8'd0, 7'd0, stored, 2'b01};
                 read_left  <= {stored, 2'b00};
                 rec_done   <= stored == '0 ? port_select : '0;
                 state      <= S_SEGMENTS;
@@ -214,13 +278,9 @@ module host_out (
           default: begin
             if (pipe_empty && read_left == '0) begin
               issued     <= 1'b1;
-              push_valid <= 1'b1;
-              push_data  <= 32'(status) | 32'(aborted) << STATUS_ABORTED;
               state      <= S_IDLE;
             end else if (aborted && pipe_empty) begin
               issued     <= 1'b1;
-              push_valid <= 1'b1;
-              push_data  <= '0;
               read_left  <= read_left - 9'd1;
             end else if (!aborted && more_reads) begin
               issued <= 1'b1;
@@ -239,6 +299,21 @@ module host_out (
   always_ff @(posedge core_clk) begin
     if (push_valid)
       assert (fifo_wr_ready);
+  end
+
+  // HOLD CHECKS
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && !status_load)
+      a_status_hold : assert (status == (data_due && state == S_STATUS ? port_data[19:0] : status));
+    if (core_rst_n && !push_load)
+      a_push_hold : assert (push_data == (
+        go && state == S_IDLE && take_resp                                  ? resp_header :
+        go && state == S_RESP_DATA                                          ? resp_data :
+        go && state == S_STATUS && pipe_empty && !aborted && read_left == '0 ? {PKT_RECORD, 1'b0, port, 8'd0, 7'd0, stored, 2'b01} :
+        go && state == S_SEGMENTS && pipe_empty && read_left == '0          ? 32'(status) | 32'(aborted) << STATUS_ABORTED :
+        go && state == S_SEGMENTS && pipe_empty && aborted                  ? '0 :
+        data_due && state == S_SEGMENTS                                     ? (aborted ? '0 : port_data) :
+                                                                              push_data));
   end
 
   // CLOCK CROSSING
