@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 out=${BENCH_OUT:-build/bench}
 rtl=${BENCH_RTL:-rtl}
 jobs=${BENCH_JOBS:-4}
+extra=${BENCH_EXTRA:-}            # more source files for the build, such as probes
 
 # FAULT TEST
 # With --fault PATCH RUN PATTERN the bench runs on a patched copy of the RTL,
@@ -69,7 +70,7 @@ if ! verilator --binary --timing --assert -j "$jobs" --timescale 1ns/1ps -DFUNCT
     "$out/pads.sv" \
     "$lib/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$lib/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
-    $sources tb/lupine_model.sv tb/lupine_tb.sv > "$out/build.log" 2>&1; then
+    $sources tb/lupine_model.sv tb/lupine_tb.sv $extra > "$out/build.log" 2>&1; then
   grep -m 20 '%Error' "$out/build.log"
   echo "BENCH FAIL: the bench did not build, see $out/build.log"
   exit 1
