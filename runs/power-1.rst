@@ -38,14 +38,108 @@ to 66.78 mW and the pads to 18.65 mW, as in the sign-off's record.
 
 Power by unit
 
+============================  ======  =====  ========  =========  =======  ==========  ======  ===============
+unit                          cells   flops  internal  switching  leakage  total (mW)  share   clock pins (mW)
+============================  ======  =====  ========  =========  =======  ==========  ======  ===============
+cfg_regs                      13882   2496   12.89     0.05       0.00     12.94       10.0%   12.89
+sram_512x32 collar registers  3311    972    5.09      0.01       0.00     5.11        3.9%    5.07
+sram_512x32 read registers    409     384    1.68      0.02       0.00     1.70        1.3%    1.67
+sram_512x32 macro             12      0      0.90      0.00       0.00     0.90        0.7%    0.00
+cdc_fifo rx                   5309    948    1.83      0.06       0.00     1.90        1.5%    1.76
+cdc_fifo tx                   5329    948    3.84      0.09       0.00     3.94        3.0%    3.80
+cdc_fifo host                 3055    572    1.73      0.09       0.00     1.83        1.4%    1.67
+frame_encoder                 8300    1115   5.45      0.79       0.00     6.24        4.8%    4.93
+seg_decoder                   8565    660    2.90      0.15       0.00     3.05        2.4%    2.80
+hold_buffer                   1665    798    1.11      0.01       0.00     1.13        0.9%    1.06
+sample_writer                 3322    468    2.18      0.02       0.00     2.20        1.7%    2.17
+host_in                       574     119    0.49      0.07       0.00     0.56        0.4%    0.45
+host_out                      1196    128    0.61      0.21       0.00     0.82        0.6%    0.54
+rmii_rx                       1034    288    0.73      0.14       0.00     0.86        0.7%    0.50
+rmii_tx                       959     72     0.21      0.12       0.00     0.33        0.3%    0.13
+mbist                         485     56     0.29      0.00       0.00     0.29        0.2%    0.29
+clk_rst_ctrl                  1853    25     0.10      0.01       0.00     0.11        0.1%    0.09
+clock tree                    4191    0      45.27     21.50      0.00     66.78       51.6%   0.00
+pads                          200     0      7.81      10.84      0.00     18.65       14.4%   0.00
+other                         132162  24     0.08      0.02       0.00     0.10        0.1%    0.07
+total                         195813  10073  95.20     34.20      0.02     129.42      100.0%  39.89
+============================  ======  =====  ========  =========  =======  ==========  ======  ===============
+
 Clock power by tree level
 
+===============================================  =============  ========  =======  ========  ==========
+level                                            cells or pins  core_clk  ref_clk  host_clk  total (mW)
+===============================================  =============  ========  =======  ========  ==========
+a pad to group gates                             33             0.50      0.01     0.01      0.52
+b group branches to data gates and last buffers  1588           27.57     1.65     0.48      29.71
+c leaf buffers and their nets                    2570           34.90     0.98     0.67      36.54
+c register clock pins (internal)                 10073          37.00     2.27     0.62      39.89
+clock trees and clock pins                                      99.98     4.91     1.78      106.67
+===============================================  =============  ========  =======  ========  ==========
+
 Register groups by unit
+
+============================  ======  =====  ==========  =====  =====================  ===============  ================
+unit                          groups  flops  clock pins  leaf   flops in groups >= 16  saving low (mW)  saving high (mW)
+============================  ======  =====  ==========  =====  =====================  ===============  ================
+cfg_regs                      177     2496   12.89       10.90  2365                   22.59            22.60
+sram_512x32 collar registers  132     972    5.07        4.28   768                    7.40             7.41
+sram_512x32 read registers    12      384    1.67        1.70   384                    2.60             3.32
+cdc_fifo rx                   102     948    1.76        0.87   768                    1.68             1.79
+cdc_fifo tx                   102     948    3.80        3.82   768                    6.34             6.48
+cdc_fifo host                 48      572    1.67        1.63   512                    2.67             2.92
+frame_encoder                 97      1115   4.93        4.59   888                    4.09             5.89
+seg_decoder                   102     660    2.80        3.38   492                    3.25             4.41
+hold_buffer                   48      798    1.06        1.23   0                      0.00             0.00
+sample_writer                 114     468    2.17        2.33   0                      0.00             0.00
+host_in                       22      119    0.45        0.44   64                     0.06             0.34
+host_out                      23      128    0.54        0.48   68                     0.17             0.45
+rmii_rx                       66      288    0.50        0.22   192                    0.00             0.30
+rmii_tx                       24      72     0.13        0.08   0                      0.00             0.00
+mbist                         22      56     0.29        0.26   0                      0.00             0.00
+clk_rst_ctrl                  19      25     0.09        0.15   0                      0.00             0.00
+other                         24      24     0.07        0.07   0                      0.00             0.00
+total                         1134    10073  39.89       36.44  7269                   50.84            55.92
+============================  ======  =====  ==========  =====  =====================  ===============  ================
 
 The 30 groups with the largest saving follow (build/power/split/groups.csv holds all 1,134, with the
 ports in full). Every group of the list has a load share below 6%, so the bounds lie close together.
 
-Register groups of 16 flops or more,, by saving (first 30 of 372)
+Register groups of 16 flops or more, by saving (first 30 of 372)
+
+=======================================  ============================  =====  =====  =====  ==========  ====  ==============  ===============  ===============  ================
+group                                    unit                          flops  clock  gated  clock pins  leaf  load share low  load share high  saving low (mW)  saving high (mW)
+=======================================  ============================  =====  =====  =====  ==========  ====  ==============  ===============  ===============  ================
+u_core/u_cfg_regs/config_addr            cfg_regs                      48     core          0.25        0.21  0.0002          0.0026           0.45             0.45
+u_core/u_cfg_regs/bank_addr              cfg_regs                      48     core          0.25        0.20  0.0003          0.0030           0.45             0.45
+u_core/u_cfg_regs/tx_segments            cfg_regs                      42     core          0.22        0.19  0.0000          0.0004           0.41             0.41
+u_core/u_frame_encoder/header_local_mac  frame_encoder                 48     core          0.21        0.20  0.0018          0.0412           0.39             0.41
+u_core/u_frame_encoder/header_peer_mac   frame_encoder                 48     core          0.20        0.19  0.0018          0.0561           0.37             0.39
+u_core/g_port[2].u_sample_buf/expect_q   sram_512x32 collar registers  32     core          0.17        0.19  0.0000          0.0009           0.36             0.36
+u_core/g_port[1].u_sample_buf/expect_q   sram_512x32 collar registers  32     core          0.17        0.18  0.0000          0.0009           0.35             0.35
+u_core/g_port[0].u_sample_buf/wdata_q    sram_512x32 collar registers  32     core          0.17        0.18  0.0000          0.0000           0.35             0.35
+u_core/g_port[1].u_sample_buf/wdata_q    sram_512x32 collar registers  32     core          0.17        0.18  0.0000          0.0000           0.35             0.35
+u_core/g_port[2].u_sample_buf/wdata_q    sram_512x32 collar registers  32     core          0.17        0.18  0.0000          0.0000           0.35             0.35
+u_core/g_port[0].u_sample_buf/expect_q   sram_512x32 collar registers  32     core          0.17        0.18  0.0000          0.0009           0.35             0.35
+u_core/g_port[3].u_gc_buf/wdata_q        sram_512x32 collar registers  32     core          0.17        0.16  0.0000          0.0000           0.33             0.33
+u_core/g_port[3].u_gc_buf/expect_q       sram_512x32 collar registers  32     core          0.17        0.14  0.0000          0.0009           0.31             0.31
+u_core/g_port[4].u_gc_buf/expect_q       sram_512x32 collar registers  32     core          0.17        0.13  0.0000          0.0009           0.29             0.30
+u_core/g_port[5].u_sample_buf/wdata_q    sram_512x32 collar registers  32     core          0.17        0.13  0.0000          0.0000           0.29             0.29
+u_core/g_port[5].u_sample_buf/expect_q   sram_512x32 collar registers  32     core          0.17        0.13  0.0000          0.0009           0.29             0.29
+u_core/g_port[2].u_gc_buf/wdata_q        sram_512x32 collar registers  32     core          0.17        0.13  0.0000          0.0000           0.29             0.29
+u_core/g_port[1].u_gc_buf/expect_q       sram_512x32 collar registers  32     core          0.17        0.13  0.0000          0.0009           0.29             0.29
+u_core/g_port[4].u_sample_buf/wdata_q    sram_512x32 collar registers  32     core          0.17        0.13  0.0000          0.0000           0.29             0.29
+u_core/g_port[3].u_sample_buf/wdata_q    sram_512x32 collar registers  32     core          0.17        0.13  0.0000          0.0000           0.29             0.29
+u_core/g_port[0].u_gc_buf/expect_q       sram_512x32 collar registers  32     core          0.17        0.13  0.0000          0.0009           0.29             0.29
+u_core/g_port[5].u_gc_buf/expect_q       sram_512x32 collar registers  32     core          0.17        0.12  0.0000          0.0009           0.29             0.29
+u_core/g_port[0].u_gc_buf/wdata_q        sram_512x32 collar registers  32     core          0.17        0.13  0.0000          0.0000           0.29             0.29
+u_core/g_port[1].u_gc_buf/wdata_q        sram_512x32 collar registers  32     core          0.17        0.13  0.0000          0.0000           0.29             0.29
+u_core/g_port[4].u_gc_buf/wdata_q        sram_512x32 collar registers  32     core          0.17        0.12  0.0000          0.0000           0.29             0.29
+u_core/u_cfg_regs/resp_data              cfg_regs                      32     core          0.17        0.12  0.0003          0.0013           0.29             0.29
+u_core/g_port[3].u_sample_buf/expect_q   sram_512x32 collar registers  32     core          0.17        0.12  0.0000          0.0009           0.29             0.29
+u_core/g_port[2].u_gc_buf/expect_q       sram_512x32 collar registers  32     core          0.17        0.12  0.0000          0.0009           0.29             0.29
+u_core/g_port[4].u_sample_buf/expect_q   sram_512x32 collar registers  32     core          0.17        0.12  0.0000          0.0009           0.29             0.29
+u_core/g_port[5].u_gc_buf/wdata_q        sram_512x32 collar registers  32     core          0.17        0.12  0.0000          0.0000           0.28             0.28
+=======================================  ============================  =====  =====  =====  ==========  ====  ==============  ===============  ===============  ================
 
 Which groups to gate
 --------------------
