@@ -66,7 +66,29 @@ dict for {band members} $band_members {
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 global_placement -density $place_density
 
+# The band cells are legalized before they are held. The first placement
+# spreads them on a grid sized by their own mean cell area, coarser than the
+# second's, and held cells that overlap on the finer grid are an overflow that
+# the second placement can never remove (GPL-0305 once the hold multiplexers
+# left the bands). Every other cell stays where it is for this step.
 set held [concat {*}[lmap band [dict keys $band_members] {dict keys [dict get $band_members $band]}]]
+set held_set [dict create]
+foreach inst $held {
+  dict set held_set $inst 1
+}
+set others {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $held_set $inst]} {
+    $inst setPlacementStatus FIRM
+    lappend others $inst
+  }
+}
+detailed_placement
+foreach inst $others {
+  $inst setPlacementStatus PLACED
+}
+puts "[llength $held] band cells legalized"
+
 foreach inst $held {
   $inst setPlacementStatus FIRM
 }
