@@ -313,3 +313,72 @@ The release check of 1.0 and the own checks of signoff-7 left three findings. Ea
      - run stamps-1 (nothing to redo after a move and after a new checkout; synthesis and every later stage after
        an RTL change); the worktrees of signoff-8 and signoff-9 moved after their runs (``make -n`` of every stage
        lists nothing to redo)
+
+Clock gating for release 1.1
+----------------------------
+
+Release 1.1 gates the clocks of the data registers. A review of that plan worked the gating of each unit through
+the interface specification and the RTL of release 1.0.1 and found five cases, P1 to P5. The bench and its model
+are those of release 1.0.1 and cannot gain a test in this change, so every unit carries assertions in its RTL,
+active in every bench run: whenever a gate is closed, the value that release 1.0.1 would have loaded into the
+group equals the value that it holds. Each unit's assertions are seen to fail on a planted enable narrower than
+the load condition (``tests/faults/gate_*.patch``, the sign-off's fault check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - Counters in ``cfg_regs`` gated on their event keep their count through a port's soft reset, whose clear is
+       a load in a cycle with no event (``softreset`` run). A bank's read register loads 0 whenever its bank is
+       not selected, so gated on its own bank's select it keeps its last answer and corrupts the OR of the read
+       registers on the next read (``registers`` run).
+     - Each counter's enable is its event or its clear. The read registers are gated on the read request and the
+       cycle after it, for every bank, which is the whole of their load condition.
+     - ``softreset`` and ``registers`` runs; the hold assertions of ``cfg_regs`` (the planted counter gated on
+       its event alone fails the ``softreset`` run; a read register gated on the read request alone, or on its
+       own bank's select, failed the ``registers`` run when tried during the change, and those two patches were
+       not kept)
+   * - P2
+     - serious
+     - Frame encoder groups gated on the port's word step (grant): the header registers load on the header select
+       in S2, the segment CRC and FCS registers in S5 and S6, the gate-command buffer registers on a host write, and
+       the transmit period counters count every cycle. Every frame would carry wrong headers, CRCs and FCS, host
+       writes would be lost and the period would count grants.
+     - Each group is gated on its own load condition. The period counters, and the pipeline registers that load
+       every cycle, stay ungated.
+     - ``workload``, ``swap`` and ``registers`` runs; the encoder's hold assertions (the planted frame CRC gated on
+       the grant fails the ``workload`` run)
+   * - P3
+     - serious
+     - ``seg_decoder`` gated on its word-valid signal: the input word loads while that signal is low, the CRC-16
+       reloads on each segment's fourth word and the CRC-32 steps on every word, header and FCS included. Nothing
+       would be received after reset, and every later segment and FCS would fail.
+     - The input word is gated on FIFO valid with the stage empty, and both CRCs on every accepted word.
+     - ``workload`` and ``errors`` runs; the decoder's hold assertions (the planted CRC gate on word-valid fails the
+       ``workload`` run)
+   * - P4
+     - serious
+     - BIST collars gated on ``bist_mode``: ``mbist`` drops it seven cycles before ``bist_busy``, so the collar's
+       last loads (mode back to 0, the last compare) never happen. ``A_BIST_EN`` stays high, no functional access
+       reaches a macro after BIST, and the last compare is lost.
+     - The collars are gated on ``bist_busy``, brought to every wrapper. Outside the march ``mbist`` now holds its
+       write and expect outputs low, the collars' reset values, so a closed collar gate never skips a load that
+       would have changed a register (in release 1.0.1 the collars took a write flag and an all-ones expect word
+       in the cycles after reset).
+     - ``bist`` run; the collar's hold assertion (the planted collar gated on ``bist_mode`` fails the ``bist`` run);
+       ``make sim-bist`` on the final netlist with its planted macro fault
+   * - P5
+     - minor
+     - Gates balanced as plain sinks of their group branch leave the 816 gated receive FIFO flops of ``REF_CLK`` a
+       few hundred ps late, which moves the ``ref_clk`` mean by about 0.2 ns and pushes the receive registers past
+       the 0.6 ns offset of the clock report.
+     - The clock stage moves each gate's clock pin up its branch by the delay of its leaf tree, against the
+       ungated registers around it or, where every register around it is gated, against its own pin as first built.
+     - the own clock report in all nine sessions of the release run

@@ -400,6 +400,104 @@ them (0.7 to 0.9 ns at the slow corner). The lead covers the macro input hold (0
 the read slack, since the read register captures 0.8 ns later. The macro clock pins are left off the tree
 while it is built and joined to their taps afterwards, and the clock script reports the lead of every macro.
 
+Clock gating
+~~~~~~~~~~~~
+
+Data registers that load together are clocked through a data clock gate (``data_clock_gate``, an
+``sg13g2_slgcp_1`` with ``SCE`` on ``SCAN_EN``). A gate replaces the group's hold multiplexers, and its enable is
+exactly the condition under which the ungated design of release 1.0.1 loaded a new value into the group, clears,
+loads of zero and idle loads included. A group has 16 flops at least (a 32-bit word, a counter, a context). Smaller
+groups keep their D-input enables. A register that loads on another stage or source than its neighbours has a gate
+of its own. At line rate a port moves one word each way every 16 ``REF_CLK`` cycles (38.4 core cycles), so most
+enables are high in a few percent of cycles. The duties below are measured in the bench's workload run by a probe
+bound into every gate (``make power-duty``).
+
+.. list-table:: Gated groups
+   :header-rows: 1
+
+   * - Unit
+     - Groups (flops each)
+     - Gates
+     - Gated flops
+     - Enable
+     - Duty in the bench workload
+   * - ``cfg_regs``
+     - 60 port-event counters (16), host-in error counter (16), write register (40), MAC address words (32, 16),
+       EtherType (16), transmit period (24), bank read registers (32), global read register, response data
+     - 111
+     - 2,275
+     - counters: event or soft-reset clear; configuration words: write strobe of their address; read registers:
+       read request and the cycle after it, for every bank; response data: a loaded read with no response waiting
+     - counters 0 to 0.1%, read registers 0.35%, configuration words under 0.1%
+   * - ``sram_512x32`` (12)
+     - BIST collar (78)
+     - 12
+     - 936
+     - ``bist_busy``, which stays high until the collar's last load (mode back to 0, last compare)
+     - 0 (no BIST in the workload)
+   * - ``cdc_fifo`` (14)
+     - storage words (34 in the port FIFOs, 32 in the host FIFOs)
+     - 64
+     - 2,144
+     - the word's write
+     - receive 0.8 to 1.4% of ``REF_CLK`` cycles, transmit 0.4 to 0.6%, host 1.4 to 2.9%
+   * - ``frame_encoder``
+     - header registers (112), segment CRC per port (16), frame CRC per port (32), gate-command write data per
+       buffer (32)
+     - 19
+     - 592
+     - header select in S2, the port's word in S5, the port's word in S6, the host's write to that buffer
+     - CRCs 1.8 to 2.4%, write data 0.5 to 2.2%, header 0.24%
+   * - ``seg_decoder`` (6)
+     - input word (34), CRC-16 and CRC-32 (48)
+     - 12
+     - 492
+     - input word: FIFO valid with the stage empty; CRCs: every accepted word
+     - 1.4 to 2.3%
+   * - ``host_in``
+     - low half word (16, ``HOST_CLK``), payload word (32)
+     - 2
+     - 48
+     - the half word's transfer; a payload word read from the FIFO
+     - 22.9%, 9.0%
+   * - ``host_out``
+     - push word (32), record status (20)
+     - 2
+     - 52
+     - a word pushed to the FIFO; the status slot read
+     - 10.9%, 0.18%
+   * - ``hold_buffer`` (6)
+     - slot words (96), last word (32)
+     - 12
+     - 768
+     - slot shift; drain start
+     - 1.4 to 3.4%; 98 to 99%
+
+Never gated:
+
+- The 36 RMII and 36 host pad registers, because they hang on balanced branches whose delay is set by the port
+  windows.
+- Synchronizers, Gray pointers and reset synchronizers, since a gate in front of them would add a clock path that
+  the crossing and reset checks do not expect.
+- The phase counter, which runs ahead of every gate.
+- The ``BIST_START``, ``BIST_DONE`` and ``BIST_FAIL`` registers and the small control state of every unit
+  (state machines, flags, pointers and counters under 16 flops).
+- The encoder's transmit period counters, which count every cycle, its pipeline data registers, which load every
+  cycle, the memories' read registers, which load every cycle from ``A_DOUT`` on the 6.5 ns clock-to-output path,
+  and every register of ``sample_writer``, whose groups are all under 16 flops.
+
+Enable timing. The gate's clock pin sits ahead of its registers by the delay of its leaf tree, so the enable is
+timed to that earlier edge at the gate's latch. Each enable is decoded from registers. The deepest, the transmit and
+host FIFO write enables behind the write pointer compare, were timed at the clock-tree stage (``make gate-timing``).
+An enable that misses there is computed a cycle earlier and registered.
+
+Gates in scan and trees. A gate lies in its registers' scan group, below the group gate, and ``SCAN_EN`` on its
+``SCE`` pin holds it open in shift. In capture the functional enable acts. Chains, groups and lockup latches are
+unchanged, because every gated flop stays a scan flop. The clock stage gives each gate a leaf tree of its own and
+moves the gate's clock pin up its branch by that tree's delay, measured against the ungated registers around it or,
+where there are none, against the gate's own pin as first built. Gated registers therefore keep the arrival of
+ungated ones, and the windows of the clock report stay as they are.
+
 Clock crossings. Every crossing is a FIFO word read after its Gray pointer has passed a two-flop synchronizer, or a
 single bit through ``sync_2ff``. The constraints bound each crossing to one core period without clock latency.
 
@@ -453,6 +551,35 @@ pads feed the pad ring alone.
 - TopMetal2 spacing. A TopMetal2 line wider than 5 um keeps 5 um to any neighbour that runs beside it for over
   50 um (the kit's TM2.bR). This holds for the rings, their pad connections and any wide strap. The 2.2 um straps
   keep the ordinary 2 um, and the outermost TopMetal2 strap keeps at least 5 um from the ring.
+
+Workload power. The bench workload (all six ports at line rate both ways, the host streaming) must draw 85 mW or
+less at the typical corner, as the sign-off measures it from the workload's activity on the final netlist with
+extracted parasitics. Release 1.0.1 drew 129.4 mW (run signoff-9): clock trees 66.8 mW, sequential cells 41.2 mW
+and pads 18.7 mW. The split of that figure (run power-1) puts 106.7 mW in the clock trees and the register clock
+pins, of which 51 to 56 mW sit in groups of 16 flops or more that load in under 6% of the workload's cycles. The
+data clock gates of release 1.1 take that part, so the budget is as follows.
+
+.. list-table:: Workload power budget at the typical corner (mW)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.0.1 (power-1)
+     - Release 1.1 budget
+   * - Clock leaves and register clock pins of the gated groups
+     - 53
+     - 3
+   * - Rest of the clock trees and clock pins
+     - 54
+     - 54
+   * - Data paths, memories and leakage
+     - 4
+     - 4
+   * - Pads
+     - 18.7
+     - 18.7
+   * - Total
+     - 129.4
+     - 80, within the 85 mW target
 
 Static IR drop is held within 1.6% of the supply per rail at the power of each load, peak traffic and shift at 50%
 toggle (derived below). The chip is one level, so the whole budget belongs to it.

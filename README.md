@@ -94,7 +94,23 @@ Open:
 - The own checks' test: the planted IR fault that takes out VDD's TopMetal2 straps reads 1.20% in shift, under the
   2% limit, so it does not fail (the pending row; the case that also narrows the TopMetal1 straps fails as it must).
 
-Since release 1.0.1 (commit b87bdc3, not in a full run yet): the own check `pinout` of `make signoff` rewrote
+Since release 1.0.1, main holds the work towards release 1.1, which gates the data registers' clocks to bring the
+bench workload's power from 129.4 mW to 85 mW or less (a `[[goal]]` on `power_mw` in `signoff/lupine.toml`). It is
+not released and has been in no full run yet:
+
+- 222 new data clock gates (`sg13g2_slgcp_1`, `SCE` on `SCAN_EN`) over 6,539 flops in `cfg_regs`, the memory
+  collars, the FIFO storage words, the frame encoder, the segment decoders and the host units, each on exactly the
+  load condition of release 1.0.1, with hold assertions in the RTL that every bench run executes and a planted
+  wrong enable for each unit (`tests/faults/gate_*.patch`, the sign-off's fault check). The locked bench passes all
+  twelve runs (`scripts/bench.sh`), coverage passes and the mutants check now passes (27 of 30, 19 of 20), so its
+  pending row is gone.
+- The split of signoff-9's power by unit, clock-tree level and register group (`make power-split`, run power-1),
+  which chose the groups; the clock stage moves every gate's clock pin up its branch; the scan-enable check traces
+  every gate's `SCE`; `make gate-timing` times the gates' enables on the clock-tree database.
+- Global placement legalizes the REF_CLK band cells before it holds them (the gated netlist made the whole-core
+  pass diverge on their overlap).
+
+Also since release 1.0.1 (commit b87bdc3, not in a full run yet): the own check `pinout` of `make signoff` rewrote
 `doc/pinout.rst` in the checkout without a run name, so a checkout was not clean after `make signoff` (seen in
 signoff-9). It now writes `build/checks/pinout.rst` (`make check-pinout`); on signoff-9's layout it writes the same
 pad table and leaves the checkout clean. The committed pinout is written with `make pinout HANDOFF_RUN=...`.
