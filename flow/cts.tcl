@@ -1462,11 +1462,54 @@ proc gate_lateness {gated neighbours} {
   return [expr {[mean_arrival $neighbours] - [mean_arrival $gated]}]
 }
 
-set gate_cells {}
-report_line ""
-report_line "Data clock gates, mean arrival of their registers and of the registers around them (ns;\
-  0 neighbours: against the gate's own clock pin)"
-report_line [format "%-52s %8s %8s %8s" gate neighbours before after]
+# Each join through odb costs a full parasitic estimate, some 8 s with the
+# timing after it, so the gates are tapped in batches: every gate at the net
+# that its arrival estimate picks, then every gate still late at the net whose
+# arrival makes up the rest, and only a gate late after both goes up alone.
+proc open_candidates {candidates added} {
+  set open {}
+  foreach net $candidates {
+    set driver [[[$net getFirstOutput] getInst] getMaster]
+    set loads [expr {[llength [loads_of $net]] + ([dict exists $added $net] ? [dict get $added $net] : 0)}]
+    if {$loads < $::cts_cluster_size && [$driver getName] ni $::delay_cells} {
+      lappend open $net
+    }
+  }
+  return $open
+}
+
+proc gate_lateness_of {job} {
+  return [gate_lateness [dict get $job gated] [dict get $job neighbours]]
+}
+
+# Joins each job's clock pin to its chosen net and builds the route to it.
+proc tap_batch {jobs} {
+  foreach job $jobs {
+    set pin [dict get $job pin]
+    $pin disconnect
+    $pin connect [dict get $job net]
+  }
+  reconnected
+  set done {}
+  foreach job $jobs {
+    set pin [dict get $job pin]
+    set net [dict get $job net]
+    dict set job cells [buffer_route [list [sta_pin $pin]] [pin_point [$net getFirstOutput]] [pin_point $pin] \
+      [dict get $job prefix]]
+    lappend done $job
+  }
+  return $done
+}
+
+proc untap {job} {
+  foreach cell [dict get $job cells] {
+    drop_buffer $cell
+  }
+}
+
+set gate_jobs {}
+set added [dict create]
+sta::find_timing
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne $data_clock_gate || [llength [loads_of [[output_iterm $gate] getNet]]] == 0} {
     continue
@@ -1478,7 +1521,6 @@ foreach gate [$block getInsts] {
   set neighbours [neighbour_registers $gate $top]
   set count [llength $neighbours]
   if {$count == 0} {
-    sta::find_timing
     set neighbours [clock_arrival [sta_pin $clock_pin] slow max]
   }
   set before [gate_lateness $gated $neighbours]
@@ -1486,12 +1528,100 @@ foreach gate [$block getInsts] {
     continue
   }
   set target [expr {[clock_arrival [sta_pin $clock_pin] slow max] + $before}]
-  $clock_pin disconnect
+  set open [open_candidates $candidates $added]
+  if {[llength $open] == 0} {
+    continue
+  }
+  lassign [pin_point $clock_pin] pin_x pin_y
+  set first 0
+  foreach net $open {
+    lassign [pin_point [$net getFirstOutput]] x y
+    set stages [expr {int(ceil((abs($x - $pin_x) + abs($y - $pin_y)) / $clock_buffer_spacing)) + 1}]
+    set arrival [clock_arrival [sta_pin [$net getFirstOutput]] slow max]
+    if {$arrival ne "" && $arrival + $stages * $clock_stage_delay <= $target} {
+      break
+    }
+    incr first
+  }
+  set first [expr {min($first, [llength $open] - 1)}]
+  set net [lindex $open $first]
+  dict incr added $net
+  lappend gate_jobs [dict create gate $gate pin $clock_pin candidates $open index $first net $net target $target \
+    gated $gated neighbours $neighbours count $count before $before prefix [clean_name [instance_name $gate]]_clock]
+}
+
+# FIRST BATCH
+set gate_jobs [tap_batch $gate_jobs]
+set added [dict create]
+set settled {}
+set late {}
+foreach job $gate_jobs {
+  set excess [gate_lateness_of $job]
+  set candidates [dict get $job candidates]
+  set index [dict get $job index]
+  if {$excess > -$clock_trim_tolerance || $index == [llength $candidates] - 1} {
+    lappend settled $job
+    continue
+  }
+  set reference [clock_arrival [sta_pin [[dict get $job net] getFirstOutput]] slow max]
+  set higher [open_candidates [lrange $candidates [expr {$index + 1}] end] $added]
+  if {[llength $higher] == 0} {
+    lappend settled $job
+    continue
+  }
+  set next [lindex $higher end]
+  foreach net $higher {
+    set arrival [clock_arrival [sta_pin [$net getFirstOutput]] slow max]
+    if {$arrival ne "" && $arrival <= $reference + $excess} {
+      set next $net
+      break
+    }
+  }
+  untap $job
+  dict incr added $next
+  dict set job index [lsearch -exact $candidates $next]
+  dict set job net $next
+  lappend late $job
+}
+
+# SECOND BATCH
+foreach job [tap_batch $late] {
+  set excess [gate_lateness_of $job]
+  set candidates [dict get $job candidates]
+  set index [dict get $job index]
+  if {$excess > -$clock_trim_tolerance || $index == [llength $candidates] - 1} {
+    lappend settled $job
+    continue
+  }
+  set higher [open_candidates [lrange $candidates [expr {$index + 1}] end] [dict create]]
+  if {[llength $higher] == 0} {
+    lappend settled $job
+    continue
+  }
+  untap $job
+  set pin [dict get $job pin]
+  $pin disconnect
   reconnected
-  lappend gate_cells {*}[early_tap [list $clock_pin] $candidates $target [list gate_lateness $gated $neighbours] \
-    [clean_name [instance_name $gate]]_clock]
-  report_line [format "%-52s %8d %8.3f %8.3f" [instance_name $gate] $count $before \
-    [gate_lateness $gated $neighbours]]
+  dict set job cells [early_tap [list $pin] $higher [dict get $job target] \
+    [list gate_lateness [dict get $job gated] [dict get $job neighbours]] [dict get $job prefix]]
+  dict set job trimmed 1
+  lappend settled $job
+}
+
+set gate_cells {}
+report_line ""
+report_line "Data clock gates, mean arrival of their registers and of the registers around them (ns;\
+  0 neighbours: against the gate's own clock pin)"
+report_line [format "%-52s %8s %8s %8s" gate neighbours before after]
+foreach job $settled {
+  set cells [dict get $job cells]
+  if {![dict exists $job trimmed]} {
+    lappend cells {*}[trim_leaf [lindex $cells 0] [list gate_lateness [dict get $job gated] [dict get $job neighbours]] \
+      [dict get $job prefix] $clock_leaf_sizes]
+  }
+  lappend gate_cells {*}$cells
+  report_line [format "%-52s %8d %8.3f %8.3f" [instance_name [dict get $job gate]] [dict get $job count] \
+    [dict get $job before] [gate_lateness_of $job]]
 }
 legalize_and_fix $gate_cells
 
