@@ -150,10 +150,13 @@ proc point_along {path distance} {
 # Buffers every clock_buffer_spacing along that path from a point to the
 # loads, the first at the point and the last at the loads, or a single one at
 # the loads if they are close. Returned leaf first.
-proc buffer_route {loads from to prefix {leaf_master ""}} {
+proc buffer_route {loads from to prefix {leaf_master ""} {chain_master ""}} {
   global clock_buffer clock_leaf_buffer clock_buffer_spacing
   if {$leaf_master eq ""} {
     set leaf_master $clock_leaf_buffer
+  }
+  if {$chain_master eq ""} {
+    set chain_master $clock_buffer
   }
   set path [route_path $from $to]
   set length [path_length $path]
@@ -161,7 +164,7 @@ proc buffer_route {loads from to prefix {leaf_master ""}} {
   set cells {}
   for {set i $segments} {$i >= 0} {incr i -1} {
     set point [point_along $path [expr {$segments == 0 ? 0.0 : $length * $i / $segments}]]
-    set master [expr {$i == $segments ? $leaf_master : $clock_buffer}]
+    set master [expr {$i == $segments ? $leaf_master : $chain_master}]
     set buffer [db_inst [insert_buffer -load_pins $loads -buffer_cell $master -location $point \
       -buffer_name ${prefix}_$i -net_name ${prefix}_$i]]
     refresh $buffer
@@ -252,6 +255,95 @@ proc best_size {leaf measure sizes} {
   }
   resize $leaf [lindex $best 0]
 }
+
+# DATA CLOCK GATE SPLIT
+# The placer draws a gated group's registers towards their own loads, and
+# some groups end up a millimetre across (a port's configuration words, the
+# memory collars along a macro's pin edge). Below a single gate such a group
+# gets a tree that ends up to 1.5 ns after the gate, more than the gate's tap
+# can take back. Each gate whose registers spread over more than
+# gate_split_span is therefore copied, one copy for each part of its registers
+# cut at the median of the longer side, every copy on the gate's own clock,
+# enable and scan-enable nets and placed at the middle of its part.
+proc split_sinks {iterms} {
+  global gate_split_span gate_split_min
+  set points [lmap iterm $iterms {pin_point $iterm}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $gate_split_span || [llength $iterms] < 2 * $gate_split_min} {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap iterm $iterms point $points {list $iterm [lindex $point $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set high [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [split_sinks $low] [split_sinks $high]]
+}
+
+proc part_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [pin_point $iterm] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc place_at {inst point} {
+  lassign $point x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+set gate_master [[ord::get_db] findMaster $data_clock_gate]
+set split_gates 0
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} {
+    continue
+  }
+  set output [$gate findITerm GCLK]
+  if {[$output getNet] eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set parts [split_sinks $sinks]
+  if {[llength $parts] == 1} {
+    continue
+  }
+  incr split_gates
+  place_at $gate [part_centre [lindex $parts 0]]
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set name [flat_name [instance_name $gate]]_part$index
+    set copy [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $part {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at $copy [part_centre $part]
+    incr gate_copies
+  }
+}
+detailed_placement
+report_line "data clock gates split: $split_gates, copies added: $gate_copies"
 
 # CLOCK CELLS
 # The ref and host trees serve port registers at the pads, so their test mux
@@ -1216,6 +1308,37 @@ proc tree_sinks {net} {
   return $sinks
 }
 
+# Registers behind a data clock gate count at the gate's clock pin, once for
+# each, because the gate taps below take them back to the arrival of a plain
+# sink. Counted through the gate, they would hold the mean up by the gate's
+# leaf tree, and the ungated registers of a group with many gates would end up
+# that much earlier than those of other groups.
+proc balance_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [output_iterm $inst]
+    if {$master eq $::data_clock_gate} {
+      set count 1
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set count [expr {max(1, [llength [tree_sinks [$output getNet]]])}]
+      }
+      lappend sinks {*}[lrepeat $count $iterm]
+    } elseif {$master in $::pass_masters} {
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[balance_sinks [$output getNet]]
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
 proc mean_arrival {pins} {
   sta::find_timing
   set total 0.0
@@ -1237,7 +1360,7 @@ dict for {tree roots} $group_roots {
   set pins [dict create]
   set means [dict create]
   foreach root $roots {
-    dict set pins $root [lmap iterm [tree_sinks [[output_iterm $root] getNet]] {sta_pin $iterm}]
+    dict set pins $root [lmap iterm [balance_sinks [[output_iterm $root] getNet]] {sta_pin $iterm}]
     dict set means $root [mean_arrival [dict get $pins $root]]
   }
   set target [tcl::mathfunc::max {*}[dict values $means]]
@@ -1411,6 +1534,69 @@ proc clean_name {name} {
   return [regsub -all {[^A-Za-z0-9]+} $name _]
 }
 
+# MACRO CLOCK TAPS
+# A macro's clock pins run ahead of its wrapper's registers by the lead, taken
+# from the tree above the wrapper register nearest the clock pin. The macros
+# are tapped before the data clock gates, because their lead has a window and
+# the gates take up the free fanout of the upper tree nets. Until the gates
+# are tapped, the collar registers behind them are late by their gate's leaf
+# tree, so the lead is set against the wrapper's other registers, whose
+# arrival the gate taps then give the collar registers too.
+set behind_gates [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $data_clock_gate && [[output_iterm $inst] getNet] ne "NULL"} {
+    foreach iterm [tree_sinks [[output_iterm $inst] getNet]] {
+      dict set behind_gates $iterm 1
+    }
+  }
+}
+
+proc wrapper_clock_pins {macro} {
+  set prefix [string range [$macro getName] 0 end-[string length u_macro]]
+  set iterms {}
+  foreach inst [$::block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0 && $inst ne $macro} {
+      set clock_pin [$inst findITerm CLK]
+      if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && ![dict exists $::behind_gates $clock_pin]} {
+        lappend iterms $clock_pin
+      }
+    }
+  }
+  return $iterms
+}
+
+proc macro_lead {macro} {
+  set registers [mean_arrival [lmap iterm [wrapper_clock_pins $macro] {sta_pin $iterm}]]
+  set clock [clock_arrival [sta_pin [$macro findITerm [lindex $::macro_clock_pins 0]]] slow max]
+  return [list [expr {$registers - $clock}] $registers $clock]
+}
+
+proc lead_excess {macro} {
+  return [expr {[lindex [macro_lead $macro] 0] - $::macro_lead_target}]
+}
+
+set macro_cells {}
+foreach macro $macros {
+  set iterms [wrapper_clock_pins $macro]
+  set clock_point [pin_point [$macro findITerm [lindex $macro_clock_pins 0]]]
+  lassign $clock_point clock_x clock_y
+  set nearest ""
+  set nearest_distance 1e30
+  foreach iterm $iterms {
+    lassign [pin_point $iterm] x y
+    set distance [expr {abs($x - $clock_x) + abs($y - $clock_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $iterm
+      set nearest_distance $distance
+    }
+  }
+  set target [expr {[lindex [macro_lead $macro] 1] - $macro_lead_target}]
+  lappend macro_cells {*}[early_tap [lmap pin $macro_clock_pins {$macro findITerm $pin}] \
+    [tree_ancestors [$nearest getNet]] $target [list lead_excess $macro] \
+    [clean_name [string range [instance_name $macro] 0 end-[string length /u_macro]]]_clock]
+}
+legalize_and_fix $macro_cells
+
 # DATA CLOCK GATE TAPS
 # A data clock gate is one sink of its group's tree, and its own tree then
 # puts its registers a few hundred ps behind the registers around them. Its
@@ -1494,8 +1680,10 @@ proc tap_batch {jobs} {
   foreach job $jobs {
     set pin [dict get $job pin]
     set net [dict get $job net]
-    dict set job cells [buffer_route [list [sta_pin $pin]] [pin_point [$net getFirstOutput]] [pin_point $pin] \
-      [dict get $job prefix]]
+    set from [pin_point [$net getFirstOutput]]
+    set to [pin_point $pin]
+    set chain_master [expr {[path_length [route_path $from $to]] > 2 * $::clock_buffer_spacing ? "" : $::gate_tap_buffer}]
+    dict set job cells [buffer_route [list [sta_pin $pin]] $from $to [dict get $job prefix] "" $chain_master]
     lappend done $job
   }
   return $done
@@ -1506,6 +1694,28 @@ proc untap {job} {
     drop_buffer $cell
   }
 }
+
+# A gate stands where the placer put it, among the logic of its enable, while
+# the tree builder starts its leaf tree at the middle of its registers. The
+# gate (a single strength) then drives that wire and its clock pins get up to
+# 0.5 ns of slew, so it moves next to its tree's first buffer.
+set gates_moved 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne $data_clock_gate} {
+    continue
+  }
+  set loads [loads_of [[output_iterm $gate] getNet]]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  lassign [pin_point [lindex $loads 0]] x y
+  $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $gate setPlacementStatus PLACED
+  incr gates_moved
+}
+detailed_placement
+reconnected
+report_line "data clock gates moved to their first tree buffer: $gates_moved"
 
 set gate_jobs {}
 set added [dict create]
@@ -1552,61 +1762,109 @@ foreach gate [$block getInsts] {
 
 # FIRST BATCH
 set gate_jobs [tap_batch $gate_jobs]
+
+# TAP SITES
+# A gate still late after its first tap looks beyond its own ancestors: any
+# net of its group's tree driven by a clock buffer, with fanout to spare, whose
+# arrival and the route from it make the target. The nearest such net wins.
+# The ancestors of a gate in the ref tree run back to a root at the pad
+# corner, two millimetres of route away, while another port's branch passes
+# next to it.
+proc collect_sites {net group} {
+  global tap_sites site_group
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master ni $::pass_masters || $master eq $::data_clock_gate || [string match *_clock_* [instance_name $inst]]} {
+      continue
+    }
+    set output [output_iterm $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set child [$output getNet]
+    if {$master ni $::delay_cells} {
+      lappend tap_sites $child
+      dict set site_group $child $group
+    }
+    collect_sites $child $group
+  }
+}
+
+set tap_sites {}
+set site_group [dict create]
+dict for {tree groups} $gates {
+  dict for {group gate} $groups {
+    set net [[output_iterm $gate] getNet]
+    dict set site_group $net "$tree$group"
+    collect_sites $net "$tree$group"
+  }
+}
+sta::find_timing
+set site_data [dict create]
+foreach net $tap_sites {
+  set driver [$net getFirstOutput]
+  dict set site_data $net [list [pin_point $driver] [clock_arrival [sta_pin $driver] slow max]]
+}
+report_line "tap sites: [llength $tap_sites] tree nets"
+
+proc nearest_site {job added} {
+  global site_data site_group clock_buffer_spacing clock_stage_delay cts_cluster_size
+  set net [dict get $job net]
+  if {![dict exists $site_group $net]} {
+    return ""
+  }
+  set group [dict get $site_group $net]
+  set pin [dict get $job pin]
+  lassign [pin_point $pin] pin_x pin_y
+  set required [expr {[clock_arrival [sta_pin $pin] slow max] + [gate_lateness_of $job]}]
+  set best ""
+  set best_distance 1e30
+  dict for {site data} $site_data {
+    if {[dict get $site_group $site] ne $group} {
+      continue
+    }
+    lassign $data point arrival
+    if {$arrival eq ""} {
+      continue
+    }
+    set loads [expr {[llength [loads_of $site]] + ([dict exists $added $site] ? [dict get $added $site] : 0)}]
+    if {$loads >= $cts_cluster_size} {
+      continue
+    }
+    lassign $point x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set stages [expr {int(ceil($distance / $clock_buffer_spacing)) + 1}]
+    if {$arrival + $stages * $clock_stage_delay <= $required && $distance < $best_distance} {
+      set best $site
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set added [dict create]
 set settled {}
 set late {}
 foreach job $gate_jobs {
-  set excess [gate_lateness_of $job]
-  set candidates [dict get $job candidates]
-  set index [dict get $job index]
-  if {$excess > -$clock_trim_tolerance || $index == [llength $candidates] - 1} {
+  if {[gate_lateness_of $job] > -$clock_trim_tolerance} {
     lappend settled $job
     continue
   }
-  set reference [clock_arrival [sta_pin [[dict get $job net] getFirstOutput]] slow max]
-  set higher [open_candidates [lrange $candidates [expr {$index + 1}] end] $added]
-  if {[llength $higher] == 0} {
+  set site [nearest_site $job $added]
+  if {$site eq "" || $site eq [dict get $job net]} {
     lappend settled $job
     continue
-  }
-  set next [lindex $higher end]
-  foreach net $higher {
-    set arrival [clock_arrival [sta_pin [$net getFirstOutput]] slow max]
-    if {$arrival ne "" && $arrival <= $reference + $excess} {
-      set next $net
-      break
-    }
   }
   untap $job
-  dict incr added $next
-  dict set job index [lsearch -exact $candidates $next]
-  dict set job net $next
+  dict incr added $site
+  dict set job net $site
   lappend late $job
 }
 
 # SECOND BATCH
-foreach job [tap_batch $late] {
-  set excess [gate_lateness_of $job]
-  set candidates [dict get $job candidates]
-  set index [dict get $job index]
-  if {$excess > -$clock_trim_tolerance || $index == [llength $candidates] - 1} {
-    lappend settled $job
-    continue
-  }
-  set higher [open_candidates [lrange $candidates [expr {$index + 1}] end] [dict create]]
-  if {[llength $higher] == 0} {
-    lappend settled $job
-    continue
-  }
-  untap $job
-  set pin [dict get $job pin]
-  $pin disconnect
-  reconnected
-  dict set job cells [early_tap [list $pin] $higher [dict get $job target] \
-    [list gate_lateness [dict get $job gated] [dict get $job neighbours]] [dict get $job prefix]]
-  dict set job trimmed 1
-  lappend settled $job
-}
+lappend settled {*}[tap_batch $late]
+report_line "data clock gates tapped again at a nearer tree net: [llength $late]"
 
 set gate_cells {}
 report_line ""
@@ -1625,56 +1883,10 @@ foreach job $settled {
 }
 legalize_and_fix $gate_cells
 
-# MACRO CLOCK TAPS
-# A macro's clock pins run ahead of its wrapper's registers by the lead, taken
-# from the tree above the wrapper register nearest the clock pin.
-proc wrapper_clock_pins {macro} {
-  set prefix [string range [$macro getName] 0 end-[string length u_macro]]
-  set iterms {}
-  foreach inst [$::block getInsts] {
-    if {[string first $prefix [$inst getName]] == 0 && $inst ne $macro} {
-      set clock_pin [$inst findITerm CLK]
-      if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-        lappend iterms $clock_pin
-      }
-    }
-  }
-  return $iterms
-}
-
-proc macro_lead {macro} {
-  set registers [mean_arrival [lmap iterm [wrapper_clock_pins $macro] {sta_pin $iterm}]]
-  set clock [clock_arrival [sta_pin [$macro findITerm [lindex $::macro_clock_pins 0]]] slow max]
-  return [list [expr {$registers - $clock}] $registers $clock]
-}
-
-proc lead_excess {macro} {
-  return [expr {[lindex [macro_lead $macro] 0] - $::macro_lead_target}]
-}
-
-set macro_cells {}
-foreach macro $macros {
-  set iterms [wrapper_clock_pins $macro]
-  set clock_point [pin_point [$macro findITerm [lindex $macro_clock_pins 0]]]
-  lassign $clock_point clock_x clock_y
-  set nearest ""
-  set nearest_distance 1e30
-  foreach iterm $iterms {
-    lassign [pin_point $iterm] x y
-    set distance [expr {abs($x - $clock_x) + abs($y - $clock_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $iterm
-      set nearest_distance $distance
-    }
-  }
-  set target [expr {[lindex [macro_lead $macro] 1] - $macro_lead_target}]
-  lappend macro_cells {*}[early_tap [lmap pin $macro_clock_pins {$macro findITerm $pin}] \
-    [tree_ancestors [$nearest getNet]] $target [list lead_excess $macro] \
-    [clean_name [string range [instance_name $macro] 0 end-[string length /u_macro]]]_clock]
-}
-legalize_and_fix $macro_cells
-
 # LATE SLEW AND LEAD
+# From here the lead is measured over every register of the wrapper, as the
+# clock report measures it, since the gate taps are done.
+set behind_gates [dict create]
 # Leaves behind the early taps' delay cells are sized for slew, and a lead
 # that legalization moved out of the tolerance is set again by the size of its
 # route's leaf. No buffer is inserted from here on, since after the early taps

@@ -183,6 +183,25 @@ proc gate_duty {name} {
   return ""
 }
 
+# A copy that the clock stage made of a gate has no RTL path of its own. It
+# shares the gate's enable net, so it takes the duty of the gate on that net.
+proc copy_duty {name} {
+  set enable [get_nets -quiet -of_objects [get_pins -quiet $name/GATE]]
+  if {$enable eq ""} {
+    return ""
+  }
+  foreach pin [get_pins -quiet -of_objects $enable -filter "direction == input"] {
+    set other [get_full_name [$pin instance]]
+    if {$other ne $name && [string match */u_cell $other]} {
+      set duty [gate_duty $other]
+      if {$duty ne ""} {
+        return $duty
+      }
+    }
+  }
+  return ""
+}
+
 # CLOCK ACTIVITY ON THE TREE
 # Without a sign-off run the pins of a new tree have no activity of their
 # own. Each tree pin then gets its clock's activity from the pad, and below a
@@ -205,6 +224,9 @@ foreach name $order {
   }
   if {$kind eq "data_gate"} {
     set duty [gate_duty $name]
+    if {$duty eq ""} {
+      set duty [copy_duty $name]
+    }
     set measured [lindex [get_property [lindex [output_pins [$pin instance]] 0] activity] 0]
     if {$duty eq ""} {
       if {$duty_file ne ""} {
