@@ -487,16 +487,20 @@ Never gated:
   and every register of ``sample_writer``, whose groups are all under 16 flops.
 
 Enable timing. The gate's clock pin sits ahead of its registers by the delay of its leaf tree, so the enable is
-timed to that earlier edge at the gate's latch. Each enable is decoded from registers. The deepest, the transmit and
-host FIFO write enables behind the write pointer compare, were timed at the clock-tree stage (``make gate-timing``).
-An enable that misses there is computed a cycle earlier and registered.
+timed to that earlier edge at the gate's latch. Each enable is decoded from registers. The deepest are the
+transmit and host FIFO write enables behind the write pointer compare and the refusal counters' clear, decoded
+from a host write. On the clock-tree database of run cts-3 every enable meets setup by 1.229 ns at the slow corner
+and hold by 0.190 ns at the fast corner (``make gate-timing``), so none needs to be computed a cycle earlier.
 
 Gates in scan and trees. A gate lies in its registers' scan group, below the group gate, and ``SCAN_EN`` on its
 ``SCE`` pin holds it open in shift. In capture the functional enable acts. Chains, groups and lockup latches are
-unchanged, because every gated flop stays a scan flop. The clock stage gives each gate a leaf tree of its own and
-moves the gate's clock pin up its branch by that tree's delay, measured against the ungated registers around it or,
-where there are none, against the gate's own pin as first built. Gated registers therefore keep the arrival of
-ungated ones, and the windows of the clock report stay as they are.
+unchanged, because every gated flop stays a scan flop. The clock stage copies a gate whose registers spread over
+more than 500 um (half perimeter), one copy for each part of its registers on the same clock, enable and
+scan-enable nets, and places every gate next to the first buffer of its leaf tree. It then moves the gate's clock
+pin up its branch by that tree's delay, measured against the ungated registers around it or, where there are
+none, against the gate's own pin as first built. Gated registers are meant to keep the arrival of ungated ones,
+and the windows of the clock report stay as they are. At the clock tree of run cts-3 this still fails for the
+receive FIFOs (``ref_clk`` mean 0.14 ns later than in release 1.0.1), so it is open.
 
 Clock crossings. Every crossing is a FIFO word read after its Gray pointer has passed a two-flop synchronizer, or a
 single bit through ``sync_2ff``. The constraints bound each crossing to one core period without clock latency.

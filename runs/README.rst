@@ -326,3 +326,26 @@ floor plan). A later RTL change names the report, review finding or failing test
      - 0 violations
      - 1,254,079
      - `signoff-9 <signoff-9.rst>`__
+   * - power-1
+     - 04594bf script, signoff-9's files
+     - power split of signoff-9's workload power by unit, tree level and register group: 129.42 mW against the
+       sign-off's 129.44 mW; 50.8 to 55.9 mW to gain by gating groups of 16 flops or more
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `power-1 <power-1.rst>`__
+   * - cts-3
+     - 9ca4ffe RTL, flow of e9104da
+     - gated RTL to the repaired clock tree, six versions of the clock stage: setup at slow -0.061 ns on three
+       reset paths, enables +1.229 / +0.190 ns, own clock report fails (ref_clk port registers 0.62 ns off the
+       mean, one macro lead, seven gate slews), 82.14 mW estimated; not routed
+     - -0.061
+     - -0.108
+     - +0.075 (fast)
+     - --
+     - --
+     - 922,064 (synthesis)
+     - `cts-3 <cts-3.rst>`__

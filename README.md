@@ -96,19 +96,30 @@ Open:
 
 Since release 1.0.1, main holds the work towards release 1.1, which gates the data registers' clocks to bring the
 bench workload's power from 129.4 mW to 85 mW or less (a `[[goal]]` on `power_mw` in `signoff/lupine.toml`). It is
-not released and has been in no full run yet:
+not released, and its figures below come from runs at the clock tree only (run cts-3, RTL of 9ca4ffe, flow of
+e9104da); nothing of it is routed:
 
 - 222 new data clock gates (`sg13g2_slgcp_1`, `SCE` on `SCAN_EN`) over 6,539 flops in `cfg_regs`, the memory
   collars, the FIFO storage words, the frame encoder, the segment decoders and the host units, each on exactly the
   load condition of release 1.0.1, with hold assertions in the RTL that every bench run executes and a planted
-  wrong enable for each unit (`tests/faults/gate_*.patch`, the sign-off's fault check). The locked bench passes all
-  twelve runs (`scripts/bench.sh`), coverage passes and the mutants check now passes (27 of 30, 19 of 20), so its
-  pending row is gone.
+  wrong enable for each unit (`tests/faults/gate_*.patch`, eight of eight in the sign-off's fault check). The
+  locked bench passes all twelve runs (`scripts/bench.sh`), coverage passes, and the mutants check now passes
+  (27 of 30, 19 of 20), so its pending row is gone. Crossings, equivalence, structure and the gate-level bench pass
+  on the scan-stitched netlist (`signoff run --only`, not a full run).
+- Synthesis: 40,202 cells and 922,064 um2 (release 1.0.1: 50,823 and 1,016,804 um2).
 - The split of signoff-9's power by unit, clock-tree level and register group (`make power-split`, run power-1),
-  which chose the groups; the clock stage moves every gate's clock pin up its branch; the scan-enable check traces
-  every gate's `SCE`; `make gate-timing` times the gates' enables on the clock-tree database.
-- Global placement legalizes the REF_CLK band cells before it holds them (the gated netlist made the whole-core
-  pass diverge on their overlap).
+  which chose the groups. At the clock tree the same split estimates 82.1 mW (signoff-9's tree read the same way:
+  129.3 mW), of which 16.2 mW are the routes that take each gate's clock pin up its branch.
+- Gate enables meet setup by 1.229 ns at slow and hold by 0.190 ns at fast (`make gate-timing`). Setup at slow is
+  -0.061 ns on three reset paths into the encoder after the tree's repair.
+- Open at the clock tree: the own clock report fails 60 limits in the three slow sessions. The receive FIFOs'
+  gated flops end up to 0.39 ns late, so the `ref_clk` mean moves 0.14 ns later and fifteen transmit registers
+  fall 0.60 to 0.63 ns from it (design review P5); one macro lead is 0.579 ns; seven gate outputs have 0.151 to
+  0.181 ns of slew. Until these pass, no routing is started.
+- Flow changes found on the way: global placement legalizes the REF_CLK band cells before it holds them (the gated
+  netlist made the whole-core pass diverge on their overlap); the clock stage taps the gates in batches (90 to 4
+  minutes), balances the tree with gated registers counted at their gate, splits widely spread gates, and taps the
+  macros before the gates; the scan-enable check traces every gate's `SCE`.
 
 Also since release 1.0.1 (commit b87bdc3, not in a full run yet): the own check `pinout` of `make signoff` rewrote
 `doc/pinout.rst` in the checkout without a run name, so a checkout was not clean after `make signoff` (seen in
