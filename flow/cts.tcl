@@ -1482,24 +1482,26 @@ proc tree_ancestors {net} {
   return $nets
 }
 
-# iterms: the pins, off any net; candidates: nets deepest first, of which
-# those at the fanout limit or behind a (weak) delay cell are passed over;
-# target: the latest arrival the pins may have; excess: a command giving the
-# delay still missing (negative if they came too late).
-proc early_tap {iterms candidates target excess prefix} {
-  global clock_buffer_spacing clock_stage_delay clock_trim_tolerance clock_leaf_sizes
-  set point [pin_point [lindex $iterms 0]]
-  lassign $point pin_x pin_y
-  sta::find_timing
-  set first 0
+# Candidate nets with fanout to spare (counting loads still to be added) and
+# not behind a delay cell.
+proc open_candidates {candidates added} {
   set open {}
   foreach net $candidates {
     set driver [[[$net getFirstOutput] getInst] getMaster]
-    if {[llength [loads_of $net]] < $::cts_cluster_size && [$driver getName] ni $::delay_cells} {
+    set loads [expr {[llength [loads_of $net]] + ([dict exists $added $net] ? [dict get $added $net] : 0)}]
+    if {$loads < $::cts_cluster_size && [$driver getName] ni $::delay_cells} {
       lappend open $net
     }
   }
-  set candidates $open
+  return $open
+}
+
+# Index of the deepest candidate whose arrival and a buffered route from it
+# make the target at a point, or one past the last.
+proc first_early_enough {candidates point target} {
+  global clock_buffer_spacing clock_stage_delay
+  lassign $point pin_x pin_y
+  set first 0
   foreach net $candidates {
     lassign [pin_point [$net getFirstOutput]] x y
     set stages [expr {int(ceil((abs($x - $pin_x) + abs($y - $pin_y)) / $clock_buffer_spacing)) + 1}]
@@ -1509,6 +1511,19 @@ proc early_tap {iterms candidates target excess prefix} {
     }
     incr first
   }
+  return $first
+}
+
+# iterms: the pins, off any net; candidates: nets deepest first, of which
+# those at the fanout limit or behind a (weak) delay cell are passed over;
+# target: the latest arrival the pins may have; excess: a command giving the
+# delay still missing (negative if they came too late).
+proc early_tap {iterms candidates target excess prefix} {
+  global clock_buffer_spacing clock_stage_delay clock_trim_tolerance clock_leaf_sizes
+  set point [pin_point [lindex $iterms 0]]
+  sta::find_timing
+  set candidates [open_candidates $candidates [dict create]]
+  set first [first_early_enough $candidates $point $target]
   set loads [lmap iterm $iterms {sta_pin $iterm}]
   foreach net [lrange $candidates [expr {min($first, [llength $candidates] - 1)}] end] {
     foreach iterm $iterms {
@@ -1652,18 +1667,6 @@ proc gate_lateness {gated neighbours} {
 # timing after it, so the gates are tapped in batches: every gate at the net
 # that its arrival estimate picks, then every gate still late at the net whose
 # arrival makes up the rest, and only a gate late after both goes up alone.
-proc open_candidates {candidates added} {
-  set open {}
-  foreach net $candidates {
-    set driver [[[$net getFirstOutput] getInst] getMaster]
-    set loads [expr {[llength [loads_of $net]] + ([dict exists $added $net] ? [dict get $added $net] : 0)}]
-    if {$loads < $::cts_cluster_size && [$driver getName] ni $::delay_cells} {
-      lappend open $net
-    }
-  }
-  return $open
-}
-
 proc gate_lateness_of {job} {
   return [gate_lateness [dict get $job gated] [dict get $job neighbours]]
 }
@@ -1742,18 +1745,7 @@ foreach gate [$block getInsts] {
   if {[llength $open] == 0} {
     continue
   }
-  lassign [pin_point $clock_pin] pin_x pin_y
-  set first 0
-  foreach net $open {
-    lassign [pin_point [$net getFirstOutput]] x y
-    set stages [expr {int(ceil((abs($x - $pin_x) + abs($y - $pin_y)) / $clock_buffer_spacing)) + 1}]
-    set arrival [clock_arrival [sta_pin [$net getFirstOutput]] slow max]
-    if {$arrival ne "" && $arrival + $stages * $clock_stage_delay <= $target} {
-      break
-    }
-    incr first
-  }
-  set first [expr {min($first, [llength $open] - 1)}]
+  set first [expr {min([first_early_enough $open [pin_point $clock_pin] $target], [llength $open] - 1)}]
   set net [lindex $open $first]
   dict incr added $net
   lappend gate_jobs [dict create gate $gate pin $clock_pin candidates $open index $first net $net target $target \
