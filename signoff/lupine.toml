@@ -95,6 +95,13 @@ scheme = "qualified"
 from = ["u_core.g_port*.u_rx_fifo.storage", "u_core.g_port*.u_tx_fifo.storage", "u_core.u_host_in.u_fifo.storage", "u_core.u_host_out.u_fifo.storage"]
 reason = "cdc_fifo words, read only once the synchronized write pointer shows them written"
 
+# GOALS
+# Release 1.1 gates the data registers' clocks for the bench workload's power
+# at the typical corner.
+[[goal]]
+figure = "power_mw"
+max = 85.0
+
 # POWER
 # The sources are the centres of the supply terminal pins on the pad-to-grid
 # straps over the five VDD and five VSS pads, as scripts/checks/supply_sources.tcl
@@ -155,3 +162,30 @@ says = "XCHECK FAIL"
 patch = "tests/faults/latency_drain_delay.patch"
 command = "scripts/latency.sh"
 says = "over the 150 ns limit"
+
+# Each data clock gate's hold assertions fail the bench on a planted enable
+# narrower than the group's load condition.
+
+[[fault]]
+patch = "tests/faults/gate_cfg_regs.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_sram_512x32.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_cdc_fifo.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_frame_encoder.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_seg_decoder.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_host_in.patch"
+fails = "bench"
