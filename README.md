@@ -120,7 +120,7 @@ e9104da); nothing of it is routed:
   netlist made the whole-core pass diverge on their overlap); the clock stage taps the gates in batches (90 to 4
   minutes), balances the tree with gated registers counted at their gate, splits widely spread gates, and taps the
   macros before the gates; the scan-enable check traces every gate's `SCE`.
-- `make ci` on a clean clone with an empty HOME: 5 passed in 11.4 minutes (e9104da).
+- `make ci` on a clean clone with an empty HOME: 5 passed in 11.5 minutes (9d7311c).
 
 Also since release 1.0.1 (commit b87bdc3, not in a full run yet): the own check `pinout` of `make signoff` rewrote
 `doc/pinout.rst` in the checkout without a run name, so a checkout was not clean after `make signoff` (seen in
