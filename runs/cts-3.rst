@@ -149,6 +149,10 @@ What is open
   ancestors run back to a root at the pad corner, two millimetres of route away, and no nearer net of their group
   arrives early enough. The mean moves 0.14 ns later and the transmit registers, held by the output window, fall
   0.62 ns from it. This is the case of design review finding P5, still open at the clock tree.
+- A seventh version, not kept, copied every ref_clk gate down to clusters of at most eight registers and built no
+  tree below them. The receive gates' lateness after their taps fell to a median of -0.044 ns, but each gate then
+  drove its clusters' clock pins alone: 72 of those pins went over the slew limit and the ref_clk mean moved to
+  2.728 ns (func, slow: 46 limits missed; func, typ: 21). The flow stays at version 6.
 - Port 3's sample buffer lead (0.579 ns) and seven gate outputs slightly over the slew limit.
 - Setup -0.061 ns on three paths from ``port_release[5]`` into the encoder, through the port's reset tree (2.5 ns
   of it), which the repairs after routing must close.
