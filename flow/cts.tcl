@@ -1315,10 +1315,7 @@ proc tree_sinks {net} {
 # that much earlier than those of other groups.
 proc balance_sinks {net} {
   set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
+  foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set output [output_iterm $inst]
