@@ -381,6 +381,7 @@ the load condition (``tests/faults/gate_*.patch``, the sign-off's fault check).
        the 0.6 ns offset of the clock report.
      - The clock stage moves each gate's clock pin up its branch by the delay of its leaf tree, against the
        ungated registers around it or, where every register around it is gated, against its own pin as first built.
-     - the own clock report in all nine sessions of the release run; at the clock tree (run cts-3) still open: the
-       receive FIFO's gated flops end up to 0.39 ns late, the ``ref_clk`` mean moves 0.14 ns later and fifteen
-       transmit registers fall 0.60 to 0.63 ns from it
+     - the own clock report in all nine sessions of the release run; at the clock tree it passes in all nine
+       (run cts-4, ``ref_clk`` mean 2.541 ns, transmit registers at most 0.567 ns from it) once the receive FIFO
+       gates are copied down to leaf runs, which the gate taps alone could not do (run cts-3: 0.63 ns); open until
+       the release run

@@ -496,11 +496,14 @@ Gates in scan and trees. A gate lies in its registers' scan group, below the gro
 ``SCE`` pin holds it open in shift. In capture the functional enable acts. Chains, groups and lockup latches are
 unchanged, because every gated flop stays a scan flop. The clock stage copies a gate whose registers spread over
 more than 500 um (half perimeter), one copy for each part of its registers on the same clock, enable and
-scan-enable nets, and places every gate next to the first buffer of its leaf tree. It then moves the gate's clock
-pin up its branch by that tree's delay, measured against the ungated registers around it or, where there are
-none, against the gate's own pin as first built. Gated registers are meant to keep the arrival of ungated ones,
-and the windows of the clock report stay as they are. At the clock tree of run cts-3 this still fails for the
-receive FIFOs (``ref_clk`` mean 0.14 ns later than in release 1.0.1), so it is open.
+scan-enable nets, and places every gate next to the first buffer of its leaf tree. The receive FIFO word gates of
+the ``REF_CLK`` tree are copied down to runs of at most eight registers instead, each copy driving its run
+through one leaf buffer, because a far port's FIFO is reached from the pad corner only 1.3 ns after the group
+gate and a leaf tree below the gate cannot be made up there. The stage then moves each gate's clock pin up its
+branch by the delay below it, measured against the ungated registers around it or, where there are none, against
+the gate's own pin as first built. Gated registers keep the arrival of ungated ones within the windows of the
+clock report, which stay as they are (run cts-4: ``ref_clk`` mean 2.54 ns at slow against 2.49 ns in release
+1.0.1).
 
 Clock crossings. Every crossing is a FIFO word read after its Gray pointer has passed a two-flop synchronizer, or a
 single bit through ``sync_2ff``. The constraints bound each crossing to one core period without clock latency.

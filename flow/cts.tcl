@@ -112,7 +112,24 @@ proc path_length {path} {
   return $total
 }
 
+# A macro's clock pin lies on its edge, inside the halo, where the last leg
+# along that edge would count as blocked and push the route round the far
+# side of the row. The route ends at the halo's edge instead.
+proc outside_macros {point} {
+  lassign $point x y
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      return [lrange [lindex [lsort -real -index 0 $moves] 0] 1 2]
+    }
+  }
+  return $point
+}
+
 proc route_path {from to} {
+  set to [outside_macros $to]
   lassign $from x0 y0
   lassign $to x1 y1
   set paths [list [list $from [list $x1 $y0] $to] [list $from [list $x0 $y1] $to]]
@@ -256,6 +273,35 @@ proc best_size {leaf measure sizes} {
   resize $leaf [lindex $best 0]
 }
 
+# LEAF RUNS
+# Sinks ordered in columns across their spread, serpentine, and cut into runs
+# of at most cts_cluster_size each, as even as the count allows; none if they
+# fit one leaf.
+proc leaf_runs {iterms} {
+  global cts_cluster_size
+  set count [llength $iterms]
+  if {$count <= $cts_cluster_size} {
+    return {}
+  }
+  set groups [expr {int(ceil($count / double($cts_cluster_size)))}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set by_x [lsort -real -index 0 [lmap iterm $iterms {concat [pin_point $iterm] [list $iterm]}]]
+  set ordered {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set slice [lrange $by_x [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]
+    set slice [lsort -real -index 1 $slice]
+    if {$column % 2} {
+      set slice [lreverse $slice]
+    }
+    lappend ordered {*}[lmap entry $slice {lindex $entry 2}]
+  }
+  set runs {}
+  for {set group 0} {$group < $groups} {incr group} {
+    lappend runs [lrange $ordered [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+  }
+  return $runs
+}
+
 # DATA CLOCK GATE SPLIT
 # The placer draws a gated group's registers towards their own loads, and
 # some groups end up a millimetre across (a port's configuration words, the
@@ -300,9 +346,46 @@ proc place_at {inst point} {
   $inst setPlacementStatus PLACED
 }
 
+# LEAF COPIES
+# In the trees of gate_leaf_trees, whose ports hold the clock's mean arrival
+# close to their pad registers, a gate below a tree of its own ends a gate and
+# two tree levels (some 0.55 ns at slow) after the registers around it, and
+# its tap from the group gate at the pad corner cannot take all of that back.
+# Each such gate is copied down to its leaf runs instead: every copy drives its
+# run through one leaf buffer beside it, so that its registers come a gate and
+# a leaf after its clock pin, and the tree builder leaves these nets alone.
+# The copies of one gate share its tap (gate_copies_of).
+proc gate_tree {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  if {[regexp $::group_gates [instance_name [[$net getFirstOutput] getInst]] -> group tree]} {
+    return $tree
+  }
+  return ""
+}
+
+proc copy_gate {gate name} {
+  set copy [odb::dbInst_create $::block [$gate getMaster] $name]
+  foreach pin {CLK GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  return $copy
+}
+
 set gate_master [[ord::get_db] findMaster $data_clock_gate]
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
 set split_gates 0
 set gate_copies 0
+set leaf_gates 0
+set gate_copies_of [dict create]
+set copy_leader [dict create]
+set leaf_gate_nets {}
+set gate_leaf_cells {}
 foreach gate [$block getInsts] {
   if {[$gate getMaster] ne $gate_master} {
     continue
@@ -317,6 +400,39 @@ foreach gate [$block getInsts] {
       lappend sinks $iterm
     }
   }
+  if {[gate_tree $gate] in $gate_leaf_trees} {
+    set runs [leaf_runs $sinks]
+    if {[llength $runs] == 0} {
+      set runs [list $sinks]
+    }
+    incr leaf_gates
+    set base [flat_name [instance_name $gate]]
+    set index 0
+    foreach run $runs {
+      set copy [expr {$index == 0 ? $gate : [copy_gate $gate ${base}_part$index]}]
+      set gate_net [[$copy findITerm GCLK] getNet]
+      set leaf [odb::dbInst_create $block $leaf_master ${base}_leaf$index]
+      set leaf_net [odb::dbNet_create $block ${base}_leaf${index}_net]
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm X] connect $leaf_net
+      foreach iterm $run {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      [$leaf findITerm A] connect $gate_net
+      place_at $leaf [part_centre $run]
+      lappend gate_leaf_cells $leaf
+      place_at $copy [part_centre $run]
+      lappend leaf_gate_nets $gate_net
+      if {$index > 0} {
+        dict lappend gate_copies_of $gate $copy
+        dict set copy_leader $copy $gate
+        incr gate_copies
+      }
+      incr index
+    }
+    continue
+  }
   set parts [split_sinks $sinks]
   if {[llength $parts] == 1} {
     continue
@@ -326,14 +442,8 @@ foreach gate [$block getInsts] {
   set index 0
   foreach part [lrange $parts 1 end] {
     incr index
-    set name [flat_name [instance_name $gate]]_part$index
-    set copy [odb::dbInst_create $block $gate_master $name]
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$copy findITerm GCLK] connect $net
+    set copy [copy_gate $gate [flat_name [instance_name $gate]]_part$index]
+    set net [[$copy findITerm GCLK] getNet]
     foreach iterm $part {
       $iterm disconnect
       $iterm connect $net
@@ -343,7 +453,8 @@ foreach gate [$block getInsts] {
   }
 }
 detailed_placement
-report_line "data clock gates split: $split_gates, copies added: $gate_copies"
+report_line "data clock gates split: $split_gates; copied down to leaf runs: $leaf_gates;\
+  copies added: $gate_copies"
 
 # CLOCK CELLS
 # The ref and host trees serve port registers at the pads, so their test mux
@@ -483,11 +594,14 @@ proc loads_of {net} {
 }
 
 set gates [dict create]
+set single_strength [list $data_clock_gate]
 foreach inst [$block getInsts] {
   if {[regexp $group_gates [instance_name $inst] -> group tree]} {
     dict set gates $tree $group $inst
+    lappend single_strength [[$inst getMaster] getName]
   }
 }
+set single_strength [lsort -unique $single_strength]
 
 set clock_cells {}
 set entries [dict create]
@@ -823,8 +937,11 @@ proc split_fanout {driver} {
 # split by port or unit first, and each cluster gets its own root. A tree over
 # the whole group would span the core and take over 3 ns. A cluster whose
 # loads lie on both sides of a macro is split again by free area. A lockup
-# latch goes with the flop that launches into it.
+# latch goes with the flop that launches into it, and a leaf copy with its gate.
 proc cluster_key {inst} {
+  if {[dict exists $::copy_leader $inst]} {
+    set inst [dict get $::copy_leader $inst]
+  }
   if {[[$inst getMaster] getName] eq $::lockup_latch} {
     set flop [launching_flop $inst]
     if {$flop ne ""} {
@@ -895,36 +1012,19 @@ proc merge_small {parts} {
 
 # In the trees of clock_leaf_trees the parts get their leaves here instead of
 # from the tree builder, which puts a root buffer and one or two levels of its
-# own ahead of them (0.35 ns in a ref part of 50 sinks). The sinks are ordered
-# in columns across the part, and each run of at most cts_cluster_size of them
-# gets a leaf buffer at its centre. A part of a leaf's size keeps the root as
-# its only buffer.
+# own ahead of them (0.35 ns in a ref part of 50 sinks). Each run of
+# leaf_runs gets a leaf buffer at its centre. A part of a leaf's size keeps the
+# root as its only buffer.
 proc place_leaves {root prefix} {
-  global cts_cluster_size clock_leaf_buffer
-  set iterms [loads_of [[output_iterm $root] getNet]]
-  set count [llength $iterms]
-  if {$count <= $cts_cluster_size} {
-    return {}
-  }
-  set groups [expr {int(ceil($count / double($cts_cluster_size)))}]
-  set columns [expr {int(ceil(sqrt($groups)))}]
-  set by_x [lsort -real -index 0 [lmap iterm $iterms {concat [pin_point $iterm] [list $iterm]}]]
-  set ordered {}
-  for {set column 0} {$column < $columns} {incr column} {
-    set slice [lrange $by_x [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]
-    set slice [lsort -real -index 1 $slice]
-    if {$column % 2} {
-      set slice [lreverse $slice]
-    }
-    lappend ordered {*}[lmap entry $slice {lindex $entry 2}]
-  }
+  global clock_leaf_buffer
   set leaves {}
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $ordered [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+  set group 0
+  foreach members [leaf_runs [loads_of [[output_iterm $root] getNet]]] {
     set leaf [db_inst [insert_buffer -load_pins [lmap iterm $members {sta_pin $iterm}] -buffer_cell $clock_leaf_buffer \
       -location [load_centre_of $members] -buffer_name ${prefix}_leaf$group]]
     refresh $leaf
     lappend leaves $leaf
+    incr group
   }
   return $leaves
 }
@@ -1042,11 +1142,11 @@ foreach inst $root_buffers {
 }
 
 # The tree builder does not look behind a clock gate for itself, so the nets
-# of the data clock gates are named as well.
+# of the data clock gates are named as well, all but the leaf copies' nets.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $data_clock_gate} {
     set net [[output_iterm $inst] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1 && $net ni $leaf_gate_nets} {
       lappend tree_nets [$net getName]
     }
   }
@@ -1378,8 +1478,47 @@ legalize_and_fix $balance_cells
 # tree. Where a clock net has loads over the target, a driver of
 # clock_leaf_sizes takes a size up, and a buffer of those sizes behind a delay
 # cell, whose drive is weak, a size down. Otherwise a buffer goes halfway to
-# the slow loads, where that is allowed. Nets behind gates and muxes are left
-# alone: their slew here comes from the test inputs, repaired after the tree.
+# the slow loads, where that is allowed. A data clock gate has one strength,
+# so a buffer that it drives too slowly takes a size down where its own loads
+# stay within the target. Nets behind group gates and muxes are left alone:
+# their slew here comes from the test inputs, repaired after the tree.
+proc gate_load_down {iterm} {
+  global clock_leaf_sizes
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set size [lsearch -exact $clock_leaf_sizes $master]
+  if {$size <= 0} {
+    return 0
+  }
+  resize $inst [lindex $clock_leaf_sizes $size-1]
+  sta::find_timing
+  if {[llength [slow_loads [[output_iterm $inst] getNet]]] > 0} {
+    resize $inst $master
+    sta::find_timing
+    return 0
+  }
+  return 1
+}
+
+# A size up, taken back where a gate of one strength drives the cell and its
+# own net then goes over the target.
+proc upsize_behind_gate {inst} {
+  global clock_leaf_sizes single_strength
+  set master [[$inst getMaster] getName]
+  resize $inst [lindex $clock_leaf_sizes [lsearch -exact $clock_leaf_sizes $master]+1]
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [$input getFirstOutput] eq "NULL" ||
+      [[[[$input getFirstOutput] getInst] getMaster] getName] ni $single_strength} {
+    return 1
+  }
+  sta::find_timing
+  if {[llength [slow_loads $input]] > 0} {
+    resize $inst $master
+    return 0
+  }
+  return 1
+}
+
 proc fix_clock_slew {insert} {
   global clock_leaf_sizes delay_cells pass_masters data_clock_gate clock_buffer
   set added {}
@@ -1395,7 +1534,16 @@ proc fix_clock_slew {insert} {
       }
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {$master ni $pass_masters || $master eq $data_clock_gate} {
+      if {$master eq $data_clock_gate} {
+        foreach iterm [slow_loads $net] {
+          if {[gate_load_down $iterm]} {
+            incr resized
+            incr changed
+          }
+        }
+        continue
+      }
+      if {$master ni $pass_masters} {
         continue
       }
       set loads [slow_loads $net]
@@ -1413,8 +1561,7 @@ proc fix_clock_slew {insert} {
             incr changed
           }
         }
-      } elseif {$size >= 0 && $size < [llength $clock_leaf_sizes] - 1} {
-        resize $inst [lindex $clock_leaf_sizes $size+1]
+      } elseif {$size >= 0 && $size < [llength $clock_leaf_sizes] - 1 && [upsize_behind_gate $inst]} {
         incr resized
         incr changed
       } elseif {$insert} {
@@ -1546,6 +1693,82 @@ proc clean_name {name} {
   return [regsub -all {[^A-Za-z0-9]+} $name _]
 }
 
+# TAP SITES
+# A macro or gate still late after its first tap looks beyond its own
+# ancestors: any net of its group's tree driven by a clock buffer, with fanout
+# to spare, whose arrival and the route from it make the target. The nearest
+# such net wins. The ancestors of a gate in the ref tree run back to a root at
+# the pad corner, two millimetres of route away, while another port's branch
+# passes next to it; a macro's route from its group gate can run around a row
+# of macros.
+proc collect_sites {net group} {
+  global tap_sites site_group
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master ni $::pass_masters || $master eq $::data_clock_gate || [string match *_clock_* [instance_name $inst]]} {
+      continue
+    }
+    set output [output_iterm $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set child [$output getNet]
+    if {$master ni $::delay_cells} {
+      lappend tap_sites $child
+      dict set site_group $child $group
+    }
+    collect_sites $child $group
+  }
+}
+
+set tap_sites {}
+set site_group [dict create]
+dict for {tree groups} $gates {
+  dict for {group gate} $groups {
+    set net [[output_iterm $gate] getNet]
+    dict set site_group $net "$tree$group"
+    collect_sites $net "$tree$group"
+  }
+}
+sta::find_timing
+set site_data [dict create]
+foreach net $tap_sites {
+  set driver [$net getFirstOutput]
+  dict set site_data $net [list [pin_point $driver] [clock_arrival [sta_pin $driver] slow max]]
+}
+report_line "tap sites: [llength $tap_sites] tree nets"
+
+# The nearest tap site of a group whose arrival and the buffered route from it
+# make the required arrival at a point, or nothing.
+proc nearest_site {group point required added} {
+  global site_data site_group clock_buffer_spacing clock_stage_delay cts_cluster_size
+  lassign $point pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  dict for {site data} $site_data {
+    if {[dict get $site_group $site] ne $group} {
+      continue
+    }
+    lassign $data point arrival
+    if {$arrival eq ""} {
+      continue
+    }
+    set loads [expr {[llength [loads_of $site]] + ([dict exists $added $site] ? [dict get $added $site] : 0)}]
+    if {$loads >= $cts_cluster_size} {
+      continue
+    }
+    lassign $point x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set stages [expr {int(ceil($distance / $clock_buffer_spacing)) + 1}]
+    if {$arrival + $stages * $clock_stage_delay <= $required && $distance < $best_distance} {
+      set best $site
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # MACRO CLOCK TAPS
 # A macro's clock pins run ahead of its wrapper's registers by the lead, taken
 # from the tree above the wrapper register nearest the clock pin. The macros
@@ -1588,6 +1811,8 @@ proc lead_excess {macro} {
 }
 
 set macro_cells {}
+set macro_sites [dict create]
+set macros_retapped 0
 foreach macro $macros {
   set iterms [wrapper_clock_pins $macro]
   set clock_point [pin_point [$macro findITerm [lindex $macro_clock_pins 0]]]
@@ -1603,11 +1828,29 @@ foreach macro $macros {
     }
   }
   set target [expr {[lindex [macro_lead $macro] 1] - $macro_lead_target}]
-  lappend macro_cells {*}[early_tap [lmap pin $macro_clock_pins {$macro findITerm $pin}] \
-    [tree_ancestors [$nearest getNet]] $target [list lead_excess $macro] \
-    [clean_name [string range [instance_name $macro] 0 end-[string length /u_macro]]]_clock]
+  set pins [lmap pin $macro_clock_pins {$macro findITerm $pin}]
+  set prefix [clean_name [string range [instance_name $macro] 0 end-[string length /u_macro]]]_clock
+  set cells [early_tap $pins [tree_ancestors [$nearest getNet]] $target [list lead_excess $macro] $prefix]
+  # under the window at the top of its register's tree: the nearest tap site
+  if {[lindex [macro_lead $macro] 0] < [lindex $macro_lead_window 0] && [dict exists $site_group [$nearest getNet]]} {
+    set site [nearest_site [dict get $site_group [$nearest getNet]] $clock_point $target $macro_sites]
+    if {$site ne ""} {
+      foreach cell $cells {
+        drop_buffer $cell
+      }
+      foreach pin $pins {
+        $pin disconnect
+      }
+      reconnected
+      dict incr macro_sites $site
+      set cells [early_tap $pins [list $site] $target [list lead_excess $macro] ${prefix}_site]
+      incr macros_retapped
+    }
+  }
+  lappend macro_cells {*}$cells
 }
 legalize_and_fix $macro_cells
+report_line "macros tapped again at a nearer tree net: $macros_retapped"
 
 # DATA CLOCK GATE TAPS
 # A data clock gate is one sink of its group's tree, and its own tree then
@@ -1668,24 +1911,117 @@ proc gate_lateness_of {job} {
   return [gate_lateness [dict get $job gated] [dict get $job neighbours]]
 }
 
-# Joins each job's clock pin to its chosen net and builds the route to it.
+# Joins each job's clock pins (a gate's, with those of its leaf copies) to
+# its chosen net and builds the route to them. Routes in one group's tree
+# share their way out: the farthest job's route is laid first, and a nearer
+# job branches off the planned route buffer closest to it where that saves
+# half a spacing, has fanout to spare and is early enough by the stage
+# estimate. Jobs are
+# joined round by round, a branch after its trunk, since each join through odb
+# costs a full parasitic estimate.
+proc route_points {from to} {
+  set path [route_path $from $to]
+  set length [path_length $path]
+  set segments [expr {int(ceil($length / $::clock_buffer_spacing))}]
+  set points {}
+  for {set i 0} {$i < $segments} {incr i} {
+    lappend points [point_along $path [expr {$length * $i / $segments}]]
+  }
+  return $points
+}
+
 proc tap_batch {jobs} {
+  global clock_buffer_spacing clock_stage_delay cts_cluster_size
+  set order {}
   foreach job $jobs {
-    set pin [dict get $job pin]
-    $pin disconnect
-    $pin connect [dict get $job net]
+    set driver [[dict get $job net] getFirstOutput]
+    lappend order [list [distance [pin_point $driver] [load_centre_of [dict get $job pins]]] $job]
   }
-  reconnected
-  set done {}
-  foreach job $jobs {
-    set pin [dict get $job pin]
+  set planned {}
+  set branches [dict create]
+  set plans {}
+  set index 0
+  foreach entry [lsort -real -decreasing -index 0 $order] {
+    set job [lindex $entry 1]
     set net [dict get $job net]
+    set group [expr {[dict exists $::site_group $net] ? [dict get $::site_group $net] : $net}]
+    set to [load_centre_of [dict get $job pins]]
     set from [pin_point [$net getFirstOutput]]
-    set to [pin_point $pin]
-    set chain_master [expr {[path_length [route_path $from $to]] > 2 * $::clock_buffer_spacing ? "" : $::gate_tap_buffer}]
-    dict set job cells [buffer_route [list [sta_pin $pin]] $from $to [dict get $job prefix] "" $chain_master]
-    lappend done $job
+    set arrival [clock_arrival [sta_pin [$net getFirstOutput]] slow max]
+    set parent ""
+    set round 1
+    set best [distance $from $to]
+    foreach buffer $planned {
+      lassign $buffer key point buffer_arrival buffer_round
+      if {[lindex $key 0] ne $group || [dict exists $branches $key] && [dict get $branches $key] >= $cts_cluster_size - 1} {
+        continue
+      }
+      set reach [distance $point $to]
+      set stages [expr {int(ceil($reach / $clock_buffer_spacing)) + 1}]
+      if {$reach < $best - $clock_buffer_spacing / 2 && $arrival ne "" &&
+          $buffer_arrival + $stages * $clock_stage_delay <= [dict get $job target]} {
+        set best $reach
+        set parent $key
+        set start $point
+        set start_arrival $buffer_arrival
+        set round [expr {$buffer_round + 1}]
+      }
+    }
+    if {$parent eq ""} {
+      set start $from
+      set start_arrival [expr {$arrival eq "" ? 0.0 : $arrival}]
+    } else {
+      dict incr branches $parent
+    }
+    set i 0
+    foreach point [route_points $start $to] {
+      lappend planned [list [list $group $index $i] $point [expr {$start_arrival + ($i + 1) * $clock_stage_delay}] $round]
+      incr i
+    }
+    lappend plans [list $round $index $parent $job]
+    incr index
   }
+
+  set parents [lsort -unique [lmap key [dict keys $branches] {lindex $key 1}]]
+  set built [dict create]
+  set joined {}
+  set done {}
+  set rounds [lsort -unique -integer [lmap plan $plans {lindex $plan 0}]]
+  foreach round $rounds {
+    set current [lsearch -all -inline -index 0 $plans $round]
+    foreach plan $current {
+      lassign $plan - index parent job
+      if {$parent eq ""} {
+        set source [dict get $job net]
+      } else {
+        lassign $parent - parent_index i
+        set cells [dict get $built $parent_index]
+        set source [[output_iterm [lindex $cells [expr {max(1, [llength $cells] - 1 - $i)}]]] getNet]
+      }
+      foreach pin [dict get $job pins] {
+        $pin disconnect
+        $pin connect $source
+      }
+      dict set job source $source
+      lset plan 3 $job
+      lappend joined $plan
+    }
+    reconnected
+    foreach plan $joined {
+      lassign $plan - index parent job
+      set pins [dict get $job pins]
+      set from [pin_point [[dict get $job source] getFirstOutput]]
+      set to [load_centre_of $pins]
+      set chain_master [expr {[path_length [route_path $from $to]] > 2 * $clock_buffer_spacing ? "" : $::gate_tap_buffer}]
+      set cells [buffer_route [lmap pin $pins {sta_pin $pin}] $from $to [dict get $job prefix] "" $chain_master]
+      dict set built $index $cells
+      dict set job cells $cells
+      dict set job branched [expr {$index in $parents}]
+      lappend done $job
+    }
+    set joined {}
+  }
+  report_line "gate taps: [llength $jobs] routes, [llength [lsearch -all -inline -not -index 2 $plans {}]] of them branches"
   return $done
 }
 
@@ -1698,8 +2034,9 @@ proc untap {job} {
 # A gate stands where the placer put it, among the logic of its enable, while
 # the tree builder starts its leaf tree at the middle of its registers. The
 # gate (a single strength) then drives that wire and its clock pins get up to
-# 0.5 ns of slew, so it moves next to its tree's first buffer.
-set gates_moved 0
+# 0.5 ns of slew, so it moves next to its tree's first buffer, and stays there
+# while the taps are legalized.
+set gates_moved {}
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne $data_clock_gate} {
     continue
@@ -1711,23 +2048,50 @@ foreach gate [$block getInsts] {
   lassign [pin_point [lindex $loads 0]] x y
   $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $gate setPlacementStatus PLACED
-  incr gates_moved
+  lappend gates_moved $gate
 }
 detailed_placement
 reconnected
-report_line "data clock gates moved to their first tree buffer: $gates_moved"
+
+# Where the rows round a buffer are full, the gate lands too far from it for
+# its single strength, and the buffer comes to the gate instead.
+sta::find_timing
+set buffers_moved {}
+foreach gate $gates_moved {
+  set load [lindex [loads_of [[output_iterm $gate] getNet]] 0]
+  if {[llength [slow_loads [[output_iterm $gate] getNet]]] > 0} {
+    place_at [$load getInst] [pin_point [output_iterm $gate]]
+    lappend buffers_moved [$load getInst]
+  }
+}
+detailed_placement
+foreach inst [concat $gates_moved $buffers_moved] {
+  $inst setPlacementStatus FIRM
+}
+reconnected
+report_line "data clock gates moved to their first tree buffer: [llength $gates_moved],\
+  buffers moved to their gate: [llength $buffers_moved]"
 
 set gate_jobs {}
 set added [dict create]
+set leaf_copies [concat {*}[dict values $gate_copies_of]]
 sta::find_timing
 foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne $data_clock_gate || [llength [loads_of [[output_iterm $gate] getNet]]] == 0} {
+  if {[[$gate getMaster] getName] ne $data_clock_gate || [llength [loads_of [[output_iterm $gate] getNet]]] == 0
+      || $gate in $leaf_copies} {
     continue
   }
   set clock_pin [$gate findITerm CLK]
+  set pins [list $clock_pin]
+  set gated [gated_registers $gate]
+  if {[dict exists $gate_copies_of $gate]} {
+    foreach copy [dict get $gate_copies_of $gate] {
+      lappend pins [$copy findITerm CLK]
+      lappend gated {*}[gated_registers $copy]
+    }
+  }
   set candidates [tree_ancestors [$clock_pin getNet]]
   set top [[[lindex $candidates end] getFirstOutput] getInst]
-  set gated [gated_registers $gate]
   set neighbours [neighbour_registers $gate $top]
   set count [llength $neighbours]
   if {$count == 0} {
@@ -1742,105 +2106,30 @@ foreach gate [$block getInsts] {
   if {[llength $open] == 0} {
     continue
   }
-  set first [expr {min([first_early_enough $open [pin_point $clock_pin] $target], [llength $open] - 1)}]
+  set first [expr {min([first_early_enough $open [load_centre_of $pins] $target], [llength $open] - 1)}]
   set net [lindex $open $first]
   dict incr added $net
-  lappend gate_jobs [dict create gate $gate pin $clock_pin candidates $open index $first net $net target $target \
+  lappend gate_jobs [dict create gate $gate pin $clock_pin pins $pins candidates $open index $first net $net target $target \
     gated $gated neighbours $neighbours count $count before $before prefix [clean_name [instance_name $gate]]_clock]
 }
 
 # FIRST BATCH
 set gate_jobs [tap_batch $gate_jobs]
 
-# TAP SITES
-# A gate still late after its first tap looks beyond its own ancestors: any
-# net of its group's tree driven by a clock buffer, with fanout to spare, whose
-# arrival and the route from it make the target. The nearest such net wins.
-# The ancestors of a gate in the ref tree run back to a root at the pad
-# corner, two millimetres of route away, while another port's branch passes
-# next to it.
-proc collect_sites {net group} {
-  global tap_sites site_group
-  foreach iterm [loads_of $net] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {$master ni $::pass_masters || $master eq $::data_clock_gate || [string match *_clock_* [instance_name $inst]]} {
-      continue
-    }
-    set output [output_iterm $inst]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    set child [$output getNet]
-    if {$master ni $::delay_cells} {
-      lappend tap_sites $child
-      dict set site_group $child $group
-    }
-    collect_sites $child $group
-  }
-}
-
-set tap_sites {}
-set site_group [dict create]
-dict for {tree groups} $gates {
-  dict for {group gate} $groups {
-    set net [[output_iterm $gate] getNet]
-    dict set site_group $net "$tree$group"
-    collect_sites $net "$tree$group"
-  }
-}
-sta::find_timing
-set site_data [dict create]
-foreach net $tap_sites {
-  set driver [$net getFirstOutput]
-  dict set site_data $net [list [pin_point $driver] [clock_arrival [sta_pin $driver] slow max]]
-}
-report_line "tap sites: [llength $tap_sites] tree nets"
-
-proc nearest_site {job added} {
-  global site_data site_group clock_buffer_spacing clock_stage_delay cts_cluster_size
-  set net [dict get $job net]
-  if {![dict exists $site_group $net]} {
-    return ""
-  }
-  set group [dict get $site_group $net]
-  set pin [dict get $job pin]
-  lassign [pin_point $pin] pin_x pin_y
-  set required [expr {[clock_arrival [sta_pin $pin] slow max] + [gate_lateness_of $job]}]
-  set best ""
-  set best_distance 1e30
-  dict for {site data} $site_data {
-    if {[dict get $site_group $site] ne $group} {
-      continue
-    }
-    lassign $data point arrival
-    if {$arrival eq ""} {
-      continue
-    }
-    set loads [expr {[llength [loads_of $site]] + ([dict exists $added $site] ? [dict get $added $site] : 0)}]
-    if {$loads >= $cts_cluster_size} {
-      continue
-    }
-    lassign $point x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set stages [expr {int(ceil($distance / $clock_buffer_spacing)) + 1}]
-    if {$arrival + $stages * $clock_stage_delay <= $required && $distance < $best_distance} {
-      set best $site
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
 set added [dict create]
 set settled {}
 set late {}
 foreach job $gate_jobs {
-  if {[gate_lateness_of $job] > -$clock_trim_tolerance} {
+  if {[gate_lateness_of $job] > -$clock_trim_tolerance || [dict get $job branched]} {
     lappend settled $job
     continue
   }
-  set site [nearest_site $job $added]
+  set site ""
+  if {[dict exists $site_group [dict get $job net]]} {
+    set pin [dict get $job pin]
+    set site [nearest_site [dict get $site_group [dict get $job net]] [load_centre_of [dict get $job pins]] \
+      [expr {[clock_arrival [sta_pin $pin] slow max] + [gate_lateness_of $job]}] $added]
+  }
   if {$site eq "" || $site eq [dict get $job net]} {
     lappend settled $job
     continue
@@ -1870,7 +2159,7 @@ foreach job $settled {
   report_line [format "%-52s %8d %8.3f %8.3f" [instance_name [dict get $job gate]] [dict get $job count] \
     [dict get $job before] [gate_lateness_of $job]]
 }
-legalize_and_fix $gate_cells
+legalize_and_fix [concat $gate_cells $gate_leaf_cells]
 
 # LATE SLEW AND LEAD
 # From here the lead is measured over every register of the wrapper, as the

@@ -192,7 +192,8 @@ set eco_trim_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygat
 set clock_neighbour_radius 150.0    ;# um around a data clock gate
 set gate_split_span      500.0    ;# um, half perimeter of a data gate's registers beyond which it is split
 set gate_split_min       8        ;# registers at least in each part, one leaf cluster
-set gate_tap_buffer      sg13g2_buf_8   ;# on a data clock gate's tap, which drives that gate alone
+set gate_tap_buffer      sg13g2_buf_8   ;# on a data clock gate's tap, which drives that gate or its leaf copies alone
+set gate_leaf_trees      {ref}    ;# trees whose data gates are copied down to one leaf cluster each
 set macro_clock_pins     {A_CLK A_BIST_CLK}
 set macro_lead_target    0.8
 set macro_lead_window    {0.7 0.9}

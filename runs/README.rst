@@ -349,3 +349,15 @@ floor plan). A later RTL change names the report, review finding or failing test
      - --
      - 922,064 (synthesis)
      - `cts-3 <cts-3.rst>`__
+   * - cts-4
+     - 9ca4ffe RTL, flow of this commit
+     - clock stage versions 8 to 13 on the gated RTL: receive FIFO gates copied to leaf runs, macro routes ending
+       at the halo, shared gate taps, buffers brought to their gate; own clock report passes in all nine sessions,
+       enables +0.960 / +0.200 ns, 81.38 mW estimated; version 10 routed globally with no overflow
+     - -0.068
+     - -0.068
+     - +0.068 (fast)
+     - 0 (version 10)
+     - --
+     - 922,064 (synthesis)
+     - `cts-4 <cts-4.rst>`__

@@ -96,8 +96,8 @@ Open:
 
 Since release 1.0.1, main holds the work towards release 1.1, which gates the data registers' clocks to bring the
 bench workload's power from 129.4 mW to 85 mW or less (a `[[goal]]` on `power_mw` in `signoff/lupine.toml`). It is
-not released, and its figures below come from runs at the clock tree only (run cts-3, RTL of 9ca4ffe, flow of
-e9104da); nothing of it is routed:
+not released. Its figures below come from runs at the clock tree (runs cts-3 and cts-4, RTL of 9ca4ffe, flow of
+this commit) and one global route; no full run of it has finished:
 
 - 222 new data clock gates (`sg13g2_slgcp_1`, `SCE` on `SCAN_EN`) over 6,539 flops in `cfg_regs`, the memory
   collars, the FIFO storage words, the frame encoder, the segment decoders and the host units, each on exactly the
@@ -108,18 +108,18 @@ e9104da); nothing of it is routed:
   on the scan-stitched netlist (`signoff run --only`, not a full run).
 - Synthesis: 40,202 cells and 922,064 um2 (release 1.0.1: 50,823 and 1,016,804 um2).
 - The split of signoff-9's power by unit, clock-tree level and register group (`make power-split`, run power-1),
-  which chose the groups. At the clock tree the same split estimates 82.1 mW (signoff-9's tree read the same way:
-  129.3 mW), of which 16.2 mW are the routes that take each gate's clock pin up its branch.
-- Gate enables meet setup by 1.229 ns at slow and hold by 0.190 ns at fast (`make gate-timing`). Setup at slow is
-  -0.061 ns on three reset paths into the encoder after the tree's repair.
-- Open at the clock tree: the own clock report fails 60 limits in the three slow sessions. The receive FIFOs'
-  gated flops end up to 0.39 ns late, so the `ref_clk` mean moves 0.14 ns later and fifteen transmit registers
-  fall 0.60 to 0.63 ns from it (design review P5); one macro lead is 0.579 ns; seven gate outputs have 0.151 to
-  0.181 ns of slew. Until these pass, no routing is started.
-- Flow changes found on the way: global placement legalizes the REF_CLK band cells before it holds them (the gated
-  netlist made the whole-core pass diverge on their overlap); the clock stage taps the gates in batches (90 to 4
-  minutes), balances the tree with gated registers counted at their gate, splits widely spread gates, and taps the
-  macros before the gates; the scan-enable check traces every gate's `SCE`.
+  which chose the groups. At the clock tree (cts-4) the same split estimates 81.4 mW (signoff-9's tree read the
+  same way: 129.3 mW).
+- At the clock tree of cts-4 the own clock report passes in all nine sessions (`ref_clk` mean 2.541 ns at slow,
+  transmit registers at most 0.567 ns from it, design review P5). Gate enables meet setup by 0.960 ns at slow and
+  hold by 0.200 ns at fast (`make gate-timing`). Setup at slow is -0.068 ns on one port reset path into the encoder
+  after the tree's repair; the repair at global route closed the same path in version 10 of the clock stage.
+- Global route of cts-4's version 10: no overflow, after the extra iterations (version 6 left 30 in the band
+  between the middle macro rows, which the gates' tap routes cross).
+- Flow changes found on the way: global placement legalizes the REF_CLK band cells before it holds them; the clock
+  stage taps the gates in batches with shared routes, balances the tree with gated registers counted at their
+  gate, splits widely spread gates, copies the receive FIFO gates down to leaf runs, ends macro routes at the
+  halo's edge and taps the macros before the gates; the scan-enable check traces every gate's `SCE`.
 - `make ci` on a clean clone with an empty HOME: 5 passed in 11.5 minutes (9d7311c).
 
 Also since release 1.0.1 (commit b87bdc3, not in a full run yet): the own check `pinout` of `make signoff` rewrote
