@@ -158,5 +158,25 @@ else
   failed=$((failed + 1))
 fi
 
+# RUN RECORD TABLES
+# One sign-off report against itself, against a copy without the power
+# figure, and a report broken on both sides or cut off
+signoff_out=${SIGNOFF_OUT:-build/signoff/lupine}
+if [ -f "$signoff_out/report.json" ]; then
+  python3 scripts/record/compare.py "$signoff_out" "$signoff_out" > "$work/record_clean.rst" 2> "$work/record_clean.log"
+  expect "record tables, one sign-off report on both sides" PASS "0 missing" "$work/record_clean.log" $?
+  python3 tests/cases/report_cut.py "$signoff_out/report.json" "$work/report_cut" power_mw
+  python3 scripts/record/compare.py "$signoff_out" "$work/report_cut" > "$work/record_one.rst" 2> "$work/record_one.log"
+  expect "record tables, power figure missing in the later run" PASS "1 missing" "$work/record_one.log" $?
+  python3 scripts/record/compare.py "$work/report_cut" "$work/report_cut" > /dev/null 2> "$work/record_both.log"
+  expect "record tables, power figure missing in both runs" FAIL "1 figure in neither run" "$work/record_both.log" $?
+  python3 tests/cases/report_cut.py "$signoff_out/report.json" "$work/report_truncated" truncated
+  python3 scripts/record/compare.py "$signoff_out" "$work/report_truncated" > /dev/null 2> "$work/record_truncated.log"
+  expect "record tables, a report cut off halfway" FAIL "report_truncated/report.json: not JSON" "$work/record_truncated.log" $?
+else
+  echo "FAIL record tables: no sign-off report $signoff_out/report.json"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
