@@ -413,12 +413,27 @@ proc eco_clock_trim {plan leaves rx_least window} {
             lappend loads $iterm
           }
         }
+        # An antenna diode on the net moves with the loads, but it is no load
+        # to place the repeater by: counted as one, it took a single far load
+        # for two and put the repeater beside them, so that the driver kept the
+        # whole wire (the build of c1d6b2c: a buf_8 330 um from its one buf_4
+        # load and a diode, 0.165 ns before the trim, 0.151 ns at the
+        # repeater's input at slow in the clock report, limit 0.150 ns).
+        set placed {}
         foreach iterm $loads {
-          lassign [pin_point $iterm] load_x load_y
-          set x [expr {$x + $load_x / [llength $loads]}]
-          set y [expr {$y + $load_y / [llength $loads]}]
+          if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+            lappend placed $iterm
+          }
         }
-        if {[llength $loads] == 1} {
+        if {[llength $placed] == 0} {
+          set placed $loads
+        }
+        foreach iterm $placed {
+          lassign [pin_point $iterm] load_x load_y
+          set x [expr {$x + $load_x / [llength $placed]}]
+          set y [expr {$y + $load_y / [llength $placed]}]
+        }
+        if {[llength $placed] == 1} {
           lassign [pin_point $driver] driver_x driver_y
           set x [expr {($x + $driver_x) / 2}]
           set y [expr {($y + $driver_y) / 2}]
