@@ -67,7 +67,7 @@ expect "utilization" PASS "expected" "$work/utilization_clean.log" $?
 
 plant "$start_db" tests/cases/area_faults.tcl start_full
 START_DB=$work/start_full.odb openroad_run -db "$layout_db" scripts/checks/utilization.tcl > "$work/utilization_full.log" 2>&1
-expect "utilization, 100,000 um2 more at the start, core not grown" FAIL "um (expected " "$work/utilization_full.log" $?
+expect "utilization, 300,000 um2 more at the start, core not grown" FAIL "um (expected " "$work/utilization_full.log" $?
 
 # SIGN-OFF POWER SOURCES
 openroad_run -db "$layout_db" scripts/checks/supply_sources.tcl > "$work/supply_sources.txt" 2>&1

@@ -21,8 +21,11 @@ switch $::env(FAULT) {
     add_cells sg13g2_fill_2 {u_core/g_port\[0\].u_hold_buffer/fill_} 20000.0
   }
   start_full {
-    # Start above 52%
-    add_cells sg13g2_buf_16 {u_core/padding_} 100000.0
+    # Start well above 52%. 100,000 um2 was enough for the ungated design
+    # (1,016,804 um2 of cells at synthesis), but on the gated one (922,035
+    # um2) it asks for a core 1,950.69 um a side, within the check's 4 um of
+    # snapping, so that planted fault was no longer a fault.
+    add_cells sg13g2_buf_16 {u_core/padding_} 300000.0
   }
 }
 write_db $::env(FAULT_DB)
