@@ -34,10 +34,56 @@ if {$clock_tree_built} {
     puts $clock_stream "  $key: $values"
   }
   close $clock_stream
+  # A clock net still over the slew target whose driver is a buffer gets a
+  # larger size, timed on the same extracted wires: only the driver's drive
+  # and its input pin change. Its loads and the driver's input must then be
+  # within the target less eco_clock_slew_margin, since the sized cell's nets
+  # are routed again below with the setup sizes. (The trim's estimates ran
+  # low on some long clock wires: a repeater estimated at 0.064 ns read 0.156
+  # ns on the extraction of a trial of c43931a.) Anything else still missing
+  # stops the flow here, as before.
+  set clock_sizes {}
+  set clock_limit [expr {$clock_slew_target - $eco_clock_slew_margin}]
+  set clock_stream [open $report_dir/eco_clock.txt a]
+  dict for {key values} $judged {
+    lassign $key kind name
+    if {$kind ne "slew"} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver_inst [[$net getFirstOutput] getInst]
+    set ref [[$driver_inst getMaster] getName]
+    if {![regexp {^sg13g2_buf_[0-9]+$} $ref]} {
+      continue
+    }
+    set input_net [[$driver_inst findITerm A] getNet]
+    set fits ""
+    foreach candidate [eco_larger_cells $ref] {
+      eco_swap $driver_inst $candidate
+      if {[eco_net_slew $net] <= $clock_limit && [eco_net_slew $input_net] <= $clock_limit} {
+        set fits $candidate
+        break
+      }
+    }
+    set sized [format "driver %s -> %s: %.3f ns at the loads, %.3f ns at its input" \
+      [$driver_inst getName] [expr {$fits eq "" ? "no size fits" : $fits}] [eco_net_slew $net] [eco_net_slew $input_net]]
+    eco_swap $driver_inst $ref
+    puts $clock_stream "  $key: $sized"
+    puts "clock trim on the extraction: $name: $sized"
+    if {$fits ne ""} {
+      lappend clock_sizes [list [string map {\\ ""} [$driver_inst getName]] $ref $fits]
+      dict unset judged $key
+    }
+  }
+  close $clock_stream
   if {[dict size $judged] > 0} {
     error "the clock trim misses on extracted parasitics: [dict keys $judged] (see $report_dir/eco_clock.txt)"
   }
-  puts "clock trim judged on the extraction of 6_0_eco_clock: nothing missing"
+  if {[llength $clock_sizes]} {
+    puts "clock trim judged on the extraction of 6_0_eco_clock: [llength $clock_sizes] clock drivers to size"
+  } else {
+    puts "clock trim judged on the extraction of 6_0_eco_clock: nothing missing"
+  }
 }
 
 # SLACK BEFORE
@@ -125,6 +171,15 @@ foreach mode {shift capture} {
 }
 set test_sizes [lmap {name final} $test_finals {list $name [dict get $test_originals $name] $final}]
 puts "test modes: [llength $test_sizes] cells to size on setup and recovery paths"
+# The clock drivers sized on the extraction go with them.
+if {[info exists clock_sizes]} {
+  foreach entry $clock_sizes {
+    if {[dict exists $test_finals [lindex $entry 0]]} {
+      error "ECO: [lindex $entry 0] is both a clock driver and a test-mode cell to size"
+    }
+  }
+  set test_sizes [concat $test_sizes $clock_sizes]
+}
 
 set eco_kind none
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [llength $test_sizes] == 0} {
