@@ -174,10 +174,55 @@ meets its I/O cell, as in signoff-9. Routing is open on its tool row ``routing/t
 its table: 27 of 30 caught, 19 of 20 in control logic (survivors 3, 14 and 23; 94 in control logic; 20 and 93
 equivalent, 101 set aside), the figures of the gated RTL's earlier ``--only`` run.
 
-Not read in this record
------------------------
+Own checks, read after the landing
+----------------------------------
 
-The own checks of ``make signoff`` (clock report in nine sessions, reset report, hold-fixing cells, IR at 1.25
-times the power, scan, BIST, pinout and the test of the own checks) had only begun when the work landed, and the
-landing stops the run, so this build closes nothing that they judge. The sign-off wrote ``runs/signoff.csv`` in
-that build's worktree; it was not taken into the repository, since this is not the release run.
+The landing stopped ``make signoff`` before its own checks. They were run afterwards, one make target at a time, in
+the same worktree (c1d6b2c) and build folder, at low priority beside the next build; the sign-off's
+``runs/signoff.csv`` of that worktree was not taken into the repository, since this is not the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - hold-fixing cells after the clock-tree repair, final
+     - pass: 1.19% (852 cells), 1.67% (1,228 cells: 20 shift, 30 capture, the rest func), limit 8%
+   * - hold-buffer units, final
+     - pass: 4.96%
+   * - utilization, power sources, TopMetal2 spacing, signal layers
+     - pass: start 49.50%, final 56.50%; the 30 terminal pins; 0 violations; no signal shape above Metal5 outside the
+       bond pads
+   * - IR at 1.25 times the power
+     - pass: shift VDD 0.59%, VSS 0.56% at 1.25 x 68.5 mW; workload VDD 0.82%, VSS 1.00% at 1.25 x 62.9 mW
+   * - scan enable
+     - pass: 10,045 scan flops and 367 data clock gates take ``SCAN_EN`` through buffers only
+   * - **clock report**
+     - **FAIL**: 3 limits missed, one in each mode at slow: 0.151 ns of clock slew at the input of the clock
+       trim's repeater ``clock_eco_repeat58`` (limit 0.150 ns); every other limit met in all nine sessions, the
+       next worst clock pin at 0.140 ns
+   * - reset report, scan chains, shift and BIST simulations, pinout
+     - pass: trees 5 deep in every mode and corner; 8 of 8 chain cases; 16 chains, 10,045 flops, 24 lockup
+       latches, 2 planted faults caught; 12 macros, 5,138 core cycles, 1 planted fault caught
+   * - **test of the own checks**
+     - **FAIL** on 3 of 29 cases: the pending IR case (TopMetal2-only, 1.73% in shift, under 2%), and two whose
+       planted faults no longer fit the gated design (below)
+
+Causes, each mended in its own commit:
+
+- The repeater: the trim places a repeater halfway to a single load, or amid several. The net of
+  ``clock_eco_repeat58`` had one far load (an ``sg13g2_buf_4``, 330 um from its ``sg13g2_buf_8`` driver) and an
+  antenna diode beside it, which counted as a second load, so the repeater went beside the load and the driver kept
+  the whole wire (0.094 ns estimated, 0.151 ns on the final extraction). Antenna diodes now move with the loads but
+  do not place the repeater (c43931a).
+- The utilization case planted 100,000 um2 more at the start; on the gated design (922,035 um2 of cells against
+  1,016,804 before) that asks for a core 1,950.69 um a side, within the check's 4 um of snapping, so it was no
+  fault. It now plants 300,000 um2 (the check fails, 2,046.89 um expected). The record-table case cut the power
+  figure from a copy of the report but not the run's mutants table, so on a run with a mutant set aside it read two
+  figures missing for one; the copy now keeps that table (98848b5). Both checks themselves are unchanged.
+
+A trial of c43931a on a copy of this build (the clock stage and the ECO redone from its filled layout, 8 threads)
+then stopped at the ECO: with ``clock_eco_repeat58`` at its new place, the neighbouring repeater
+``clock_eco_repeat31`` (estimated 0.064 ns) read 0.156 ns on the extraction of the routed clock stage. The ECO now
+sizes such a net's buffer driver on the extracted wires (here ``sg13g2_buf_8`` to ``sg13g2_buf_16``: 0.110 ns)
+and stops only on what sizing cannot mend (1f41f41).
