@@ -374,7 +374,9 @@ floor plan). A later RTL change names the report, review finding or failing test
    * - signoff-10
      - d321873, taken on at d63663b and c1d6b2c (clock trim and ECO fixes); not a release build
      - GDS and views; the whole sign-off ends SIGNOFF OPEN (29 passed, only the routing tool row open, the power
-       goal passing); own checks not read. 81.10 mW on the bench workload (signoff-9: 129.44 mW)
+       goal passing). 81.10 mW on the bench workload (signoff-9: 129.44 mW). Own checks, read after the landing:
+       the clock report misses 0.151 ns of slew at one trim repeater, and two planted cases of their test no
+       longer fit the gated design (mended in c43931a, 98848b5 and 1f41f41)
      - +0.053 (func, slow, extracted)
      - 0
      - +0.045 (shift and capture, fast)
