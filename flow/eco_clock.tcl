@@ -337,12 +337,20 @@ proc eco_clock_trim {plan leaves rx_least window} {
     set driver_inst [$driver getInst]
     set ref [[$driver_inst getMaster] getName]
     set target [expr {$::clock_slew_target - $::eco_clock_fix_margin}]
+    # Sizes on extracted wires: a later round of the clock stage judges a size
+    # change on the wires that the extraction read, which the size keeps, so
+    # it may aim closer to the limit (eco_clock_exact_target). A repeater's
+    # new wires are estimated and keep the full margin.
+    set exact $target
+    if {[info exists ::eco_clock_exact_target]} {
+      set exact $::eco_clock_exact_target
+    }
     set done ""
     set repeater_net ""
     if {[regexp {^sg13g2_buf_[0-9]+$} $ref]} {
       foreach candidate [eco_larger_cells $ref] {
         eco_swap $driver_inst $candidate
-        if {[eco_net_slew $net] <= $target} {
+        if {[eco_net_slew $net] <= $exact} {
           set done "driver $ref -> $candidate"
           lappend nets $name
           foreach iterm [$driver_inst getITerms] {
@@ -380,7 +388,7 @@ proc eco_clock_trim {plan leaves rx_least window} {
             continue
           }
           eco_swap $inst sg13g2_buf_$size
-          if {[eco_net_slew [[eco_output_iterm $inst] getNet]] > $target} {
+          if {[eco_net_slew [[eco_output_iterm $inst] getNet]] > $exact} {
             break
           }
           set kept sg13g2_buf_$size
@@ -389,16 +397,16 @@ proc eco_clock_trim {plan leaves rx_least window} {
         if {$kept ne $start} {
           lappend changed [$inst getName]
         }
-        if {[eco_net_slew $net] <= $target} {
+        if {[eco_net_slew $net] <= $exact} {
           break
         }
       }
       set done [expr {[llength $changed] ? "loads [join $changed {, }]" : "no change"}]
 
-      # A long wire that no size clears gets a repeater instead, halfway to a
-      # single load or amid several. It stays only where both its nets meet
-      # the target; otherwise the smaller loads stand.
-      if {[eco_net_slew $net] > $target} {
+      # A long wire that no size clears gets a repeater instead, halfway to
+      # the far loads, which it takes over. It stays only where both its nets
+      # meet the target; otherwise the smaller loads stand.
+      if {[eco_net_slew $net] > $exact} {
         set downsized [dict create]
         dict for {inst_name start} $starts {
           set inst [$block findInst $inst_name]
@@ -428,24 +436,58 @@ proc eco_clock_trim {plan leaves rx_least window} {
         if {[llength $placed] == 0} {
           set placed $loads
         }
-        foreach iterm $placed {
+        # The far loads are those beyond half the distance of the farthest
+        # from the driver; the near ones stay on the driver, and the repeater
+        # goes halfway to the far ones' centre and takes them over. Amid all
+        # the loads, it left the driver the wire to a far cluster (a buf_16
+        # with five registers beside it and a slew buffer 300 um off: 0.233
+        # ns at slow on the extraction in a build of 1f41f41).
+        lassign [pin_point $driver] driver_x driver_y
+        set distances [dict create]
+        set reach 0.0
+        foreach iterm $loads {
           lassign [pin_point $iterm] load_x load_y
-          set x [expr {$x + $load_x / [llength $placed]}]
-          set y [expr {$y + $load_y / [llength $placed]}]
+          set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+          dict set distances $iterm $distance
+          if {[lsearch -exact $placed $iterm] >= 0} {
+            set reach [expr {max($reach, $distance)}]
+          }
         }
-        if {[llength $placed] == 1} {
-          lassign [pin_point $driver] driver_x driver_y
-          set x [expr {($x + $driver_x) / 2}]
-          set y [expr {($y + $driver_y) / 2}]
+        set moved {}
+        foreach iterm $loads {
+          if {[dict get $distances $iterm] > $reach / 2.0} {
+            lappend moved $iterm
+          }
         }
+        set far {}
+        foreach iterm $moved {
+          if {[lsearch -exact $placed $iterm] >= 0} {
+            lappend far $iterm
+          }
+        }
+        if {[llength $far] == 0} {
+          set moved $loads
+          set far $placed
+        }
+        foreach iterm $far {
+          lassign [pin_point $iterm] load_x load_y
+          set x [expr {$x + $load_x / [llength $far]}]
+          set y [expr {$y + $load_y / [llength $far]}]
+        }
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
         # A clock gate has one drive strength: with the repeater amid its
         # loads it still drives the long wire, now to the repeater, and on the
         # extraction that net stayed over the limit (three gate nets in the
         # build of d321873: 0.147 to 0.160 ns before, 0.153 to 0.170 ns after
         # a repeater amid the loads, estimated at 0.079 to 0.104 ns). So the
-        # repeater of a gate's net goes next to the gate and drives the wire.
+        # repeater of a gate's net goes next to the gate, takes every load and
+        # drives the wire.
         if {[string match *lgcp* $ref]} {
-          lassign [pin_point $driver] x y
+          set x $driver_x
+          set y $driver_y
+        } else {
+          set loads $moved
         }
         set repeater clock_eco_repeat[incr ::eco_repeaters]
         set cell [sta::sta_to_db_inst [insert_buffer -load_pins [lmap iterm $loads {eco_iterm_pin $iterm}] \

@@ -50,7 +50,7 @@ $(ECO_DIR)/fill/lupine_chip_%.spef: $(STAMPS)/eco_fill_parasitics.sum
 	  $(call VIEW_SESSION,eco_fill_parasitics_$*)
 
 $(STAMPS)/eco_clock_stage.sum: $(DB)/5_3_fill.odb $(ECO_DIR)/fill/lupine_chip_slow.spef $(ECO_DIR)/fill/lupine_chip_fast.spef \
-    flow/eco_clock_stage.tcl flow/eco_clock.tcl flow/eco_targeted.tcl flow/queries.tcl flow/reports.tcl \
+    flow/eco_clock_stage.tcl flow/eco_clock.tcl flow/eco_targeted.tcl flow/queries.tcl flow/reports.tcl flow/views.tcl \
     $(STAGE_TCL) $(SDC_PATH) FORCE
 	+@STAMP_SETTINGS="$(LUPINE_CLOCK_TREE)" flow/stamp.sh $@ $(filter-out FORCE,$^)
 
