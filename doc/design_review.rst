@@ -384,5 +384,7 @@ the load condition (``tests/faults/gate_*.patch``, the sign-off's fault check).
      - the own clock report in all nine sessions of the release run; at the clock tree it passes in all nine
        (run cts-4, ``ref_clk`` mean 2.541 ns, transmit registers at most 0.567 ns from it) once the receive FIFO
        gates are copied down to leaf runs, which the gate taps alone could not do (run cts-3: 0.63 ns); on the
-       final layout of run signoff-10 the sign-off's clock checks pass (60 of 60), but its own clock report had not
-       run when the work landed; open until the release run
+       final layout of run signoff-10 the sign-off's clock checks pass (60 of 60) and the own clock report meets
+       the receive-register window (ref_clk's 36 port registers within 0.484 ns of the mean, 0.600 allowed) but
+       misses one clock-trim repeater's slew (0.151 ns, limit 0.150; a trim fault, mended in c43931a and 2612803,
+       run eco-clock-6, where copies of two layouts pass in all nine sessions); open until the release run

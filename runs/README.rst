@@ -384,3 +384,14 @@ floor plan). A later RTL change names the report, review finding or failing test
      - 0 router violations; DRC clean
      - --
      - `signoff-10 <signoff-10.rst>`__
+   * - eco-clock-6
+     - 1f41f41 (a release build, stopped at the ECO); 2612803 on copies of it and of signoff-10 from the filled
+       layout
+     - clock stage and ECO; the sign-off's extraction and the own clock report on the copies
+     - +0.051 (ECO estimate, the release build's copy)
+     - --
+     - +0.051 (ECO estimate)
+     - --
+     - 0 router violations
+     - --
+     - `eco-clock-6 <eco-clock-6.rst>`__

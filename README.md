@@ -115,9 +115,22 @@ electrical, slack and clocks checks (`signoff run --only`, beside the whole run)
 - The whole sign-off of that build ends **SIGNOFF OPEN**: 29 checks pass, the goals among them (`power_mw` at 85
   or less), DRC, LVS 20 of 20, IR, antennas, gate-level simulation 24 of 24, equivalence, crossings, coverage and
   mutants (27 of 30, 19 of 20); only routing is open, on its `routing/top_layer` tool row.
-- Not read for this build: every own check of `make signoff` (the clock report's nine sessions among them; design
-  review P5 stays open until they pass); they had only begun when the work landed, which stopped the run.
-  `runs/signoff.csv` is that of release 1.0.1.
+- Its own checks, run after that landing in the same worktree and build folder: all pass but two. The clock report
+  misses 0.151 ns of clock slew at slow at one clock-trim repeater's input (limit 0.150 ns; next worst 0.140 ns),
+  in each mode, and the test of the own checks fails two planted cases that no longer fit the gated design beside
+  its pending one. Fixed in c43931a (an antenna diode no longer places a repeater) and 98848b5 (the planted
+  utilization fault is larger; the cut report keeps its mutants table). `runs/signoff.csv` is that of release
+  1.0.1.
+
+A release build of 1f41f41 (from an empty build folder, 21:31 on 28 December) stopped at the ECO: its global route
+differed from signoff-10's (demand 735,821 against 738,519 gcell edges, 371 hold cells against 326) although
+every input was the same, and on the extraction of its routed clock stage four clock nets were over the slew target
+(0.151 to 0.233 ns) where the trim's estimates from placement had read 0.073 ns or less (run eco-clock-6). Since
+2612803 the clock stage extracts its own routed layout, judges it as the ECO does and trims again what is still
+over the target, for up to four rounds, and a repeater takes over only the far loads. On copies of both layouts
+(signoff-10's and the stopped release build's) the third round found nothing left, and the own clock report on
+their final layouts passes in all nine sessions (worst clock-pin slew 0.140 and 0.148 ns at slow; run
+eco-clock-6). No release build of 2612803 has run yet.
 
 Work of release 1.1 before that build (runs cts-3, cts-4 and route-5):
 
