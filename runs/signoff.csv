@@ -1,17 +1,17 @@
 name,figure,value
 lupine,bench_line_rate_pct,100
 lupine,bench_segment_latency_ns,241.3
-lupine,cell_area_um2,1.25408e+06
+lupine,cell_area_um2,1.18804e+06
 lupine,core_area_um2,3.7956e+06
 lupine,die_area_um2,7.0756e+06
-lupine,excepted_endpoints,42654
+lupine,excepted_endpoints,42634
 lupine,exceptions,19
-lupine,hold_slack_ns,0.026155
+lupine,hold_slack_ns,0.046462
 lupine,max_delays_ns,38.333
 lupine,multicycles,3
 lupine,period_ns,8.333
-lupine,power_mw,129.44
-lupine,setup_slack_ns,0.102349
-lupine,synth_cells,54903
-lupine,timed_endpoints,93730
-lupine,wire_length_um,5.63738e+06
+lupine,power_mw,81.073
+lupine,setup_slack_ns,0.049214
+lupine,synth_cells,42401
+lupine,timed_endpoints,94771
+lupine,wire_length_um,5.41067e+06
