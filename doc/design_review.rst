@@ -381,10 +381,8 @@ the load condition (``tests/faults/gate_*.patch``, the sign-off's fault check).
        the 0.6 ns offset of the clock report.
      - The clock stage moves each gate's clock pin up its branch by the delay of its leaf tree, against the
        ungated registers around it or, where every register around it is gated, against its own pin as first built.
-     - the own clock report in all nine sessions of the release run; at the clock tree it passes in all nine
-       (run cts-4, ``ref_clk`` mean 2.541 ns, transmit registers at most 0.567 ns from it) once the receive FIFO
-       gates are copied down to leaf runs, which the gate taps alone could not do (run cts-3: 0.63 ns); on the
-       final layout of run signoff-10 the sign-off's clock checks pass (60 of 60) and the own clock report meets
-       the receive-register window (ref_clk's 36 port registers within 0.484 ns of the mean, 0.600 allowed) but
-       misses one clock-trim repeater's slew (0.151 ns, limit 0.150; a trim fault, mended in c43931a and 2612803,
-       run eco-clock-6, where copies of two layouts pass in all nine sessions); open until the release run
+     - the own clock report of the release run, signoff-11: it passes in all nine sessions, with ref_clk's 36
+       port registers within 0.474 ns of the mean (0.600 ns allowed), the transmit branch at 1.498 to 1.562 ns at
+       slow and the worst clock-pin slew 0.140 ns at slow; at the clock tree it passed in all nine (run cts-4,
+       ``ref_clk`` mean 2.541 ns) once the receive FIFO gates were copied down to leaf runs, which the gate taps
+       alone could not do (run cts-3: 0.63 ns)

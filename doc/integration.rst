@@ -8,10 +8,10 @@ die edge, and the kit's seal ring surrounds the bond pads. The document "Lupine-
 its side, position, cell, signal, use in each mode and bond-pad centre. It is generated from the final database,
 so it replaces any hand-made list.
 
-**The design is not signed off.** Release 1.0.1 is the build of run signoff-9 (commit 5ce5652, from an empty build
-folder). Its sign-off ended SIGNOFF OPEN, not SIGNOFF PASS, with the mutation analysis and one item of the routing
-check open, as listed under Open items below; the project's own checks all pass. The figures in the sections on
-power, clocks, pin timing, test and IR are those of signoff-9 unless another run is named.
+**The design is not signed off.** Release 1.1 is the build of run signoff-11 (commit ffc57e8, from an empty build
+folder). Its sign-off ended SIGNOFF OPEN, not SIGNOFF PASS, with one item of the routing check open, as listed
+under Open items below; the project's own checks all pass. The figures in the sections on power, clocks, pin timing,
+test and IR are those of signoff-11 unless another run is named.
 
 Supplies and pads
 -----------------
@@ -43,9 +43,10 @@ alone. The IR analysis feeds the core grid at all ten core supply pads, so each 
      - 4: west 18, south 8, east 14, north 13
      - pad ring only
 
-The sign-off's power analysis of signoff-9, at the typical corner on the bench workload (all six ports at line rate
-in both directions, host streaming), gives 129.4 mW: 110.8 mW in the core and 18.6 mW in the pads. Its activity
-comes from a simulation without cell delays, so glitch power is left out. The static drop of the core grid is given
+The sign-off's power analysis of signoff-11, at the typical corner on the bench workload (all six ports at line
+rate in both directions, host streaming), gives 81.1 mW: 62.4 mW in the core and 18.6 mW in the pads (release 1.0.1:
+129.4 mW, before the data registers' clocks were gated). Its activity comes from a simulation without cell delays, so
+glitch power is left out. The static drop of the core grid is given
 under Static IR drop.
 
 The signal pads are the kit's ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut30mA`` for the 18 RMII outputs, which
@@ -58,8 +59,8 @@ Clocks
 
 The three clocks are asynchronous to each other, and the chip assumes nothing about their phase. ``REF_CLK`` times
 the RMII pins of all six ports, so the six PHYs and the chip must share one reference clock. The insertion below
-runs from the clock pin to the register clock pins, with the extracted parasitics of signoff-9 (commit 5ce5652) and
-without derate, as the project's clock report of signoff-9 measured it in func mode.
+runs from the clock pin to the register clock pins, with the extracted parasitics of signoff-11 (commit ffc57e8) and
+without derate, as the project's clock report of signoff-11 measured it in func mode.
 
 .. list-table::
    :header-rows: 1
@@ -72,23 +73,23 @@ without derate, as the project's clock report of signoff-9 measured it in func m
    * - ``CORE_CLK``
      - 120 MHz, 100 MHz test clock in shift and capture
      - oscillator, or the tester
-     - 1.198 to 3.984
-     - 0.515 to 1.726
+     - 1.175 to 3.786
+     - 0.507 to 1.618
    * - ``REF_CLK``
      - 50 MHz
      - the RMII reference clock of the six PHYs
-     - 1.842 to 2.690
-     - 0.780 to 1.175
+     - 1.833 to 2.744
+     - 0.777 to 1.183
    * - ``HOST_CLK``
      - 50 MHz
      - the host, which also times ``HOST_IN_*`` and ``HOST_OUT_*`` on it
-     - 2.021 to 2.122
-     - 0.862 to 0.906
+     - 1.846 to 2.315
+     - 0.786 to 0.990
 
-The board sees the insertion at the port registers. The 18 RMII transmit registers sit 1.501 to 1.527 ns from the
-``REF_CLK`` pad cell's output at the slow corner (0.637 to 0.651 ns fast), inside the report's window of 1.47 to 1.67
-ns (at least 0.62 ns fast), and the 36 RMII registers lie within 0.484 ns of the tree's mean of 2.380 ns. The 43
-host-port registers lie within 0.072 ns of their tree's mean of 2.093 ns. In operation no data pin is timed against
+The board sees the insertion at the port registers. The 18 RMII transmit registers sit 1.498 to 1.562 ns from the
+``REF_CLK`` pad cell's output at the slow corner (0.640 to 0.656 ns fast), inside the report's window of 1.47 to 1.67
+ns (at least 0.62 ns fast), and the 36 RMII registers lie within 0.474 ns of the tree's mean of 2.402 ns. The 43
+host-port registers lie within 0.338 ns of their tree's mean of 2.184 ns. In operation no data pin is timed against
 ``CORE_CLK``, since the BIST pins are asynchronous.
 
 Pin timing at the board
@@ -111,27 +112,27 @@ budgets leave 35% of the period on the chip, because the PHY's timing and the sh
    * - ``RMII<n>_RXD[1:0]``, ``RMII<n>_CRS_DV`` (in)
      - ``REF_CLK``
      - 13.0 ns, 2.0 ns
-     - 6.473 ns (fast)
-     - 0.576 ns (slow)
+     - 6.521 ns (fast)
+     - 0.443 ns (slow)
    * - ``RMII<n>_TXD[1:0]``, ``RMII<n>_TX_EN`` (out)
      - ``REF_CLK``
      - 13.0 ns, -2.0 ns
-     - 0.102 ns (slow)
-     - 0.059 ns (fast)
+     - 0.053 ns (slow)
+     - 0.065 ns (fast)
    * - ``HOST_IN_DATA[15:0]``, ``HOST_IN_VALID``, ``HOST_OUT_READY`` (in)
      - ``HOST_CLK``
      - 8.0 ns, 2.0 ns
-     - 9.464 ns (slow)
-     - 0.506 ns (slow)
+     - 9.600 ns (slow)
+     - 0.531 ns (slow)
    * - ``HOST_OUT_DATA[15:0]``, ``HOST_OUT_VALID``, ``HOST_IN_READY`` (out)
      - ``HOST_CLK``
      - 8.0 ns, 0 ns
-     - 3.879 ns (slow)
-     - 2.073 ns (fast)
+     - 4.228 ns (slow)
+     - 2.011 ns (fast)
 
-The slacks are the worst of the func-mode timing of signoff-9 (commit 5ce5652) over the slow, typical and fast
+The slacks are the worst of the func-mode timing of signoff-11 (commit ffc57e8) over the slow, typical and fast
 corners, with extracted parasitics and 5% OCV. Every port path passes. The RMII outputs have little room either way
-(0.102 ns of setup against 13.0 ns at ``RMII4_TXD[1]``, 0.059 ns of hold against -2.0 ns at ``RMII5_TXD[1]``), so the
+(0.053 ns of setup against 13.0 ns at ``RMII3_TX_EN``, 0.065 ns of hold against -2.0 ns at ``RMII5_TX_EN``), so the
 board must not add skew between ``REF_CLK`` at the chip and at the PHYs beyond what these budgets already hold.
 
 ``RST_N`` and ``BIST_START`` are asynchronous and reach only synchronizers in operation. ``BIST_DONE`` and
@@ -170,11 +171,11 @@ Test
 
 ``TEST_MODE``, ``SCAN_EN`` and ``RST_N`` are static in the test constraints. The tester changes them only while
 ``CORE_CLK`` is stopped low, and we ask it to keep the clock stopped for at least two test clock periods (20 ns)
-around each change. In the sign-off of signoff-9 (commit 5ce5652), ``RST_N`` reaches the last register input
-8.55 ns after the pin at the slow corner with derate (a data input behind the frame encoder's logic), and meets its
-10 ns bound in shift and capture by 1.092 ns; at the registers' reset pins its recovery passes by 3.179 ns.
+around each change. In the sign-off of signoff-11 (commit ffc57e8), ``RST_N`` reaches the last register input
+8.64 ns after the pin at the slow corner with derate (a data input behind the frame encoder's logic), and meets its
+10 ns bound in shift and capture by 0.963 ns; at the registers' reset pins its recovery passes by 4.479 ns.
 ``TEST_MODE`` and ``SCAN_EN`` are constants in the test constraints, so the sign-off does not time them, and their
-delays to the last register input were not measured on signoff-9. The stopped clock is there to cover them.
+delays to the last register input were not measured on signoff-11. The stopped clock is there to cover them.
 
 Shift. The tester sets ``TEST_MODE`` and ``SCAN_EN`` high, pulses ``RST_N`` low for at least 100 ns and releases
 it, all with the clock stopped. It then runs ``CORE_CLK`` at 100 MHz. The phase counter starts at 0 with ``RST_N``,
@@ -184,7 +185,7 @@ Chain k (group k/4) enters at ``HOST_IN_DATA[k]`` and leaves at ``HOST_OUT_DATA[
 - Each scan input changes between 2 and 8 ns after the rising ``CORE_CLK`` edge of its group's quarter and holds
   for the whole 40 ns shift cycle.
 - Each scan output is strobed in the last 8 ns before its group's next edge.
-- The chains hold 623 to 633 flops, 10,047 in all, so a full load takes 633 shift cycles (25.32 us). The other
+- The chains hold 623 to 633 flops, 10,045 in all, so a full load takes 633 shift cycles (25.32 us). The other
   inputs are held at 0 while shifting.
 
 Capture. With the clock stopped, the tester sets ``SCAN_EN`` low, runs four test clock edges (one capture pulse
@@ -197,7 +198,7 @@ C- on all twelve memories at once. ``BIST_DONE`` and ``BIST_FAIL`` are low while
 once ``BIST_DONE`` is high. Every port, ``host_in`` and ``host_out`` are held in reset meanwhile, so ``TX_EN`` and
 ``HOST_IN_READY`` stay low, and afterwards the memories are empty and the ports unarmed.
 
-Both procedures were simulated on the final netlist of signoff-9 (commit 5ce5652) with the testbenches of that
+Both procedures were simulated on the final netlist of signoff-11 (commit ffc57e8) with the testbenches of that
 commit (``make sim-shift``, ``make sim-bist``):
 
 .. list-table::
@@ -206,7 +207,7 @@ commit (``make sim-shift``, ``make sim-bist``):
    * - Simulation
      - Result
    * - Shift, every chain loaded and unloaded, every flop and lockup latch compared after each shift cycle
-     - 16 chains, 10,047 flops, 24 lockup latches, 1,266 shift cycles, no wrong bit
+     - 16 chains, 10,045 flops, 24 lockup latches, 1,266 shift cycles, no wrong bit
    * - Shift with one chain link broken, and with one lockup latch held open
      - both rejected
    * - BIST from ``BIST_START``
@@ -220,7 +221,7 @@ Static IR drop
 --------------
 
 The limit is 2% of the supply per rail at 1.25 times the power of each of two loads, peak traffic and shift at 50%
-toggle. The project's IR checks of signoff-9 measured, at the typical corner with its extracted parasitics:
+toggle. The project's IR checks of signoff-11 measured, at the typical corner with its extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -230,15 +231,15 @@ toggle. The project's IR checks of signoff-9 measured, at the typical corner wit
      - VDD drop at 1.25 times
      - VSS drop at 1.25 times
    * - Peak traffic (bench workload activity)
-     - 111.7 mW
-     - 17.60 mV (1.47%)
-     - 10.86 mV (0.90%)
+     - 62.9 mW
+     - 9.79 mV (0.82%)
+     - 12.04 mV (1.00%)
    * - Shift, 50% toggle at 25 MHz per group
-     - 65.4 mW
-     - 6.69 mV (0.56%)
-     - 7.05 mV (0.59%)
+     - 68.5 mW
+     - 7.13 mV (0.59%)
+     - 6.75 mV (0.56%)
 
-The sign-off's own IR analysis of signoff-9 found 9.1 mV (0.76%) on VDD and 7.2 mV (0.60%) on VSS at 110.8 mW.
+The sign-off's own IR analysis of signoff-11 found 5.3 mV (0.44%) on VDD and 5.2 mV (0.43%) on VSS at 62.4 mW.
 Both loads pass. The pad ring's own drop on IOVDD and IOVSS was not analysed.
 
 Hand-off views
@@ -268,21 +269,18 @@ pinout document. None of them is kept in the repository.
 Open items
 ----------
 
-Run signoff-9 (commit 5ce5652), the build of release 1.0.1, ended SIGNOFF OPEN with 28 checks passed and none
-failed outside the pending list, and every one of the project's own checks passed. Two sign-off checks and one test
-of our checks stand open, with the figures of signoff-9:
+Run signoff-11 (commit ffc57e8), the build of release 1.1, ended SIGNOFF OPEN with 29 checks passed and none
+failed outside the pending list, and every one of the project's own checks passed. One sign-off item and one test
+of our checks stand open, with the figures of signoff-11:
 
-- Test quality. The mutation analysis catches 25 of 30 mutants over all modules (83.3%, where 85% is required),
-  one fewer than needed. The control logic passes with 18 of 20.
 - The sign-off's routing check counts the 81 ports on the bond pads as signal nets above Metal5, a fault of the
   check. Our own layer check finds no signal or clock shape above Metal5 outside the bond pads.
-- Checks of our checks. They pass 23 of their 24 cases. The planted IR fault that takes out VDD's TopMetal2 straps
-  reads 1.20% in shift, under the 2% limit, so it does not fail (the case that also narrows the TopMetal1 straps
+- Checks of our checks. They pass 28 of 29 of their cases. The planted IR fault that takes out VDD's TopMetal2 straps
+  reads 1.74% in shift, under the 2% limit, so it does not fail (the case that also narrows the TopMetal1 straps
   fails as it must). The pending row of this check names this case.
 
-Closed since release 1.0: port 4's transmit leaf, whose three registers (``RMII4_TXD[1:0]``, ``RMII4_TX_EN``) saw
-167 ps of clock slew at slow in 1.0, is now within the clock report's 150 ps (0.139 ns at most over all clock pins at
-slow), and with it the RMII output setup rose from +0.054 to +0.102 ns; the clock report meets every limit in all
-nine sessions. The hold-fixing cells that the flow inserts are 1.00% of the standard-cell area (limit 8%).
-Slew, load and fanout stay within their limits at every corner. The segment latency is held by the internal check
-(130.2 ns on signoff-9); the 241.3 ns at the pins is an upper bound only.
+Closed since release 1.0.1: the workload power is 81.1 mW, within the 85 mW target (129.4 mW in 1.0.1), and the
+mutation analysis passes (27 of 30 over all modules, 19 of 20 in the control logic). The worst clock-pin slew at
+slow is 0.140 ns against the clock report's 0.150 ns, a thin margin. The hold-fixing cells are 1.67% of the
+standard-cell area (limit 8%). Slew, load and fanout stay within their limits at every corner. The segment latency
+is held by the internal check (130.2 ns in signoff-11); the 241.3 ns at the pins is an upper bound only.

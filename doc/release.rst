@@ -1,6 +1,143 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is the layout of the release commit ffc57e8, built by run signoff-11 (``runs/signoff-11.rst``): ``make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean checkout of that commit in a new worktree with an empty
+build folder, so that every stage from synthesis to the hand-off views ran anew and nothing was taken from an earlier
+build. Commit 5da26bc records the run (``runs/signoff-11.rst``, the power split, the pinout from its database and the
+``runs/signoff.csv`` that it wrote); the commit tagged ``v1.1`` documents the release (this document, the
+integration notes, the specification's measured power and the README). Between ffc57e8 and that commit only
+``runs/``, ``doc/`` and the README change.
+
+It is release 1.0.1's chip, with the same outline, pads and function, and with the clocks of its data registers
+gated. The RTL change after the freeze has one reason, the power report of signoff-9 (129.44 mW on the bench
+workload, 108 mW of it in the clock trees and the sequential cells):
+
+- 222 data clock gates (``sg13g2_slgcp_1``, ``SCE`` on ``SCAN_EN``) over 6,539 flops of ``cfg_regs``, the memory
+  collars (gated on ``bist_busy``), the FIFO storage words, the frame encoder, the segment decoders and the host
+  units. Each enable is exactly the condition under which release 1.0.1 loads its group, and hold assertions in the
+  RTL, which every bench run executes, show that a closed gate never skips a load. A planted wrong enable of each
+  unit fails the bench (``tests/faults/gate_*.patch``).
+- The clock stage taps the gates in batches, counts gated registers at their gate when it balances the tree, moves
+  each gate's clock pin up its branch by its leaf tree's delay, splits widely spread gates and copies the receive
+  FIFO gates down to leaf runs (runs cts-3 and cts-4).
+- Global route with Metal2 and Metal3 cut 60% and 35% (run route-5).
+- The clock trim on the filled layout closes on its own extraction, and the ECO sizes the test modes' cells and a
+  clock net's buffer driver where the trim still misses (run eco-clock-6).
+
+.. list-table:: Release 1.1 against release 1.0.1
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1 (signoff-9)
+     - 1.1 (signoff-11)
+   * - Power, bench workload at typical
+     - 129.44 mW
+     - 81.07 mW
+   * - of which clock network, sequential cells, pads
+     - 66.78, 41.16, 18.65 mW
+     - 45.75, 14.72, 18.64 mW
+   * - Cells after synthesis (sign-off count), placed cells, cell area
+     - 54,903, 65,396, 1,254,079 um2
+     - 42,401, 54,480, 1,188,040 um2
+   * - Utilization at start and final
+     - 52.0%, 58.2%
+     - 49.5%, 56.5%
+   * - Func setup at slow, registers and ports
+     - +0.102 ns (an RMII output; registers +0.126 ns)
+     - +0.049 ns (registers; RMII outputs +0.053 ns)
+   * - Worst hold over all modes and corners
+     - +0.026 ns
+     - +0.046 ns
+   * - RMII output window, setup at slow and hold at fast
+     - +0.102 ns, +0.059 ns
+     - +0.053 ns, +0.065 ns
+   * - Clock-pin slew at typical (sign-off)
+     - 81.2 ps
+     - 96.2 ps
+   * - Mean insertion at slow, ref_clk and host_clk
+     - 2.24 ns, 1.97 ns
+     - 2.26 ns, 2.06 ns
+   * - Static IR on the workload (sign-off)
+     - 0.76%
+     - 0.44%
+   * - Hold-fixing cells after the clock-tree repair, final
+     - 0.89%, 1.00% (785 cells)
+     - 1.19%, 1.67% (1,228 cells)
+   * - Mutants, all and control logic
+     - 25 of 30, 18 of 20
+     - 27 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 98.8%, 98.6%
+     - 98.9%, 98.8%
+
+The release is **not signed off**. ``make signoff`` ends SIGNOFF OPEN: 29 checks pass, the three goals among them,
+and only the ``routing/top_layer`` item of the routing check is open, a row of the pending list. ``signoff run
+signoff/lupine.toml --release`` on commit 5da26bc ends SIGNOFF FAIL with 30 checks passed; it fails routing alone, on that pending
+row, since a release admits no open row, and its record check passes (18 of 18 figures against
+``runs/signoff.csv``). Every one of the project's own checks passes, and the
+test of the own checks fails only its pending case.
+
+Closed
+~~~~~~
+
+- The power goal: 81.07 mW on the bench workload at typical, within 85 mW.
+- Timing in func, shift and capture at the slow, typical and fast corners on extracted parasitics: core setup
+  +0.049 ns at slow, RMII output setup +0.053 ns at slow and hold +0.065 ns at fast at the pins, worst hold of all
+  modes +0.046 ns (shift and capture, fast), test-mode setup +0.963 ns and recovery from ``RST_N`` +4.479 ns at slow.
+- No slew, load or fanout over its limit at any corner or mode, and no clock pin over 150 ps at typical (96.2 ps at
+  most).
+- DRC with no violation, LVS 20 of 20, antennas, the power grid, static IR 0.44% at 81.1 mW on the bench workload.
+- Function: the locked bench (100% line rate on six ports both ways), gate-level simulation of synthesis and the
+  final netlist (24 runs), equivalence, crossings, coverage 98.9% of lines and 98.8% of branches, mutants 27 of 30
+  and 19 of 20, and the eight planted faults, the wrong gate enables among them.
+- The die-area goal (2,660 um square).
+- Every own check: the clock report in all nine sessions (worst clock-pin slew 0.140 ns at slow; transmit branch
+  1.498 to 1.562 ns at slow and 0.640 to 0.656 ns at fast, receive registers within 0.474 ns of ref_clk's mean,
+  macro leads 0.751 to 0.892 ns), reset trees 5 deep with recovery from ``RST_N`` +4.479 ns in the test modes, the
+  hold-fixing cells 1.67% (1,228 cells) and the hold-buffer units 4.96%, IR at 1.25 times the power (1.00% on VSS
+  at most), TopMetal2 spacing, signal layers, scan enable (10,045 scan flops and 367 data clock gates), scan chains,
+  the shift and BIST simulations of the final netlist, the pinout, the internal latency (130.2 ns) and the
+  four-state check.
+
+Open
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Best figure
+     - Cause
+   * - ``routing/top_layer``
+     - 81 nets above Metal5 as the check counts them
+     - A tool row: the check counts the ports on the bond pads (TopMetal2); ``make check-signal-layers`` finds no
+       signal shape above Metal5
+   * - Own check tests
+     - 28 of 29 planted cases
+     - The IR fault without VDD's TopMetal2 straps reads 1.74% in shift, under the 2% limit (on the pending
+       list); the case that also narrows the TopMetal1 straps fails as it must (3.19%)
+   * - Clock-pin slew margin at slow
+     - 0.140 ns (limit 0.150 ns)
+     - The clock stage's rounds judge against the limit itself, and the ECO's routing moves a net's slew by a few
+       ps afterwards; no guard band is kept
+   * - Repeatable builds
+     - --
+     - Two builds of the same inputs at 8 threads differ from the clock-tree repair on (run eco-clock-6), so only a
+       build's own folder repeats its layout. Run repeat-1 traced it to the mirroring after the repair, which takes
+       nets of equal length in the order of their memory addresses; the fix came after this release
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` builds them from the final database into ``build/flow/views/``: the GDS with seal ring and fill,
+the LEF abstract, Liberty models at the slow, typical and fast corners, the netlist with and without supply pins,
+SPEF at each corner and the SDC of func, shift and capture. ``doc/pinout.rst`` is the pinout and
+``doc/integration.rst`` the integration notes, both with the figures of signoff-11.
+
 Release 1.0.1
 -------------
 

@@ -8,8 +8,8 @@ RTL freeze: the RTL is frozen at commit 8d09ff9, after run signoff-1, with a squ
 from (355.20, 355.32) to (2,304.96, 2,302.02) um (1,949.76 x 1,946.70 um, what the pad ring leaves; 50.5% at the
 floor plan). A later RTL change names the report, review finding or failing test that calls for it.
 
-``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the last full run, signoff-9 (release
-1.0.1); they are signoff-8's to the last digit.
+``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the last full run, signoff-11 (release
+1.1).
 
 .. list-table::
    :header-rows: 1
@@ -395,3 +395,25 @@ floor plan). A later RTL change names the report, review finding or failing test
      - 0 router violations
      - --
      - `eco-clock-6 <eco-clock-6.rst>`__
+   * - signoff-11
+     - ffc57e8 (release 1.1), from an empty build folder
+     - GDS and views; the whole sign-off ends SIGNOFF OPEN (29 passed, only the routing tool row open, the power
+       goal passing). 81.07 mW on the bench workload (signoff-9: 129.44 mW). Every own check passes, the clock report in all nine sessions (0.140 ns worst clock-pin slew at slow); the test of the own checks fails only its pending case. ``--release`` on 5da26bc: SIGNOFF FAIL on the routing tool row alone, record 18 of 18
+     - +0.049 (func, slow, extracted)
+     - 0
+     - +0.046 (shift and capture, fast)
+     - 0
+     - 0 router violations; DRC clean
+     - 1,188,040
+     - `signoff-11 <signoff-11.rst>`__
+   * - repeat-1
+     - ffc57e8 on a copy of the clock-tree database; the fix after release 1.1
+     - clock-tree repair only: the mirroring after it took nets of equal length in address order, so two builds
+       could differ in one flop's orientation; in a session of its own it repeated in four runs
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `repeat-1 <repeat-1.rst>`__

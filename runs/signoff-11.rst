@@ -8,7 +8,7 @@ gated. Against signoff-10 (the first build of the gated design, taken on at c1d6
 trim's repeater placed without counting antenna diodes as loads (c43931a), the ECO's sizing of a clock net's buffer
 driver on extracted wires (1f41f41) and the clock stage closing on its own extraction (2612803, run eco-clock-6);
 the rest are the own checks' test (98848b5) and documents. No other build shared the machine; a 4-thread study of
-the clock-tree repair (run repeat-1) ran beside it until 01:50.
+the clock-tree repair (run repeat-1) ran beside it until about 01:55.
 
 Every database up to ``4_2_cts_repair.odb`` is signoff-10's byte for byte, and the logs of global and detailed
 routing are signoff-10's but for run times (the databases after them differ in bytes only). The release build of
@@ -63,8 +63,8 @@ Stages
      - SIGNOFF OPEN: 29 passed, routing open on its tool row ``routing/top_layer`` only
      - 70 min
    * - own checks
-     - below
-     - --
+     - all pass; the test of the own checks fails only its pending case (28 of 29)
+     - 37 min
 
 Sign-off
 --------
@@ -162,8 +162,46 @@ ref_clk 2.26 ns, host_clk 2.06 ns (signoff-9: 3.54, 2.24 and 1.97 ns); worst clo
 Own checks
 ----------
 
-The own checks of ``make signoff`` were still running when this record was first committed; their results follow
-with the release run.
+The project's own checks of ``make signoff`` ran after the sign-off in the same worktree and build folder, from
+04:33 to 05:10 (37 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - hold-buffer units, synthesis and final
+     - pass: 6.07%, 4.96% (limit 8%)
+   * - hold-fixing cells after the clock-tree repair, final
+     - pass: 1.19% (852 cells), 1.67% (1,228 cells: the clock-tree repair's 852, the global route's 326 and the
+       ECO's 50), limit 8%
+   * - utilization, power sources, TopMetal2 spacing, signal layers
+     - pass: start 49.50%, final 56.50%; the 30 terminal pins; 0 violations; no signal shape above Metal5 outside the
+       bond pads
+   * - IR at 1.25 times the power
+     - pass: shift VDD 0.59%, VSS 0.56% at 1.25 x 68.5 mW; workload VDD 0.82%, VSS 1.00% at 1.25 x 62.9 mW
+   * - scan enable
+     - pass: 10,045 scan flops and 367 data clock gates take ``SCAN_EN`` through buffers only
+   * - clock report
+     - pass: 0 limits missed in all nine sessions; worst clock-pin slew 0.140 ns at slow (limit 0.150 ns, at the
+       input of the first buffer of port 5's gate-command buffer collar clock); transmit branch 1.498 to 1.562 ns at slow and 0.640 to 0.656 ns at fast;
+       ref_clk's 36 port registers within 0.474 ns of the mean of 2.402 ns, host_clk's 43 within 0.338 ns; macro
+       leads 0.751 to 0.892 ns at slow
+   * - reset report
+     - pass: trees 5 deep in every mode and corner; recovery +2.539 ns (func) and +4.479 ns (shift and capture) at
+       slow, removal +0.268 ns at fast
+   * - scan chains, shift and BIST simulations
+     - pass: 8 of 8 chain cases; 16 chains, 10,045 flops, 24 lockup latches, 1,266 cycles, 2 planted faults caught;
+       12 macros, 5,120 operations each, 5,138 core cycles, 1 planted fault caught
+   * - pinout, internal latency, four-state check
+     - pass: 100 pads in three modes (the same pad table as the committed pinout); 130.2 ns (the planted drain delay
+       fails at 155.2 ns); pass
+   * - test of the own checks
+     - open, as on the pending list: 28 of 29 cases; the one that fails is the pending IR case, whose planted fault
+       (VDD's TopMetal2 straps taken out) reads 1.74% in shift, under the 2% limit (signoff-10: 1.73%); the case that
+       also narrows the TopMetal1 straps fails as it must (3.19%)
+
+``make signoff`` ends with ``0 failed outside the pending lists``.
 
 Power
 -----
@@ -178,7 +216,132 @@ netlist (7,307 with the 768 flops under the hold buffers' twelve gates of releas
 367 gate cells, counting the hold buffers' gates, the split parts of widely spread gates and the leaf copies of the
 receive FIFO gates.
 
+Against signoff-9
+-----------------
+
+``make record-compare`` wrote the before-and-after tables from the sign-off folders, power splits, own-check logs
+and flow reports of signoff-9 (release 1.0.1) and this run into ``signoff-11/compare.rst`` (253 figures in 14
+tables: power by kind, unit, clock domain, tree level, register unit, gate and group; cells, area and wiring; slack by
+mode and corner; clock insertion; IR; hold-fixing cells; mutants; the clock report). Two figures have no partner: the
+group ``u_cfg_regs/config_addr``, which the gating split into gated groups, and the mutants set aside in control
+logic, which signoff-9's check did not list. The main lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-9
+     - signoff-11
+   * - power on the workload, total (sign-off)
+     - 129.44 mW
+     - 81.07 mW
+   * - clock network, sequential, combinational, macros, pads
+     - 66.78, 41.16, 1.95, 0.91, 18.65 mW
+     - 45.75, 14.72, 1.82, 0.13, 18.64 mW
+   * - by clock domain: core_clk, ref_clk, host_clk (``runs/signoff-8/power_domains.tcl``)
+     - 103.15, 17.93, 8.19 mW
+     - 55.29, 18.03, 7.36 mW
+   * - clock trees and register clock pins (split)
+     - 106.67 mW
+     - 57.92 mW
+   * - of which leaf buffers and nets, register clock pins
+     - 36.54, 39.89 mW
+     - 13.71, 12.16 mW
+   * - of which group branches to data gates and last buffers
+     - 29.71 mW
+     - 31.45 mW
+   * - cells after synthesis, placed cells, cell area
+     - 54,903, 65,396, 1,254,079 um2
+     - 42,401, 54,480, 1,188,040 um2
+   * - clock-tree cells
+     - 4,191
+     - 5,361
+   * - func setup, slow (registers, RMII outputs)
+     - +0.126, +0.102 ns
+     - +0.049, +0.053 ns
+   * - hold, worst of all modes and corners
+     - +0.026 ns
+     - +0.046 ns
+   * - recovery from ``RST_N``, shift and capture, slow
+     - +3.179 ns
+     - +4.479 ns
+   * - RMII output hold at fast
+     - +0.059 ns
+     - +0.065 ns
+   * - own clock report: limits missed, worst clock-pin slew at slow
+     - 0 in nine sessions, 0.139 ns
+     - 0 in nine sessions, 0.140 ns
+   * - transmit branch at slow, host_clk registers' worst offset
+     - 1.501 to 1.527 ns, 0.072 ns
+     - 1.498 to 1.562 ns, 0.338 ns
+   * - own reset report: depth, removal at fast
+     - 5, +0.167 ns
+     - 5, +0.268 ns
+   * - IR at 1.25 times: workload VDD / VSS, shift VDD / VSS
+     - 1.47 / 0.90%, 0.56 / 0.59%
+     - 0.82 / 1.00%, 0.59 / 0.56%
+   * - hold-fixing cells after the tree repair, final
+     - 678, 785 (1.00%)
+     - 852, 1,228 (1.67%)
+   * - mutants, all and control logic
+     - 25 of 30, 18 of 20
+     - 27 of 30, 19 of 20
+
+The gates take 48.75 mW out of the clock trees and register clock pins, mostly at the leaves and the clock pins of
+the gated registers; the group branches carry 1.74 mW more, since they now reach the 367 gates and their own
+buffers. The hold-fixing cells grew by 443, most of them at the global route (326 against 21) and after the
+clock-tree repair (852 against 678), with the gated tree; why each repair needs more was not studied.
+The worst func setup path, +0.049 ns, is no longer at the RMII outputs; it runs from a sample writer's record into
+the host output's push data.
+
 Release run
 -----------
 
-``signoff run signoff/lupine.toml --release`` runs on the commit that carries this record.
+``signoff run signoff/lupine.toml --release -j 6 --out build/signoff/release`` on commit 5da26bc, the commit that
+first carried this record (with this section, the own checks and the comparison still to be written), the pinout from
+this run's database and the ``runs/signoff.csv`` that this run wrote. It ran in a second worktree of 5da26bc whose
+build folder is this run's, from 04:35 to 05:10 (36 minutes), beside the own checks::
+
+  FAIL  routing      4 of 5 items passed, 559 s
+          fail top_layer: 81 nets above Metal5: BIST_DONE on TopMetal2 at 2216.000 105.000 um, ... [open: tool: ...]
+  PASS  drc          3 of 3 items passed, 1264 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  mutants      2 of 2 items passed, 1440 s
+  PASS  lvs          20 of 20 items passed, 1995 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  faults       8 of 8 items passed, 136 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL lupine (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, levels
+
+The release admits no open row, so the one pending row of the sign-off, ``routing/top_layer`` (the tool row for the
+81 ports on the bond pads), fails it. Every other check passes: the goals (``power_mw`` 81.073 mW), the mutants (27
+of 30, 19 of 20) and the record check, 18 of 18 figures of the build against ``runs/signoff.csv``. In a release the
+DRC leaves out the kit's six extra rule sets (a design of over 10,000 cells); ``make signoff`` above ran them, with no
+violation.
+
+Mutants
+-------
+
+The gated RTL changes the mutants that the check draws, so its numbers do not match signoff-9's. The survivors,
+judged by reading the RTL (no proof was run on them):
+
+- 3 and 94 (``rtl/sram_512x32.sv``, line 103: ``we_q`` stuck at 0 in ``!we_q``, and ``!we_q`` stuck at 1, both in
+  ``macro_bist_ren``): either way the macro's BIST read enable is also high in the march's write cycles, where the
+  collar compares nothing.
+- 14 (``rtl/sync_2ff.sv``, line 14, a transmit FIFO's second synchronizer stage never reset): the stage takes the
+  first stage's reset value on the first clock edge after reset, long before the bench's first frame.
+- 23 (``rtl/sample_writer.sv``, line 139, bit 0 of the hold input of ``record``'s multiplexer stuck at 0): that input
+  holds ``CLOSING`` (2'd2) whenever the branch runs, whose bit 0 is already 0, so the mutant differs only in the
+  unused encoding 2'd3.
+
+Noticed and left alone
+----------------------
+
+- Hold repair on the global routes warns that it could not repair every hold check within its margin (RSZ-0064);
+  the ECO mends the rest, 42 endpoints with 50 cells, two delay cells on each stage-one input of the host FIFOs'
+  synchronizers among them, as in signoff-6 to signoff-10.
+- The databases after global and detailed routing differ from signoff-10's in bytes though their logs match but for
+  run times; the clock stage and the ECO then wrote the DEF of eco-clock-6's copy, so the difference leaves no mark
+  on the layout. Its cause was not looked for.
+- The clock stage's second round sized one repeater's driver (``clock_eco_repeat31``, 0.156 ns on the extraction,
+  0.110 ns after), as in the trial on signoff-10's copy; its estimate before routing had read 0.064 ns.
