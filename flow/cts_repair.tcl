@@ -100,7 +100,25 @@ record_hold_repair cts_repair func {
 
 # LEGALIZATION
 detailed_placement
-optimize_mirroring
+
+# The mirroring runs in a session of its own on the legalized database, and
+# the orientations that it chooses are copied back by name. Run here, it took
+# nets of equal length in the order of their addresses in memory, which the
+# repairs above leave different from run to run on several threads, so two
+# builds of the same 4_1_cts.odb differed in one flop's orientation.
+set mirror_db $db_dir/4_2_cts_legal.odb
+set mirror_list $db_dir/4_2_cts_mirrored.txt
+write_db $mirror_db
+set ::env(LUPINE_MIRROR_DB) $mirror_db
+set ::env(LUPINE_MIRROR_LIST) $mirror_list
+puts [exec openroad -exit -no_init -threads 1 [file join [file dirname [info script]] mirror.tcl] 2>@1]
+set stream [open $mirror_list]
+while {[gets $stream line] >= 0} {
+  lassign $line name orient
+  [$block findInst $name] setLocationOrient $orient
+}
+close $stream
+file delete $mirror_db $mirror_list
 check_placement -verbose
 global_connect
 

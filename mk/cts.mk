@@ -11,7 +11,7 @@ $(STAMPS)/cts.sum: $(CTS_INPUT) flow/cts.tcl flow/queries.tcl flow/reports.tcl $
 $(DB)/4_1_cts.odb: $(STAMPS)/cts.sum
 	$(call OPENROAD_STAGE,cts)
 
-$(STAMPS)/cts_repair.sum: $(DB)/4_1_cts.odb flow/cts_repair.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
+$(STAMPS)/cts_repair.sum: $(DB)/4_1_cts.odb flow/cts_repair.tcl flow/mirror.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
 	+@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(CTS_DB): $(STAMPS)/cts_repair.sum
