@@ -103,6 +103,11 @@ Open:
 - 49 clock nets were over twice their half perimeter at the global route of run route-5, mostly tap hops north-south
   in the channels between the SRAM columns.
 
+Since release 1.1, main holds the fix of the clock-tree repair's mirroring (run repeat-1, commit 49a9871; it changes
+the stage's output, so the next build's layout follows the stopped build of 1f41f41 from there, not signoff-11's)
+and the pending row of the own checks' test with signoff-11's figures. No whole build has run from main since the
+release.
+
 Release 1.0.1 (run signoff-9, commit 5ce5652, record `runs/signoff-9.rst`, documented in 7d91485) stays buildable
 from its commit, and its figures are in `doc/release.rst`.
 
