@@ -66,12 +66,21 @@ mirroring chose the same 22,591 instances every time, and the fixed stage wrote 
 runs above, with equal reports and logs. It takes 80 to 83 s at 4 threads, against 67 to 101 s before on the
 same shared machine.
 
+A build with the fix
+--------------------
+
+``make eco NUM_CORES=8`` from an empty build folder at df041bf (the fix, 49a9871, plus documents), 05:12 to 07:02:
+every database up to ``4_1_cts.odb`` is signoff-11's, and ``4_2_cts_repair.odb`` (22,591 instances mirrored) is
+byte for byte the one of the four runs above. The global route then reads the stopped build of 1f41f41's figures
+(demand 735,821 gcell edges, 371 hold cells), the clock stage found 2 items in its second round and none in its
+third, and the ECO judged the trim with nothing missing and ended at +0.051 ns of setup (estimated), 48 hold
+endpoints mended with 56 cells. Its final DEF is byte for byte the one of eco-clock-6's copy of 1f41f41's filled
+layout. The GDS, views, sign-off and own checks were not run on it.
+
 Not checked
 -----------
 
-- No run at 8 threads, and no whole build with the fix: the fixed stage writes 1f41f41's ``4_2_cts_repair.odb``,
-  so the next build follows that layout, on which the clock stage of 2612803 found nothing left in its third round
-  (run eco-clock-6); the routes after it were not rebuilt.
+- No whole ``make signoff`` with the fix: the build above stopped after the ECO.
 - Whether global routing and the later stages repeat on an identical ``4_2_cts_repair.odb``. signoff-10 and
   signoff-11 agree there (326 hold cells at the global route, demand 738,519 in both).
 - ``flow/detail_place.tcl`` also runs ``optimize_mirroring`` after a multi-threaded ``repair_design``. Every build

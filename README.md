@@ -105,8 +105,9 @@ Open:
 
 Since release 1.1, main holds the fix of the clock-tree repair's mirroring (run repeat-1, commit 49a9871; it changes
 the stage's output, so the next build's layout follows the stopped build of 1f41f41 from there, not signoff-11's)
-and the pending row of the own checks' test with signoff-11's figures. No whole build has run from main since the
-release.
+and the pending row of the own checks' test with signoff-11's figures. A build of df041bf to the ECO at 8 threads (run
+repeat-1) wrote the fixed stage's database again and passed the ECO (+0.051 ns estimated); no GDS, sign-off or own
+checks have run from main since the release.
 
 Release 1.0.1 (run signoff-9, commit 5ce5652, record `runs/signoff-9.rst`, documented in 7d91485) stays buildable
 from its commit, and its figures are in `doc/release.rst`.
