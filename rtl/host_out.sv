@@ -244,7 +244,6 @@ module host_out (
               port          <= next_port;
               port_select   <= next_select;
               last_port     <= next_port;
-              last_was_resp <= 1'b0;
               read_left     <= 9'd1;
               state         <= S_STATUS;
             end
@@ -257,16 +256,18 @@ module host_out (
           end
 
           // The header goes out only once the status word is in, and a reset seen before then drops
-          // the record without a trace.
+          // the record without a trace and leaves the turn where it was.
           S_STATUS: begin
             if (pipe_empty && (aborted || read_left == '0)) begin
               if (aborted) begin
                 state <= S_IDLE;
               end else begin
-                issued     <= 1'b1;
-                read_left  <= {stored, 2'b00};
-                rec_done   <= stored == '0 ? port_select : '0;
-                state      <= S_SEGMENTS;
+                // the turn passes to the answers only once the header goes out
+                issued        <= 1'b1;
+                last_was_resp <= 1'b0;
+                read_left     <= {stored, 2'b00};
+                rec_done      <= stored == '0 ? port_select : '0;
+                state         <= S_SEGMENTS;
               end
             end else if (!aborted && more_reads) begin
               issued <= 1'b1;

@@ -77,9 +77,12 @@ module rmii_rx (
         end
 
         // A PHY drives 00 after CRS_DV rises until it has locked on to the
-        // preamble, so 00 is skipped until the first 01.
+        // preamble, so 00 is skipped until the first 01. Two low samples end
+        // the carrier, and the next rise of CRS_DV starts a new search.
         HUNT: begin
-          if (crs_pad) begin
+          if (carrier_end) begin
+            locked <= 1'b0;
+          end else if (crs_pad) begin
             if (rxd_pad == 2'b11) begin
               state <= DATA;
               count <= '0;

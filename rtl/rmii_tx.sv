@@ -39,7 +39,7 @@ module rmii_tx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      count <= 6'd0;
+      count <= GAP_CYCLES;     // the low time from a reset on counts as gap
       txd   <= 2'b00;
       tx_en <= 1'b0;
     end else begin
