@@ -139,14 +139,15 @@ Receive
 
 Port n samples ``RMII<n>_RXD`` and ``RMII<n>_CRS_DV`` on each rising ``REF_CLK`` edge. After ``CRS_DV`` rises the
 port skips di-bits 00 (a PHY drives them until it has locked on to the preamble), then takes di-bits 01 and the first
-11 as the end of the SFD. A 10 before the SFD, or a 00 after the first 01, makes the port ignore the frame until the
-carrier ends. Di-bits sampled with ``CRS_DV`` low before the SFD are skipped. Data starts with the next di-bit. A frame
-that ends before its first whole word leaves no trace.
+11, even with no 01 before it, as the end of the SFD. A 10 before the SFD, or a 00 after the first 01, makes the port
+ignore the frame until the carrier ends. A single di-bit sampled with ``CRS_DV`` low before the SFD is skipped, and two
+in a row end the carrier, so the next rise of ``CRS_DV`` starts a new search. Data starts with the next di-bit after
+the SFD. A frame that ends before its first whole word leaves no trace.
 
 The frame ends when ``CRS_DV`` is low on two consecutive ``REF_CLK`` cycles. A PHY may toggle ``CRS_DV`` while it
 empties its buffer at the end of a frame (low on the first di-bit of a nibble, high on the second), so a single
 low cycle followed by a high one is data, and both di-bits are kept. The two low di-bits that end the frame are
-discarded.
+discarded. The next frame may begin in the following cycle.
 
 A frame is checked as follows:
 
@@ -154,13 +155,14 @@ A frame is checked as follows:
   fails, or that ends before its header is complete, is discarded without a record and counted in
   ``RX_HDR_DROP``. While ``RX_ENABLE`` is 0 every frame is discarded and not counted.
 - Record start. When the header passes, the port claims one word of its sample buffer for the record's status
-  word. If no word is free the whole frame is discarded and counted in ``RX_REC_DROP``.
+  word. If no word is free the whole frame is discarded and counted in ``RX_REC_DROP``. Its segments are still
+  checked, and a failing one counts in ``RX_SEG_CRC_ERR``, but none counts in ``RX_SEG_DROP``.
 - Segments. Each segment is checked by its CRC-16 the moment its last word has arrived. A failing segment is
   dropped and counted in ``RX_SEG_CRC_ERR``. A good segment is stored if four words are free, else it is dropped,
   counted in ``RX_SEG_DROP`` and flagged in the status word. Room is never reserved ahead of a segment.
 - End. The FCS word is compared with the CRC-32 of the frame. When the frame ends, the status word is written
   into its slot and the record becomes visible to the host. ``RX_RECORDS`` counts records. ``RX_FCS_ERR`` counts
-  frames with a passed header and a bad FCS, and ``RX_LEN_ERR`` those that were short (ended before the FCS word),
+  frames with a passed header whose FCS did not match or never came, and ``RX_LEN_ERR`` those that were short (ended before the FCS word),
   long (more words after it) or misaligned (not a whole number of words), whether or not their record was kept.
   A segment cut off by the end of a short frame is dropped without a CRC check.
 
@@ -220,7 +222,8 @@ writes the shadow bank. After ``RST_N`` bank 0 is active.
 Frame content. DA is ``PEER_MAC``, SA is ``LOCAL_MAC``, the EtherType is ``ETHERTYPE`` and N is ``TX_SEGMENTS``, all
 taken at the frame start. Segment s is built from bank words 4s to 4s + 3: the first three words as they are,
 and bits 15:0 of the fourth word followed by the segment's CRC-16 in bits 31:16 (bank bits 31:16 are not sent).
-The FCS follows the last segment. ``RMII<n>_TX_EN`` stays low for at least 48 ``REF_CLK`` cycles between frames.
+The FCS follows the last segment. ``RMII<n>_TX_EN`` stays low for at least 48 ``REF_CLK`` cycles between frames,
+also after a frame that a reset has cut.
 
 Frame start. A frame starts when ``TX_ENABLE`` is 1, the port is armed or has a swap pending, the previous frame
 has been fully handed to the transmitter, and ``TX_PERIOD`` core cycles have passed since the previous frame
@@ -322,15 +325,17 @@ returns the new value.
 
 host_out sends records of the six ports in round-robin order, and configuration data and events between
 packets, alternating with records when both wait (see Requests that meet). Each port has one pending flag per event
-kind, so a repeated event that has not been sent yet is sent once. Pending events go out before a waiting ``CFG_DATA``, ``SWAP_DONE`` before ``SWAP_REFUSED`` and lower ports first.
+kind, which clears when the event moves to the response slot for host_out, so a repeat is merged only with an event
+that has not reached that slot. Pending events go out before a waiting ``CFG_DATA``, every ``SWAP_DONE`` first and
+then every ``SWAP_REFUSED``, each kind from port 0 up.
 
 A record packet always has the length announced in its header. If its port is reset after the header has been
 sent, every remaining segment word is sent as 0 and the final status word is the record's status with ``ABORTED``
 set. If the port is reset
 before the header is sent, the record is dropped and no packet is sent.
 
-host_in handles packets in order. A ``CFG_READ`` holds the packets behind it until its answer has been handed to
-host_out, and an event that a request ahead of a read causes (a ``SWAP_REFUSED``, say) goes out before that read's
+host_in handles packets in order. A ``CFG_READ`` holds the packets behind it until the register block has taken it,
+and its answer reaches the response slot before any event that those packets cause. An event that a request ahead of a read causes (a ``SWAP_REFUSED``, say) goes out before that read's
 ``CFG_DATA``. A configuration write takes effect within a few core cycles of its last transfer, so a packet directly
 behind a ``SOFT_RESET`` command meets the reset.
 

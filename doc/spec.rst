@@ -118,7 +118,7 @@ Units and data flow
      - ``g_port[p].u_tx_fifo``, ``g_port[p].u_rmii_tx``
      - core to ref
      - 6
-     - 4-word FIFO, preamble and SFD, di-bit serializer, 48-cycle gap, pad registers
+     - 4-word FIFO, preamble and SFD, di-bit serializer, 48-cycle gap (counted from reset too), pad registers
    * - ``host_in``
      - ``u_host_in``
      - host to core
@@ -148,8 +148,9 @@ Units and data flow
 Receive. ``rmii_rx`` packs di-bits into 32-bit words and pushes each word into the receive FIFO as soon as its last
 di-bit is in. It never holds a word back to learn whether the frame ends there. A frame ends after two low
 ``CRS_DV`` cycles, so a di-bit taken with ``CRS_DV`` low is kept for one cycle until the next sample shows whether it
-is data. The decoder takes N from the header and counts words to find the segments and the FCS word. It uses the
-tag-only end-of-frame entry only to catch short, long and misaligned frames.
+is data. Two low samples during the SFD search end the carrier as well and clear the search, so the next frame's
+leading 00s are skipped again. The decoder takes N from the header and counts words to find the segments and the
+FCS word. It uses the tag-only end-of-frame entry only to catch short, long and misaligned frames.
 
 - The decoder updates the CRC-16 on every word. On a segment's fourth word it finishes the CRC, compares it and
   releases the held segment in one core cycle. The fourth word goes to the drain directly behind the three held
@@ -191,7 +192,9 @@ all six contexts. The header state is the context's word count, which the port's
 
 Host. ``host_in`` parses packets and writes gate commands straight into the shadow banks. A write to a port that
 is in reset or has a swap pending is refused as a whole, so the stream never waits on one port. ``host_out`` reads
-each record's status slot first to learn its length, then sends the segment words and the status word last.
+each record's status slot first to learn its length, then sends the segment words and the status word last. A
+record takes the turn from waiting answers only when its header is pushed, so a record that a port reset drops
+before its header leaves the turn where it was.
 
 Registers on long paths
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,7 +213,8 @@ logic sits with that port:
   one cycle later than before. ``cfg_regs`` has one response slot for answers and events. A read is taken only
   while no event is pending and the slot is empty, and an event is not taken into the slot while a read is on its
   way to it, so the answer and the events keep their order. An event that a request ahead of the read causes is
-  pending before the read can be taken, because ``COMMAND`` writes act at once.
+  pending before the read can be taken, because ``COMMAND`` writes act at once. An event's pending flag clears
+  when the event moves into the slot, so a repeat that comes later is sent again.
 - The new registers in ``cfg_regs`` (write registers, read requests, read registers) are reset by ``RST_N`` only,
   like the rest of ``cfg_regs``. A port's soft reset or BIST clears none of them, so a configuration write taken
   during a soft reset reaches its register.
