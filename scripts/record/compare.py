@@ -208,6 +208,32 @@ class Record:
         return sum(len(rows) for _, rows in self.tables)
 
 
+def read_written_table(path):
+    """Figures of the 'after' column of a record table that this script wrote, by table title and row label."""
+    values = {}
+    title = None
+    cells = []
+
+    def flush():
+        if title is not None and len(cells) == 4 and cells[0] != "Figure":
+            values[(title, cells[0])] = None if cells[2] == "--" else float(cells[2])
+
+    for line in (read_text(Path(path)) or "").splitlines():
+        match = re.match(r"\.\. list-table:: (.*)$", line)
+        if match:
+            flush()
+            title, cells = match.group(1), []
+        elif line.startswith("   * - "):
+            flush()
+            cells = [line[7:]]
+        elif line.startswith("     - "):
+            cells.append(line[7:])
+    flush()
+    if not values:
+        raise InputError(f"{path} holds no record table")
+    return values
+
+
 def escape(label):
     label = re.sub(r"([*`|])", r"\\\1", label)
     return re.sub(r"_(?=$|[\s,.;:)])", r"\\_", label)
@@ -512,11 +538,17 @@ def main():
         parser.add_argument(f"--{role}-power", help="output folder of make power-split")
         parser.add_argument(f"--{role}-checks", help="folder of the own check logs")
         parser.add_argument(f"--{role}-reports", help="the flow's reports folder")
+    parser.add_argument("--before-table", help="take the earlier run's figures from the 'after' column of a table "
+                        "that this script wrote, for a run whose folders are gone (BEFORE is then not read)")
     parser.add_argument("--groups", type=int, default=20, help="register groups listed")
     parser.add_argument("--out")
     args = parser.parse_args()
 
     try:
+        if args.before_table:
+            for option in ["power", "checks", "reports"]:
+                setattr(args, f"before_{option}", getattr(args, f"after_{option}"))
+            args.before = args.after
         runs = [Run(role, getattr(args, f"{role}_name"), getattr(args, role), getattr(args, f"{role}_power"),
                     getattr(args, f"{role}_checks"), getattr(args, f"{role}_reports"))
                 for role in ["before", "after"]]
@@ -528,6 +560,14 @@ def main():
         hold_table(record, runs)
         mutant_table(record, runs)
         clock_report_table(record, runs)
+        if args.before_table:
+            written = read_written_table(args.before_table)
+            record.missing = [line for line in record.missing if not line.startswith(f"{runs[0].title} ")]
+            for title, rows in record.tables:
+                for label, values, _, _ in rows:
+                    values[0] = written.get((title, escape(label)))
+                    if (title, escape(label)) not in written:
+                        record.missing.append(f"{runs[0].title} lacks '{label}': not in {args.before_table}")
     except InputError as error:
         print(f"record_compare FAIL {error}", file=sys.stderr)
         return 1
