@@ -66,6 +66,7 @@
       "+test=softreset",
       "+test=resets",
       "+test=registers",
+      "+test=runt_preamble",
       "+test=swap +seed=2",
       "+test=resets +seed=2",
       "+test=errors +seed=2"

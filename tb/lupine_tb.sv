@@ -1813,6 +1813,101 @@ module lupine_tb;
     wait_reads(10_000_000);
   endtask
 
+  // TEST: RUNT PREAMBLE
+  // A preamble whose carrier ends before its SFD must leave no state, so the
+  // next rise of CRS_DV skips the PHY's 00 di-bits again. Each frame waits for
+  // its record before the next is sent, so that a lost frame is named.
+  function automatic void put_runt_ahead(rx_frame frame, int zeros, int preamble, int gap);
+    for (int i = 0; i < gap; i++) begin
+      frame.dibits.push_front(2'b00);
+      frame.carrier.push_front(0);
+    end
+    for (int i = 0; i < preamble; i++) begin
+      frame.dibits.push_front(2'b01);
+      frame.carrier.push_front(1);
+    end
+    for (int i = 0; i < zeros; i++) begin
+      frame.dibits.push_front(2'b00);
+      frame.carrier.push_front(1);
+    end
+    frame.data_first += zeros + preamble + gap;
+  endfunction
+
+  int runt_runs_done;
+
+  task automatic runt_port_run(int port, int frames);
+    rx_frame frame;
+    bit runt;
+    int zeros;
+    int preamble;
+    int gap;
+    int records;
+    longint give_up;
+    for (int k = 0; k < frames; k++) begin
+      frame = new_frame(port, rand_range(3, 5));
+      frame.gap_dibits = 50;
+
+      // runt and leading 00s, runt alone, leading 00s alone
+      runt = k % 4 != 3;
+      frame.leading_zeros = (k % 4 == 2) ? 0 : rand_range(1, 11);
+      zeros = rand_range(0, 3);
+      preamble = rand_range(1, 23);
+      gap = chance(30) ? rand_range(2, 4) : rand_range(2, 200);
+
+      // shortest and longest runt, gap and 00s first
+      if (k == 0) begin
+        zeros = 0;
+        preamble = 1;
+        gap = 2;
+        frame.leading_zeros = 1;
+      end else if (k == 1) begin
+        zeros = 3;
+        preamble = 23;
+        gap = 200;
+        frame.leading_zeros = 11;
+      end
+      frame.build();
+      if (runt) put_runt_ahead(frame, zeros, preamble, gap);
+
+      // send and wait for its record
+      records = model.ports[port].records_seen;
+      model.ports[port].send(frame);
+      while (frame.t_end == 0) @(posedge REF_CLK);
+      give_up = now_ps + 20_000_000;
+      while (model.ports[port].records_seen == records && now_ps < give_up) @(posedge HOST_CLK);
+
+      // The message is formatted only when it is printed, because Verilator
+      // 5.046 shares a string local of an automatic task between forked calls.
+      if (model.ports[port].records_seen == records && runt) begin
+        `LUPINE_FAIL(("BENCH FAIL port %0d: no record within 20 us for good frame %0d with %0d leading 00s after a runt preamble (%0d di-bits 00, %0d di-bits 01, CRS_DV low for %0d cycles)",
+                      port, frame.id, frame.leading_zeros, zeros, preamble, gap))
+      end
+      if (model.ports[port].records_seen == records && !runt) begin
+        `LUPINE_FAIL(("BENCH FAIL port %0d: no record within 20 us for good frame %0d with %0d leading 00s and no runt preamble",
+                      port, frame.id, frame.leading_zeros))
+      end
+    end
+  endtask
+
+  task automatic test_runt_preamble();
+    host_out_ready_pct = 100;
+    for (int p = 0; p < PORTS; p++) configure_port(p, 3, 1, 0);
+    settle_configuration();
+    runt_runs_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      fork
+        begin
+          runt_port_run(port, 12);
+          runt_runs_done++;
+        end
+      join_none
+    end
+    while (runt_runs_done < PORTS) @(posedge HOST_CLK);
+    drain(40_000_000);
+    read_all_counters();
+  endtask
+
   // TEST: RESETS
   task automatic test_resets();
     read_request request;
@@ -2157,6 +2252,7 @@ module lupine_tb;
       "softreset": test_softreset();
       "resets": test_resets();
       "registers": test_registers();
+      "runt_preamble": test_runt_preamble();
       default: begin
         `LUPINE_FAIL(("BENCH FAIL unknown test %s", test_name))
       end
