@@ -66,9 +66,11 @@
       "+test=softreset",
       "+test=resets",
       "+test=registers",
+      "+test=tx_gap_reset",
       "+test=swap +seed=2",
       "+test=resets +seed=2",
-      "+test=errors +seed=2"
+      "+test=errors +seed=2",
+      "+test=tx_gap_reset +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

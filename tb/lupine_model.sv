@@ -1613,6 +1613,7 @@ package lupine_model_pkg;
             if (value[1]) port.soft_reset(packet.t_last);
             else if (value[0]) begin
               reset_state = reset_state_at(port, packet.t_last);
+              if (packet.timed_reset_state >= 0) reset_state = packet.timed_reset_state;
               if (reset_state == 2) begin
                 `LUPINE_FAIL(("BENCH FAIL bench: SWAP to port %0d at %0.3f us lands where the reset state cannot be told", packet.port, packet.t_last / 1.0e6))
               end

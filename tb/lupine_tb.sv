@@ -1813,6 +1813,230 @@ module lupine_tb;
     wait_reads(10_000_000);
   endtask
 
+  // TEST: TX GAP RESET
+  // The model judges the gap only between two frames with no reset between
+  // them, because its check shares a guard with the TX_PERIOD spacing, which
+  // a reset does restart. The gap has no such exception, so this test counts
+  // TX_EN low samples on the pins itself, resets included.
+  localparam int GAP_LEAST = 48;
+
+  bit gap_high [PORTS];
+  bit gap_seen_high [PORTS];
+  bit gap_done [PORTS];             // port already used in this step
+  int gap_low [PORTS];              // REF_CLK samples with TX_EN low since it fell
+  int gap_last_low [PORTS];         // low samples ahead of the last rise
+  longint gap_rise_ps [PORTS];
+  longint gap_fall_ps [PORTS];
+  string gap_cause [PORTS];         // reset that lands in the current gap
+
+  task automatic gap_monitor(int port);
+    forever begin
+      @(ref_sample);
+      if (tx_en[port] !== 1'b0) begin
+        if (!gap_high[port]) begin
+          if (gap_seen_high[port] && gap_low[port] < GAP_LEAST) begin
+            `LUPINE_FAIL(("BENCH FAIL port %0d: TX_EN low for %0d REF_CLK cycles between frames across %s (%0.3f to %0.3f us), at least %0d required",
+                          port, gap_low[port], gap_cause[port], gap_fall_ps[port] / 1.0e6, ref_edge_ps / 1.0e6, GAP_LEAST))
+          end
+          gap_last_low[port] = gap_low[port];
+          gap_rise_ps[port] = ref_edge_ps;
+          gap_cause[port] = "no reset";
+        end
+        gap_high[port] = 1;
+        gap_seen_high[port] = 1;
+      end else begin
+        if (gap_high[port]) begin
+          gap_fall_ps[port] = ref_edge_ps;
+          gap_low[port] = 0;
+        end
+        gap_high[port] = 0;
+        gap_low[port]++;
+      end
+    end
+  endtask
+
+  // An unused port whose frame started after t_min is on the pins and will
+  // still be cut_ps after its start.
+  task automatic gap_pick_frame(longint cut_ps, longint t_min, output int port);
+    port = -1;
+    while (port < 0) begin
+      @(posedge REF_CLK);
+      for (int p = 0; p < PORTS; p++)
+        if (port < 0 && !gap_done[p] && gap_high[p] && gap_rise_ps[p] > t_min && now_ps + 100_000 < gap_rise_ps[p] + cut_ps) port = p;
+    end
+    gap_done[port] = 1;
+  endtask
+
+  // An unused port whose frame has just ended.
+  task automatic gap_pick_end(longint t_min, output int port);
+    port = -1;
+    while (port < 0) begin
+      @(posedge REF_CLK);
+      for (int p = 0; p < PORTS; p++)
+        if (port < 0 && !gap_done[p] && !gap_high[p] && gap_fall_ps[p] > t_min) port = p;
+    end
+    gap_done[port] = 1;
+  endtask
+
+  // Wait for the port's first frame after t, the time of a reset.
+  task automatic gap_next_frame(int port, longint t, string cause);
+    longint give_up;
+    give_up = now_ps + 20_000_000;
+    while (gap_rise_ps[port] <= t && now_ps < give_up) @(posedge REF_CLK);
+    if (gap_rise_ps[port] <= t) begin
+      `LUPINE_FAIL(("BENCH FAIL port %0d: no frame within 20 us after %s", port, cause))
+      return;
+    end
+    $display("  port %0d, %s: TX_EN fell %0.0f ns from the reset and stayed low %0d REF_CLK cycles",
+             port, cause, (gap_fall_ps[port] - t) / 1000.0, gap_last_low[port]);
+  endtask
+
+  // A soft reset with a one-word write and a swap behind it. A write header
+  // 16 or more HOST_CLK cycles behind the command reaches the core at least
+  // five cycles after the 32-cycle hold, so it is taken, and the new frame
+  // comes as early as the host can ask for it.
+  task automatic gap_soft_reset(int port, int write_cycles, bit cut, string cause);
+    host_packet command;
+    host_packet write;
+    host_packet take;
+    host_in_hold = 1;
+    command = soft_reset(port);
+    write = gc_write(port, 0, 1);
+    write.idle_before = write_cycles - 2;
+    write.timed_reset_state = 0;
+    take = swap(port);
+    take.timed_reset_state = 0;
+    take.expect_accepted = 1;
+    gap_cause[port] = cause;
+    host_in_hold = 0;
+    wait_sent(take);
+    if (write.t_header - command.t_last != write_cycles * host_period_ps) begin
+      `LUPINE_FAIL(("BENCH FAIL bench: port %0d write %0.0f ns behind the soft reset, not %0d", port,
+                    (write.t_header - command.t_last) / 1000.0, write_cycles * host_period_ps / 1000))
+    end
+    gap_next_frame(port, command.t_last, cause);
+    if (cut && gap_fall_ps[port] < command.t_last) begin
+      `LUPINE_FAIL(("BENCH FAIL bench: port %0d frame ended before the soft reset meant to cut it", port))
+    end
+  endtask
+
+  task automatic gap_cut_by_soft_reset(int port, longint cut_ps, int write_cycles);
+    longint t0;
+    if (!gap_high[port] || now_ps > gap_rise_ps[port] + cut_ps - 100_000) begin
+      t0 = now_ps;
+      while (gap_rise_ps[port] <= t0) @(posedge REF_CLK);
+    end
+    wait_until_ps(gap_rise_ps[port] + cut_ps);
+    gap_soft_reset(port, write_cycles, 1, $sformatf("soft reset %0.2f us into a frame, write %0d cycles behind",
+                                                    (now_ps - gap_rise_ps[port]) / 1.0e6, write_cycles));
+  endtask
+
+  // RST_N cuts every port's frame that is on the pins. The lead port is set
+  // up first after the release, the others in turn behind it.
+  task automatic gap_reset_pin(int lead, bit in_gap);
+    host_packet take;
+    longint t_fall;
+    string cause;
+    if (in_gap) cause = $sformatf("RST_N %0.0f ns after the end of a frame", (now_ps - gap_fall_ps[lead]) / 1000.0);
+    else cause = $sformatf("RST_N %0.2f us into a frame", (now_ps - gap_rise_ps[lead]) / 1.0e6);
+    for (int p = 0; p < PORTS; p++) gap_cause[p] = "RST_N";
+    gap_cause[lead] = cause;
+    pulse_reset(rand_range(0, 19_999), 100_000);
+    t_fall = model.ports[lead].tx_reset_time;
+
+    // first transfers after HOST_IN_READY rises
+    for (int k = 0; k < PORTS; k++) begin
+      void'(cfg_write((lead + k) % PORTS, REG_CONTROL, 32'h2));
+      void'(gc_write((lead + k) % PORTS, 0, 1));
+      take = swap((lead + k) % PORTS);
+      take.expect_accepted = 1;
+    end
+    for (int k = 0; k < PORTS; k++) gap_next_frame((lead + k) % PORTS, t_fall, k == 0 ? cause : "RST_N");
+    if (!in_gap && gap_fall_ps[lead] < t_fall - REF_PERIOD_PS) begin
+      `LUPINE_FAIL(("BENCH FAIL bench: port %0d frame ended before RST_N meant to cut it", lead))
+    end
+  endtask
+
+  task automatic test_tx_gap_reset();
+    host_packet take;
+    longint cut_ps;
+    longint long_frames;
+    longint give_up;
+    int port;
+    host_out_ready_pct = 100;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int monitored = p;
+      gap_high[p] = 0;
+      gap_seen_high[p] = 0;
+      gap_low[p] = 0;
+      gap_last_low[p] = 0;
+      gap_rise_ps[p] = 0;
+      gap_fall_ps[p] = 0;
+      gap_cause[p] = "no reset";
+      fork gap_monitor(monitored); join_none
+    end
+
+    // 20-segment frames back to back on every port
+    for (int p = 0; p < PORTS; p++) begin
+      configure_port(p, 20, 0, 1);
+      void'(gc_write(p, 0, 80));
+      take = swap(p);
+      take.expect_accepted = 1;
+    end
+    wait_host_idle();
+    give_up = now_ps + 100_000_000;
+    for (int p = 0; p < PORTS; p++) while (model.ports[p].pending && now_ps < give_up) @(posedge HOST_CLK);
+
+    // Two rounds a port, the second cutting the frame that the first let
+    // through. Cut times step from 2 to 10 us over the twelve rounds.
+    step("soft resets 2 to 10 us into a frame, on every port");
+    for (int p = 0; p < PORTS; p++) gap_done[p] = 0;
+    for (int pair = 0; pair < PORTS; pair++) begin
+      cut_ps = 2_000_000 + 1_400_000 * pair + rand_range(0, 300_000);
+      gap_pick_frame(cut_ps, 0, port);
+      gap_cut_by_soft_reset(port, cut_ps, 16 + (2 * pair) % 7);
+      gap_cut_by_soft_reset(port, cut_ps + 700_000, 16 + (2 * pair + 1) % 7);
+    end
+
+    // TX_PERIOD keeps the odd ports' next frame out of the transmit FIFO, the
+    // even ports have it queued when the reset lands.
+    step("soft resets just after the end of a frame, on every port");
+    for (int p = 1; p < PORTS; p += 2) void'(cfg_write(p, REG_TX_PERIOD, 6000));
+    settle_configuration();
+    for (int p = 0; p < PORTS; p++) gap_done[p] = 0;
+    for (int round = 0; round < PORTS; round++) begin
+      gap_pick_end(now_ps, port);
+      wait_ns(rand_range(0, 60));
+      gap_soft_reset(port, 16 + round % 7, 0, $sformatf("soft reset %0.0f ns after the end of a frame, write %0d cycles behind",
+                                                        (now_ps - gap_fall_ps[port]) / 1000.0, 16 + round % 7));
+    end
+
+    // RST_N leaves TX_SEGMENTS at 3, so the next cut waits for a 20-segment
+    // frame, one 3-segment frame length after the write has settled.
+    step("RST_N in frames and just after the end of a frame");
+    for (int p = 0; p < PORTS; p++) gap_done[p] = 0;
+    long_frames = now_ps;
+    for (int round = 0; round < 4; round++) begin
+      if (round % 2 == 0) begin
+        cut_ps = rand_range(2_000_000, 10_000_000);
+        gap_pick_frame(cut_ps, long_frames, port);
+        wait_until_ps(gap_rise_ps[port] + cut_ps);
+      end else begin
+        gap_pick_end(now_ps, port);
+        wait_ns(rand_range(0, 40));
+      end
+      gap_reset_pin(port, round % 2);
+      for (int p = 0; p < PORTS; p++) void'(cfg_write(p, REG_TX_SEGMENTS, 20));
+      settle_configuration();
+      long_frames = now_ps + 7_000_000;
+    end
+
+    step("drain");
+    wait_ns(5_000);
+    drain(40_000_000);
+    read_all_counters();
+  endtask
+
   // TEST: RESETS
   task automatic test_resets();
     read_request request;
@@ -2157,6 +2381,7 @@ module lupine_tb;
       "softreset": test_softreset();
       "resets": test_resets();
       "registers": test_registers();
+      "tx_gap_reset": test_tx_gap_reset();
       default: begin
         `LUPINE_FAIL(("BENCH FAIL unknown test %s", test_name))
       end
