@@ -310,13 +310,16 @@ module lupine_tb;
   task automatic tx_monitor(int port);
     logic [1:0] dibits[$];
     bit in_frame;
+    bit gap_known;                    // a frame ended on the pins while checking
     int low_cycles;
     in_frame = 0;
+    gap_known = 0;
     low_cycles = 0;
     forever begin
       @(ref_sample);
       if (!checking) begin
         in_frame = 0;
+        gap_known = 0;
         continue;
       end
       if (tx_en[port] && (rst_low || bist_quiet)) begin
@@ -324,6 +327,11 @@ module lupine_tb;
       end
       if (tx_en[port]) begin
         if (!in_frame) begin
+          // the gap holds across resets as well, unlike the model's spacing checks
+          if (gap_known && low_cycles < 48) begin
+            `LUPINE_FAIL(("BENCH FAIL port %0d: TX_EN low for %0d REF_CLK cycles before the frame at %0.3f us, at least 48 required",
+                          port, low_cycles, ref_edge_ps / 1.0e6))
+          end
           in_frame = 1;
           dibits.delete();
           model.ports[port].tx_frame_started(ref_edge_ps, low_cycles);
@@ -333,6 +341,7 @@ module lupine_tb;
         if (in_frame) begin
           in_frame = 0;
           model.ports[port].tx_frame_ended(dibits, ref_edge_ps);
+          gap_known = 1;
           low_cycles = 0;
         end
         low_cycles++;
@@ -1909,10 +1918,8 @@ module lupine_tb;
   endtask
 
   // TEST: TX GAP RESET
-  // The model judges the gap only between two frames with no reset between
-  // them, because its check shares a guard with the TX_PERIOD spacing, which
-  // a reset does restart. The gap has no such exception, so this test counts
-  // TX_EN low samples on the pins itself, resets included.
+  // tx_monitor checks every gap on the pins, resets included. This test's own
+  // count also names the reset that fell into the gap.
   localparam int GAP_LEAST = 48;
 
   bit gap_high [PORTS];
