@@ -66,9 +66,11 @@
       "+test=softreset",
       "+test=resets",
       "+test=registers",
+      "+test=host_out_turn",
       "+test=swap +seed=2",
       "+test=resets +seed=2",
-      "+test=errors +seed=2"
+      "+test=errors +seed=2",
+      "+test=host_out_turn +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -72,6 +72,7 @@ package lupine_model_pkg;
   localparam longint SURE_IN_RESET_PS = 180_000;     // packets this close behind a soft reset meet it
   localparam int PREFETCH_WORDS = 16;                // words host_out may read ahead of its pins
   localparam int RECORDS_AHEAD = 6;                  // records host_out may have begun ahead of its pins
+  localparam longint NEVER_PS = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   // BENCH STATE
   longint now_ps;
@@ -525,8 +526,11 @@ package lupine_model_pkg;
     longint delivered[$];
     int epoch;
     longint reset_commands[$];
+    longint reset_released[$];      // latest time the command can have left host_in
+    read_request reset_holders[$];  // read that the command waits behind in host_in
     longint reset_settled;          // receive side surely out of its last reset
     longint buffer_reset_time;
+    int buffer_reset_command;       // soft reset that last cleared the buffer, -1 for another reset
     longint rx_sent_words;
     longint rx_carried_words;
     int records_seen;
@@ -598,6 +602,7 @@ package lupine_model_pkg;
       epoch = 0;
       reset_settled = 0;
       buffer_reset_time = 0;
+      buffer_reset_command = -1;
       last_tx_event = 0;
       tx_reset_time = -1;
       tx_prev_valid = 0;
@@ -761,7 +766,7 @@ package lupine_model_pkg;
         if (reset_commands[i] < reset_over_before && t >= reset_over_from) continue;
         if (t > reset_ends_by[i]) continue;
         if (t <= reset_commands[i] + SURE_IN_RESET_PS) return 1;
-        if (t <= reset_commands[i] + RESET_SETTLE_PS) result = 2;
+        if (t <= reset_released[i] + RESET_SETTLE_PS) result = 2;
       end
       return result;
     endfunction
@@ -793,23 +798,62 @@ package lupine_model_pkg;
       tx_prev_valid = 0;
     endfunction
 
-    function void soft_reset(longint t);
+    // A command behind a read leaves host_in only once that read's answer
+    // has been handed to host_out, which the pins show no later than the
+    // answer's header. Until then its time is open.
+    function void soft_reset(longint t, read_request holder, bit held);
       reset_commands.push_back(t);
-      reset_ends_by.push_back(t + RESET_SETTLE_PS);
-      clear_counters(t, t + HOST_IN_DELAY_PS);
+      reset_holders.push_back(holder);
+      reset_released.push_back(held ? NEVER_PS : t);
+      reset_ends_by.push_back(held ? NEVER_PS : t + RESET_SETTLE_PS);
+      clear_counters(t, held ? NEVER_PS : t + HOST_IN_DELAY_PS);
       disarm(t);
       forget_buffer(t);
+      buffer_reset_command = reset_commands.size() - 1;
+    endfunction
+
+    function void release_held_resets();
+      longint released;
+      foreach (reset_released[i]) begin
+        if (reset_released[i] != NEVER_PS || !reset_holders[i].answered) continue;
+        released = reset_holders[i].t_answer;
+        reset_released[i] = released;
+        if (reset_ends_by[i] > released + RESET_SETTLE_PS) reset_ends_by[i] = released + RESET_SETTLE_PS;
+        if (i == reset_released.size() - 1 && clear_max == NEVER_PS) clear_max = released + HOST_IN_DELAY_PS;
+      end
+    endfunction
+
+    // A command still held when host_in is reset is lost with it.
+    function void drop_held_resets(longint t);
+      foreach (reset_released[i]) if (reset_released[i] == NEVER_PS) reset_released[i] = t;
+      foreach (reset_ends_by[i]) if (reset_ends_by[i] == NEVER_PS) reset_ends_by[i] = t + RESET_SETTLE_PS;
+      if (clear_max == NEVER_PS) clear_max = t;
+    endfunction
+
+    function longint buffer_reset_latest();
+      if (buffer_reset_command < 0) return buffer_reset_time;
+      return reset_released[buffer_reset_command];
+    endfunction
+
+    function longint receive_settled();
+      longint settled;
+      settled = reset_settled;
+      if (buffer_reset_command >= 0 && reset_released[buffer_reset_command] + RESET_SETTLE_PS > settled)
+        settled = reset_released[buffer_reset_command] + RESET_SETTLE_PS;
+      return settled;
     endfunction
 
     function void bist_reset(longint t);
       // a frame the encoder had started is counted though its TX_EN never came
       if ((armed || pending || take_unconfirmed) && history[REG_CONTROL].allows(32'h2, 32'h2, t - TX_LEAD_PS, t))
         count(CNT_TX_FRAMES, t - TX_LEAD_PS, t, 0);
+      drop_held_resets(t);
       disarm(t);
       foreach (done_owed[i]) done_owed[i].optional = 1;
       foreach (refused_owed[i]) refused_owed[i].optional = 1;
       forget_buffer(t);
-      reset_settled = 64'sh3FFF_FFFF_FFFF_FFFF;
+      buffer_reset_command = -1;
+      reset_settled = NEVER_PS;
       uncertain_events_after(t);
       for (int b = 0; b < 2; b++)
         for (int w = 0; w < BANK_WORDS; w++) bank_known[b][w] = 0;
@@ -827,6 +871,7 @@ package lupine_model_pkg;
 
     function void chip_reset(longint t);
       for (int a = 0; a < 8; a++) history[a].set(register_reset(a), t, t);
+      drop_held_resets(t);
       clear_counters(t, t);
       disarm(t);
       done_optional = 0;
@@ -836,6 +881,7 @@ package lupine_model_pkg;
       last_done_arrival = 0;
       expected.delete();
       forget_buffer(t);
+      buffer_reset_command = -1;
       reset_settled = t;
     endfunction
 
@@ -873,7 +919,7 @@ package lupine_model_pkg;
     function void frame_ended(rx_frame frame);
       frames_sent++;
       // its first di-bit is driven a REF_CLK cycle before it is sampled
-      if (frame.t_start - REF_PERIOD_PS < reset_settled && frame.start_edge_ps == 0) frame.optional = 1;
+      if (frame.t_start - REF_PERIOD_PS < receive_settled() && frame.start_edge_ps == 0) frame.optional = 1;
       if (frame.ignored) return;
       frame.epoch = epoch;
       if (!frame.header_pass) begin
@@ -933,8 +979,15 @@ package lupine_model_pkg;
                     BUFFER_WORDS - used_words() + delivered_by(frame.t_header), where))
     endfunction
 
-    function bit reset_during(longint t0, longint t1);
-      foreach (reset_commands[i]) if (reset_commands[i] >= t0 && reset_commands[i] <= t1) return 1;
+    // a soft reset may have acted between t0 and t1
+    function bit reset_may_act(longint t0, longint t1);
+      foreach (reset_commands[i]) if (reset_commands[i] <= t1 && reset_released[i] >= t0) return 1;
+      return 0;
+    endfunction
+
+    // a soft reset surely acted between t0 and t1
+    function bit reset_surely_acts(longint t0, longint t1);
+      foreach (reset_commands[i]) if (reset_commands[i] >= t0 && reset_released[i] <= t1) return 1;
       return 0;
     endfunction
 
@@ -966,12 +1019,12 @@ package lupine_model_pkg;
         `LUPINE_FAIL(("BENCH FAIL port %0d: record of %0d words is not 4S + 1", index, payload.size()))
         return;
       end
-      if (aborted && !reset_during(t_header_pin - HOST_IN_DELAY_PS, t_words[t_words.size() - 1])) begin
+      if (aborted && !reset_may_act(t_header_pin - HOST_IN_DELAY_PS, t_words[t_words.size() - 1])) begin
         `LUPINE_FAIL(("BENCH FAIL port %0d: record at %0.3f us has ABORTED set with no soft reset during it",
                       index, t_header_pin / 1.0e6))
       end
       if (aborted) aborted_records++;
-      if (!aborted && reset_during(t_header_pin, t_words[t_words.size() - 1] - HOST_IN_DELAY_PS - 1_000_000)) begin
+      if (!aborted && reset_surely_acts(t_header_pin, t_words[t_words.size() - 1] - HOST_IN_DELAY_PS - 1_000_000)) begin
         `LUPINE_FAIL(("BENCH FAIL port %0d: record sent from %0.3f to %0.3f us across a soft reset lacks ABORTED",
                       index, t_header_pin / 1.0e6, t_words[t_words.size() - 1] / 1.0e6))
       end
@@ -999,9 +1052,9 @@ package lupine_model_pkg;
         `LUPINE_FAIL(("BENCH FAIL port %0d: record of frame %0d starts at %0.3f us, before its frame ended at %0.3f us",
                       index, frame.id, t_header_pin / 1.0e6, frame.t_end / 1.0e6))
       end
-      if (frame.epoch != epoch && !aborted && t_header_pin > buffer_reset_time + HOST_IN_DELAY_PS) begin
+      if (frame.epoch != epoch && !aborted && t_header_pin > buffer_reset_latest() + HOST_IN_DELAY_PS) begin
         `LUPINE_FAIL(("BENCH FAIL port %0d: record of frame %0d from before the reset at %0.3f us arrived at %0.3f us",
-                      index, frame.id, buffer_reset_time / 1.0e6, t_header_pin / 1.0e6))
+                      index, frame.id, buffer_reset_latest() / 1.0e6, t_header_pin / 1.0e6))
       end
 
       // aborted packet: a valid prefix, then zeros from the reset on
@@ -1579,6 +1632,8 @@ package lupine_model_pkg;
       int reset_state;
       logic [31:0] value;
       read_request request;
+      read_request holder;
+      bit held;
       counter_event_t error_event;
       if (packet.is_error) begin
         error_event.counter = 0;
@@ -1610,8 +1665,16 @@ package lupine_model_pkg;
             value = value & register_mask(packet.address);
             port.history[packet.address].set(value, packet.t_last, packet.t_last + HOST_IN_DELAY_PS);
           end else if (packet.address == REG_COMMAND) begin
-            if (value[1]) port.soft_reset(packet.t_last);
-            else if (value[0]) begin
+            if (value[1]) begin
+              held = reads.size() > 0;
+              if (held) holder = reads[reads.size() - 1];
+              else holder = new();
+              if (held && (port.armed || port.pending || port.take_unconfirmed)) begin
+                `LUPINE_FAIL(("BENCH FAIL bench: soft reset of port %0d at %0.3f us waits behind a read while the port transmits, which the model does not place",
+                              packet.port, packet.t_last / 1.0e6))
+              end
+              port.soft_reset(packet.t_last, holder, held);
+            end else if (value[0]) begin
               reset_state = reset_state_at(port, packet.t_last);
               if (reset_state == 2) begin
                 `LUPINE_FAIL(("BENCH FAIL bench: SWAP to port %0d at %0.3f us lands where the reset state cannot be told", packet.port, packet.t_last / 1.0e6))
@@ -1802,6 +1865,7 @@ package lupine_model_pkg;
       request.answered = 1;
       request.value = value;
       request.t_answer = t;
+      for (int p = 0; p < PORTS; p++) ports[p].release_held_resets();
       for (int p = 0; p < PORTS; p++) ports[p].witness_read(request.t_issue, t);
       for (int p = 0; p < PORTS; p++)
         if (ports[p].refused_before(request.t_issue)) begin

@@ -1813,6 +1813,293 @@ module lupine_tb;
     wait_reads(10_000_000);
   endtask
 
+  // TEST: HOST OUT TURN
+  // Every packet seen on host-out, with the earliest time at which host_out
+  // can have begun it. By then every earlier word had been pushed, and at
+  // most PREFETCH_WORDS of them were still to go out on the pins.
+  typedef struct {
+    int kind;
+    int port;
+    int address;
+    longint t_header;
+    longint t_begun;
+    longint t_waiting;    // surely waiting at host_out from then on
+    bit aborted;
+  } turn_packet_t;
+
+  localparam int TURN_TRIALS = 8;
+
+  turn_packet_t turn_packets[$];
+  longint turn_word_ps[$];
+  longint turn_record_from [PORTS];  // the port's record surely committed
+
+  function automatic string turn_record_name(int port, bit aborted);
+    if (aborted) return $sformatf("record of port %0d (aborted)", port);
+    return $sformatf("record of port %0d", port);
+  endfunction
+
+  function automatic string turn_answer_name(int port, int address);
+    return $sformatf("CFG_DATA of port %0d register %02h", port, address);
+  endfunction
+
+  function automatic string turn_name(turn_packet_t packet);
+    case (packet.kind)
+      PKT_RECORD: return turn_record_name(packet.port, packet.aborted);
+      PKT_CFG_DATA: return turn_answer_name(packet.port, packet.address);
+      PKT_EVENT: return $sformatf("event %0d of port %0d", packet.address, packet.port);
+      default: return $sformatf("packet of type %0d", packet.kind);
+    endcase
+  endfunction
+
+  function automatic void turn_packet_done(turn_packet_t packet);
+    int records;
+    int events;
+    int last;
+    turn_packets.push_back(packet);
+    last = turn_packets.size() - 1;
+
+    // a waiting answer lets one record begin ahead of it, and one more for each event sent meanwhile
+    if (packet.kind == PKT_CFG_DATA) begin
+      records = 0;
+      events = 0;
+      for (int i = last - 1; i >= 0 && turn_packets[i].kind != PKT_CFG_DATA && turn_packets[i].t_begun > packet.t_waiting; i--) begin
+        if (turn_packets[i].kind == PKT_RECORD) records++;
+        else events++;
+      end
+      if (records > 1 + events) begin
+        `LUPINE_FAIL(("BENCH FAIL host-out began %0d records and %0d events ahead of the %s at %0.3f us, which waited from %0.3f us",
+                      records, events, turn_name(packet), packet.t_header / 1.0e6, packet.t_waiting / 1.0e6))
+      end
+    end
+
+    // after an answer or an event a waiting record goes next
+    if (packet.kind == PKT_RECORD) begin
+      for (int i = last - 1; i > 0 && turn_packets[i].t_begun > packet.t_waiting; i--) begin
+        if (turn_packets[i].kind != PKT_RECORD && turn_packets[i - 1].kind != PKT_RECORD) begin
+          `LUPINE_FAIL(("BENCH FAIL host-out sent the %s at %0.3f us right after the %s, while the %s waited from %0.3f us",
+                        turn_name(turn_packets[i]), turn_packets[i].t_header / 1.0e6, turn_name(turn_packets[i - 1]),
+                        turn_name(packet), packet.t_waiting / 1.0e6))
+          break;
+        end
+      end
+    end
+  endfunction
+
+  task automatic turn_monitor();
+    turn_packet_t packet;
+    read_request request;
+    logic [15:0] low;
+    logic [31:0] word;
+    longint t_low;
+    longint last_answer;
+    bit have_low;
+    int left;
+    int words;
+    have_low = 0;
+    left = 0;
+    last_answer = 0;
+    forever begin
+      @(host_sample);
+      if (!checking || rst_low || bist_quiet) begin
+        have_low = 0;
+        left = 0;
+        continue;
+      end
+      if (!HOST_OUT_VALID || !HOST_OUT_READY) continue;
+      if (!have_low) begin
+        low = HOST_OUT_DATA;
+        t_low = host_edge_ps + host_period_ps;
+        have_low = 1;
+        continue;
+      end
+      have_low = 0;
+      word = {HOST_OUT_DATA, low};
+      turn_word_ps.push_back(host_edge_ps + host_period_ps);
+      words = turn_word_ps.size();
+      if (left > 0) begin
+        left--;
+        if (left == 0) begin
+          packet.aborted = packet.kind == PKT_RECORD && word[ST_ABORTED];
+          turn_packet_done(packet);
+        end
+        continue;
+      end
+
+      // header
+      packet.kind = word[31:28];
+      packet.port = word[27:24];
+      packet.address = word[23:16];
+      packet.t_header = t_low;
+      packet.t_begun = (words > PREFETCH_WORDS + 1) ? turn_word_ps[words - PREFETCH_WORDS - 2] : 0;
+      packet.t_waiting = NEVER_PS;
+      packet.aborted = 0;
+      if (packet.kind == PKT_RECORD && packet.port < PORTS) packet.t_waiting = turn_record_from[packet.port];
+      if (packet.kind == PKT_CFG_DATA && model.reads.size() > 0) begin
+        request = model.reads[0];
+        packet.t_waiting = ((request.t_issue > last_answer) ? request.t_issue : last_answer) + HOST_IN_DELAY_PS;
+        last_answer = t_low;
+      end
+      left = word[8:0];
+      if (left == 0) turn_packet_done(packet);
+    end
+  endtask
+
+  task automatic turn_send_after(rx_frame frame, int cycles);
+    wait_ref(cycles);
+    model.ports[frame.port].send(frame);
+  endtask
+
+  // Port x's long record holds host_out while z = x + 1 and y get records
+  // and two reads and a soft reset of z queue up behind it. The second read
+  // is taken only when host_out takes the first answer, and the soft reset
+  // right behind it meets z's record as host_out turns to it. A record that
+  // the reset drops before its header must leave the turn with the records.
+  task automatic turn_trial(int trial, output bit dropped);
+    turn_packet_t after_first;
+    bit have_after;
+    rx_frame frame_x;
+    rx_frame frame_y;
+    rx_frame frame_z;
+    read_request first;
+    read_request second;
+    host_packet command;
+    string observed;
+    string expected;
+    longint committed;
+    longint give_up;
+    int x;
+    int y;
+    int z;
+    int length_x;
+    int delay_y;
+    int delay_z;
+    int start;
+    int answers;
+    bit record_y;
+    bit record_z;
+    bit aborted_z;
+
+    x = rand_range(0, PORTS - 1);
+    z = (x + 1) % PORTS;
+    y = (x + rand_range(2, 4)) % PORTS;
+    frame_x = new_frame(x, rand_range(20 + 44 * trial / TURN_TRIALS, 19 + 44 * (trial + 1) / TURN_TRIALS));
+    frame_z = new_frame(z, 3);
+    frame_y = new_frame(y, 3);
+    frame_x.build();
+    frame_z.build();
+    frame_y.build();
+    start = turn_packets.size();
+    step($sformatf("trial %0d: record of port %0d (N %0d), then ports %0d and %0d", trial, x, frame_x.segments, z, y));
+
+    // z and y end 0.1 to 2 us after x, in either order
+    length_x = frame_x.data_first + frame_x.data_dibits;
+    delay_z = length_x - frame_z.data_first - frame_z.data_dibits + rand_range(5, 100);
+    delay_y = length_x - frame_y.data_first - frame_y.data_dibits + rand_range(5, 100);
+    @(posedge REF_CLK);
+    model.ports[x].send(frame_x);
+    fork
+      turn_send_after(frame_z, delay_z);
+      turn_send_after(frame_y, delay_y);
+    join_none
+
+    // x's record waits at the pins, and the reads and the reset queue behind it
+    give_up = now_ps + 120_000_000;
+    while (frame_x.t_end == 0 && now_ps < give_up) @(posedge HOST_CLK);
+    turn_record_from[x] = frame_x.t_end + RX_DELAY_PS;
+    while (!HOST_OUT_VALID && now_ps < give_up) @(posedge HOST_CLK);
+    if (!HOST_OUT_VALID) begin
+      `LUPINE_FAIL(("BENCH FAIL port %0d: no record on host-out after its frame ended at %0.3f us", x, frame_x.t_end / 1.0e6))
+    end
+    first = cfg_read(x, REG_COUNTERS + rand_range(0, COUNTERS - 1));
+    second = cfg_read(y, REG_COUNTERS + rand_range(0, COUNTERS - 1));
+    command = soft_reset(z);
+    while ((frame_y.t_end == 0 || frame_z.t_end == 0) && now_ps < give_up) @(posedge REF_CLK);
+    turn_record_from[y] = frame_y.t_end + RX_DELAY_PS;
+    turn_record_from[z] = frame_z.t_end + RX_DELAY_PS;
+    committed = (frame_y.t_end > frame_z.t_end) ? turn_record_from[y] : turn_record_from[z];
+    wait_until_ps(committed + rand_range(0, 1_000_000));
+    host_out_ready_pct = (trial % 2 == 0) ? 100 : rand_range(80, 99);
+
+    // x, the first answer, then z or y, and the second answer before or after y
+    give_up = now_ps + 60_000_000;
+    forever begin
+      answers = 0;
+      record_y = 0;
+      for (int i = start; i < turn_packets.size(); i++) begin
+        if (turn_packets[i].kind == PKT_CFG_DATA) answers++;
+        if (turn_packets[i].kind == PKT_RECORD && turn_packets[i].port == y) record_y = 1;
+      end
+      if ((answers >= 2 && record_y) || now_ps > give_up) break;
+      @(posedge HOST_CLK);
+    end
+    observed = "";
+    have_after = 0;
+    answers = 0;
+    record_y = 0;
+    record_z = 0;
+    aborted_z = 0;
+    for (int i = start; i < turn_packets.size() && (answers < 2 || !record_y); i++) begin
+      if (answers == 1 && !have_after) begin
+        after_first = turn_packets[i];
+        have_after = 1;
+      end
+      if (turn_packets[i].kind == PKT_CFG_DATA) answers++;
+      if (turn_packets[i].kind == PKT_RECORD && turn_packets[i].port == y) record_y = 1;
+      if (turn_packets[i].kind == PKT_RECORD && turn_packets[i].port == z) begin
+        record_z = 1;
+        aborted_z = turn_packets[i].aborted;
+      end
+      if (i > start) observed = {observed, ", "};
+      observed = {observed, turn_name(turn_packets[i])};
+    end
+    expected = {turn_record_name(x, 0), ", ", turn_answer_name(first.port, first.address), ", "};
+    if (record_z) begin
+      expected = {expected, turn_record_name(z, 1), ", ", turn_answer_name(second.port, second.address), ", ", turn_record_name(y, 0)};
+    end else begin
+      expected = {expected, turn_record_name(y, 0), ", ", turn_answer_name(second.port, second.address)};
+    end
+    $display("    %s", observed);
+    if (observed != expected) begin
+      `LUPINE_FAIL(("BENCH FAIL host_out_turn trial %0d: host-out sent %s; expected %s", trial, observed, expected))
+    end
+    dropped = !record_z;
+
+    // the packet after the first answer must be judged with y's record surely waiting
+    if (!have_after || after_first.t_begun <= turn_record_from[y]) begin
+      `LUPINE_FAIL(("BENCH FAIL bench: host_out_turn trial %0d: the packet after the first answer may have begun before the record of port %0d surely waited",
+                    trial, y))
+    end
+
+    wait_out_of_reset(z);
+    wait_reads(20_000_000);
+    give_up = now_ps + 20_000_000;
+    while ((HOST_OUT_VALID || now_ps < last_host_out_ps + 1_000_000) && now_ps < give_up) @(posedge HOST_CLK);
+    for (int p = 0; p < PORTS; p++) turn_record_from[p] = NEVER_PS;
+    host_out_ready_pct = 0;
+  endtask
+
+  task automatic test_host_out_turn();
+    int dropped;
+    bit drop;
+    host_out_ready_pct = 0;
+    for (int p = 0; p < PORTS; p++) turn_record_from[p] = NEVER_PS;
+    fork turn_monitor(); join_none
+    for (int p = 0; p < PORTS; p++) configure_port(p, 3, 1, 0);
+    settle_configuration();
+    dropped = 0;
+    for (int trial = 0; trial < TURN_TRIALS; trial++) begin
+      turn_trial(trial, drop);
+      dropped += drop;
+    end
+    $display("  z's record dropped before its header in %0d of %0d trials", dropped, TURN_TRIALS);
+    if (dropped < 2) begin
+      `LUPINE_FAIL(("BENCH FAIL host_out_turn: z's record was dropped before its header in only %0d of %0d trials", dropped, TURN_TRIALS))
+    end
+    host_out_ready_pct = 100;
+    drain(20_000_000);
+    read_all_counters();
+  endtask
+
   // TEST: RESETS
   task automatic test_resets();
     read_request request;
@@ -2157,6 +2444,7 @@ module lupine_tb;
       "softreset": test_softreset();
       "resets": test_resets();
       "registers": test_registers();
+      "host_out_turn": test_host_out_turn();
       default: begin
         `LUPINE_FAIL(("BENCH FAIL unknown test %s", test_name))
       end
