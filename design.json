@@ -68,10 +68,12 @@
       "+test=registers",
       "+test=runt_preamble",
       "+test=tx_gap_reset",
+      "+test=host_out_turn",
       "+test=swap +seed=2",
       "+test=resets +seed=2",
       "+test=errors +seed=2",
-      "+test=tx_gap_reset +seed=2"
+      "+test=tx_gap_reset +seed=2",
+      "+test=host_out_turn +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
