@@ -58,7 +58,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,runt_preamble,tx_gap_reset,host_out_turn",
       "+test=swap",
       "+test=errors",
       "+test=overflow",
@@ -66,14 +66,9 @@
       "+test=softreset",
       "+test=resets",
       "+test=registers",
-      "+test=runt_preamble",
-      "+test=tx_gap_reset",
-      "+test=host_out_turn",
-      "+test=swap +seed=2",
-      "+test=resets +seed=2",
-      "+test=errors +seed=2",
-      "+test=tx_gap_reset +seed=2",
-      "+test=host_out_turn +seed=2"
+      "+test=swap,tx_gap_reset +seed=2",
+      "+test=errors,host_out_turn +seed=2",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2667,16 +2667,68 @@ module lupine_tb;
   endtask
 
   // WATCHDOG
+  // A later test of the run moves limit_ps on.
   task automatic watchdog();
-    #(limit_ps / 1000.0);
+    while ($realtime * 1000.0 < limit_ps) #(limit_ps / 1000.0 - $realtime);
     $display("BENCH FAIL test=%s: watchdog at %0.1f us", test_name, now_ps / 1.0e6);
     $error("watchdog");
     $finish;
   endtask
 
+  // TESTS OF A RUN
+  // A run may name several tests, separated by commas, to keep the number of
+  // runs down. Each later test starts from the end checks of the one before
+  // and an RST_N pulse, with the bench's defaults and a time limit of its own.
+  typedef string string_queue[$];
+
+  function automatic string_queue split_tests(string names);
+    string_queue list;
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    return list;
+  endfunction
+
+  task automatic next_test(string name);
+    model.finish_run();
+    step($sformatf("next test %s", name));
+    pulse_reset(rand_range(0, 19_999), 100_000);
+    host_in_idle_pct = 0;
+    host_out_ready_pct = 100;
+    rx_error_pct = 0;
+    rx_toggle_pct = 20;
+    rate_window = 0;
+    limit_ps = now_ps + 700_000_000;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "swap": test_swap();
+      "errors": test_errors();
+      "overflow": test_overflow();
+      "bist": test_bist();
+      "softreset": test_softreset();
+      "resets": test_resets();
+      "registers": test_registers();
+      "runt_preamble": test_runt_preamble();
+      "tx_gap_reset": test_tx_gap_reset();
+      "host_out_turn": test_host_out_turn();
+      default: begin
+        `LUPINE_FAIL(("BENCH FAIL unknown test %s", name))
+      end
+    endcase
+  endtask
+
   // MAIN
   initial begin
     longint power_on_ps;
+    string_queue names;
     for (int p = 0; p < PORTS; p++) begin
       rxd[p] = 2'b00;
       crs_dv[p] = 0;
@@ -2760,23 +2812,11 @@ module lupine_tb;
     checking = 1;
     wait_ns(20);
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "swap": test_swap();
-      "errors": test_errors();
-      "overflow": test_overflow();
-      "bist": test_bist();
-      "softreset": test_softreset();
-      "resets": test_resets();
-      "registers": test_registers();
-      "runt_preamble": test_runt_preamble();
-      "tx_gap_reset": test_tx_gap_reset();
-      "host_out_turn": test_host_out_turn();
-      default: begin
-        `LUPINE_FAIL(("BENCH FAIL unknown test %s", test_name))
-      end
-    endcase
+    names = split_tests(test_name);
+    foreach (names[n]) begin
+      if (n > 0) next_test(names[n]);
+      run_test(names[n]);
+    end
     finish();
   end
 
