@@ -2168,11 +2168,17 @@ module lupine_tb;
     return $sformatf("CFG_DATA of port %0d register %02h", port, address);
   endfunction
 
+  function automatic string turn_event_name(int port, int code);
+    if (code == EVENT_SWAP_DONE) return $sformatf("SWAP_DONE of port %0d", port);
+    if (code == EVENT_SWAP_REFUSED) return $sformatf("SWAP_REFUSED of port %0d", port);
+    return $sformatf("event %0d of port %0d", code, port);
+  endfunction
+
   function automatic string turn_name(turn_packet_t packet);
     case (packet.kind)
       PKT_RECORD: return turn_record_name(packet.port, packet.aborted);
       PKT_CFG_DATA: return turn_answer_name(packet.port, packet.address);
-      PKT_EVENT: return $sformatf("event %0d of port %0d", packet.address, packet.port);
+      PKT_EVENT: return turn_event_name(packet.port, packet.address);
       default: return $sformatf("packet of type %0d", packet.kind);
     endcase
   endfunction
@@ -2404,6 +2410,146 @@ module lupine_tb;
     host_out_ready_pct = 0;
   endtask
 
+  // Records of several ports and events of several ports wait together
+  // behind a record held at the pins. The first refused swap takes the
+  // response slot at once, and the other events stay pending until host_out
+  // moves it on. Once the pins run, every event must have a record between
+  // it and the next event, as long as records wait.
+  localparam int EVENT_TRIALS = 4;
+
+  function automatic void turn_shuffle(ref int list[$]);
+    int other;
+    int moved;
+    for (int i = list.size() - 1; i > 0; i--) begin
+      other = rand_range(0, i);
+      moved = list[i];
+      list[i] = list[other];
+      list[other] = moved;
+    end
+  endfunction
+
+  task automatic turn_event_trial(int trial);
+    rx_frame frames [PORTS];
+    host_packet command;
+    string record_names[$];
+    string event_names[$];
+    string observed;
+    string expected;
+    int order[$];
+    int record_ports[$];
+    int event_ports[$];
+    bit done [PORTS];
+    bit refused [PORTS];
+    longint committed;
+    longint give_up;
+    int records;
+    int events;
+    int dones;
+    int first;
+    int start;
+
+    // ports of the records and of the events
+    for (int p = 0; p < PORTS; p++) order.push_back(p);
+    turn_shuffle(order);
+    events = rand_range(2, 4);
+    records = events + rand_range(0, 1);
+    for (int i = 0; i < records; i++) record_ports.push_back(order[i]);
+    turn_shuffle(order);
+    dones = (trial % 2 == 1) ? rand_range(1, events - 1) : 0;
+    first = order[0];
+    for (int p = 0; p < PORTS; p++) begin
+      done[p] = 0;
+      refused[p] = 0;
+    end
+    for (int i = 1; i < events; i++) begin
+      if (i <= dones) done[order[i]] = 1;
+      else refused[order[i]] = 1;
+    end
+    start = turn_packets.size();
+    step($sformatf("event trial %0d: %0d records from port %0d on, %0d events (%0d SWAP_DONE), first SWAP_REFUSED of port %0d",
+                   trial, records, record_ports[0], events, dones, first));
+
+    // The other frames end 3 us after the first, which has committed by then
+    // and holds host_out, so that the order of the records is known.
+    foreach (record_ports[i]) begin
+      frames[record_ports[i]] = new_frame(record_ports[i], 3);
+      frames[record_ports[i]].build();
+    end
+    @(posedge REF_CLK);
+    model.ports[record_ports[0]].send(frames[record_ports[0]]);
+    for (int i = 1; i < records; i++) begin
+      automatic rx_frame frame = frames[record_ports[i]];
+      fork turn_send_after(frame, 150); join_none
+    end
+    give_up = now_ps + 40_000_000;
+    committed = 0;
+    foreach (record_ports[i]) begin
+      while (frames[record_ports[i]].t_end == 0 && now_ps < give_up) @(posedge REF_CLK);
+      turn_record_from[record_ports[i]] = frames[record_ports[i]].t_end + RX_DELAY_PS;
+      if (turn_record_from[record_ports[i]] > committed) committed = turn_record_from[record_ports[i]];
+    end
+    wait_until_ps(committed);
+    if (!HOST_OUT_VALID) begin
+      `LUPINE_FAIL(("BENCH FAIL event trial %0d: no record of port %0d on host-out", trial, record_ports[0]))
+    end
+
+    // refused swaps and taken swaps, in random order after the first
+    command = swap(first);
+    command.expect_refused = 1;
+    for (int i = 1; i < events; i++) event_ports.push_back(order[i]);
+    turn_shuffle(event_ports);
+    foreach (event_ports[i]) begin
+      if (done[event_ports[i]]) void'(gc_write(event_ports[i], 0, gc_words[event_ports[i]]));
+      command = swap(event_ports[i]);
+      if (done[event_ports[i]]) command.expect_accepted = 1;
+      else command.expect_refused = 1;
+      if (done[event_ports[i]]) void'(cfg_write(event_ports[i], REG_CONTROL, 32'h3));
+    end
+    settle_configuration();
+    wait_ns(1_000);
+
+    // expected turn: the held record, then events and records in turn
+    record_names.push_back(turn_record_name(record_ports[0], 0));
+    for (int k = 1; k < PORTS; k++)
+      foreach (record_ports[i]) if (record_ports[i] == (record_ports[0] + k) % PORTS) record_names.push_back(turn_record_name(record_ports[i], 0));
+    event_names.push_back(turn_event_name(first, EVENT_SWAP_REFUSED));
+    for (int p = 0; p < PORTS; p++) if (done[p]) event_names.push_back(turn_event_name(p, EVENT_SWAP_DONE));
+    for (int p = 0; p < PORTS; p++) if (refused[p]) event_names.push_back(turn_event_name(p, EVENT_SWAP_REFUSED));
+    expected = record_names[0];
+    for (int i = 0; i < events || i + 1 < records; i++) begin
+      if (i < events) expected = {expected, ", ", event_names[i]};
+      if (i + 1 < records) expected = {expected, ", ", record_names[i + 1]};
+    end
+
+    // run the pins and compare
+    host_out_ready_pct = (trial % 2 == 0) ? 100 : rand_range(80, 99);
+    give_up = now_ps + 20_000_000;
+    while (turn_packets.size() < start + records + events && now_ps < give_up) @(posedge HOST_CLK);
+    observed = "";
+    for (int i = start; i < turn_packets.size() && i < start + records + events; i++) begin
+      if (i > start) observed = {observed, ", "};
+      observed = {observed, turn_name(turn_packets[i])};
+    end
+    $display("    %s", observed);
+    if (observed != expected) begin
+      `LUPINE_FAIL(("BENCH FAIL host_out_turn event trial %0d: host-out sent %s; expected %s", trial, observed, expected))
+    end
+
+    // transmit off again, and host-out quiet
+    if (dones > 0) begin
+      for (int p = 0; p < PORTS; p++) if (done[p]) void'(cfg_write(p, REG_CONTROL, 32'h1));
+      settle_configuration();
+      for (int quiet = 0; quiet < 100; quiet++) begin
+        @(ref_sample);
+        for (int p = 0; p < PORTS; p++) if (tx_en[p]) quiet = 0;
+      end
+    end
+    give_up = now_ps + 20_000_000;
+    while ((HOST_OUT_VALID || now_ps < last_host_out_ps + 1_000_000) && now_ps < give_up) @(posedge HOST_CLK);
+    for (int p = 0; p < PORTS; p++) turn_record_from[p] = NEVER_PS;
+    host_out_ready_pct = 0;
+  endtask
+
   task automatic test_host_out_turn();
     int dropped;
     bit drop;
@@ -2421,6 +2567,7 @@ module lupine_tb;
     if (dropped < 2) begin
       `LUPINE_FAIL(("BENCH FAIL host_out_turn: z's record was dropped before its header in only %0d of %0d trials", dropped, TURN_TRIALS))
     end
+    for (int trial = 0; trial < EVENT_TRIALS; trial++) turn_event_trial(trial);
     host_out_ready_pct = 100;
     drain(20_000_000);
     read_all_counters();
