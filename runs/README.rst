@@ -417,3 +417,13 @@ floor plan). A later RTL change names the report, review finding or failing test
      - --
      - --
      - `repeat-1 <repeat-1.rst>`__
+   * - function-3
+     - cfb2af2 (mends), 3c57fa5 (tests)
+     - bench and mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `function-3 <function-3.rst>`__
