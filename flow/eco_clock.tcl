@@ -276,6 +276,67 @@ proc eco_trim_leaf {leaf prefix measure accept} {
 set eco_repeaters 0
 
 # Makes the changes; returns {report_lines net_names}
+# ROOM BESIDE A CLOCK GATE
+# A gate's repeater must stand beside the gate. Where the rows there are full,
+# legalization put it tens of microns away, so that the gate drove a longer
+# wire than before, and the rounds stacked repeater on repeater (the build of
+# cfb2af2: two transmit FIFO word gates between the SRAM columns, 0.141 and
+# 0.162 ns at slow before the trim, 0.178 and 0.196 ns after three rounds, with
+# four single-site gaps within 25 um). So the repeater takes the site of the
+# nearest logic cell at least as wide within 20 um, one with setup slack to
+# spare at all its pins and no clock pin or clock net, and that cell moves to
+# the nearest free site and is routed again. The repeater drives only the
+# gate's short net there, so a smaller buffer does.
+set eco_room_repeater_sizes {sg13g2_buf_4 sg13g2_buf_8}
+set eco_room_slack 1.0
+set eco_room_cells {}
+set eco_room_repeaters {}
+
+proc eco_room_beside {gate master_name} {
+  global block
+  set width [[[ord::get_db] findMaster $master_name] getWidth]
+  set gate_box [$gate getBBox]
+  set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
+  set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
+  set reach [ord::microns_to_dbu 20.0]
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $gate_x) + abs(([$box yMin] + [$box yMax]) / 2 - $gate_y)}]
+    if {$distance > $reach || [$box getDX] < $width || ($best ne "" && $distance >= $best_distance)} {
+      continue
+    }
+    if {[lsearch -exact $::eco_room_cells [$inst getName]] >= 0} {
+      continue
+    }
+    set usable 1
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type eq "CLOCK"} {
+        set usable 0
+        break
+      }
+      if {[$iterm getNet] eq "NULL" || $type ne "SIGNAL"} {
+        continue
+      }
+      set pin [eco_iterm_pin $iterm]
+      if {[sta::is_clock $pin] || [get_property $pin slack_max] < $::eco_room_slack} {
+        set usable 0
+        break
+      }
+    }
+    if {$usable} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 proc eco_clock_trim {plan leaves rx_least window} {
   global eco_tx_target block
   lassign $window low high fast_low
@@ -483,9 +544,11 @@ proc eco_clock_trim {plan leaves rx_least window} {
         # a repeater amid the loads, estimated at 0.079 to 0.104 ns). So the
         # repeater of a gate's net goes next to the gate, takes every load and
         # drives the wire.
+        set room ""
         if {[string match *lgcp* $ref]} {
           set x $driver_x
           set y $driver_y
+          set room [eco_room_beside $driver_inst [lindex $::eco_room_repeater_sizes 0]]
         } else {
           set loads $moved
         }
@@ -493,14 +556,35 @@ proc eco_clock_trim {plan leaves rx_least window} {
         set cell [sta::sta_to_db_inst [insert_buffer -load_pins [lmap iterm $loads {eco_iterm_pin $iterm}] \
           -buffer_cell [lindex [get_lib_cells */[lindex $::eco_repeater_sizes 0]] 0] -location [list $x $y] \
           -buffer_name $repeater -net_name $repeater]]
+        if {$room ne ""} {
+          $cell setOrient [$room getOrient]
+          $cell setLocation {*}[$room getLocation]
+        }
         set fits ""
-        foreach master $::eco_repeater_sizes {
+        set sizes [expr {$room eq "" ? $::eco_repeater_sizes : $::eco_room_repeater_sizes}]
+        foreach master $sizes {
+          if {$room ne "" && [[[ord::get_db] findMaster $master] getWidth] > [[$room getBBox] getDX]} {
+            continue
+          }
           eco_swap $cell $master
           eco_estimate_inst $cell
           if {[eco_net_slew $net] <= $target && [eco_net_slew [[$cell findITerm X] getNet]] <= $target} {
             set fits $master
             break
           }
+        }
+        if {$fits ne "" && $room ne ""} {
+          # The repeater holds the neighbour's site through legalization, and
+          # the neighbour moves to the nearest free one.
+          $cell setPlacementStatus LOCKED
+          lappend ::eco_room_repeaters [$cell getName]
+          lappend ::eco_room_cells [$room getName]
+          foreach iterm [$room getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+              lappend nets [[$iterm getNet] getName]
+            }
+          }
+          append fits ", in the site of [$room getName]"
         }
         if {$fits ne ""} {
           set changed {}

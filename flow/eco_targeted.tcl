@@ -244,7 +244,8 @@ proc legalize_new_cells {masters} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [$inst getPlacementStatus] eq "PLACED"
+        && !([info exists ::eco_room_cells] && [lsearch -exact $::eco_room_cells $name] >= 0)} {
       $inst setPlacementStatus LOCKED
       lappend unchanged $inst
     }
@@ -252,6 +253,13 @@ proc legalize_new_cells {masters} {
   detailed_placement
   foreach inst $unchanged {
     $inst setPlacementStatus PLACED
+  }
+  if {[info exists ::eco_room_repeaters]} {
+    foreach name $::eco_room_repeaters {
+      [$block findInst $name] setPlacementStatus PLACED
+    }
+    set ::eco_room_cells {}
+    set ::eco_room_repeaters {}
   }
 }
 
