@@ -193,6 +193,16 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   set setup_slack [worst_slack -max -corner slow]
   if {$setup_slack < 0.0} {
     eco_size_setup $eco_setup_margin 4 50
+    # A register that launches a long wire at drive 1 is sized too, once the
+    # cells after it are at their largest (the build of cd7171f: a transmit
+    # FIFO's read-pointer synchronizer, sg13g2_sdfrbpq_1 into 97 fF, 0.752 ns,
+    # left setup at -0.289 ns after four rounds of logic sizing).
+    if {[worst_slack -max -corner slow] < 0.0} {
+      set logic_only $::eco_fixed_cells
+      set ::eco_fixed_cells {dllrq|dlhq|lgcp|slgcp|RM_IHPSG13|IOPad|dlygate|antenna|tiehi|tielo}
+      eco_size_setup $eco_setup_margin 4 50
+      set ::eco_fixed_cells $logic_only
+    }
     puts [format "setup ECO: worst setup %.3f ns at slow" [worst_slack -max -corner slow]]
   }
   # Every cell whose master changed, against the database as read
