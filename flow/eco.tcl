@@ -21,6 +21,102 @@ foreach corner {slow fast} {
 source [file join [file dirname [info script]] eco_targeted.tcl]
 source [file join [file dirname [info script]] eco_clock.tcl]
 
+# BUFFERS AFTER LOADED DRIVERS
+# A driver on a failing setup path whose output slew shows a long wire, or a
+# pin over its load limit, gets a buffer that takes all its loads, in the site
+# of a neighbour with slack to spare (eco_room_beside). Sizing left -0.387 ns at
+# slow in run signoff-12 behind a scan flop at drive 1 into 103 fF, a
+# sg13g2_nand3_1, which has no larger size, into 74 fF and a sg13g2_nand2_2
+# into 82 fF, with two cfg_regs pins over 300 fF; a buffer after each of the
+# two gates gave +0.066 ns in a probe. Flops keep their master (fixed_flops),
+# since the scan checks know a scan flop by it. A buffer that does not improve
+# its path's endpoint goes again.
+proc eco_load_violators {} {
+  set pins {}
+  foreach line [split [with_output_to_variable text {
+      report_check_types -max_capacitance -violators -corner slow}; set text] "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_buffer_drivers {margin slew paths} {
+  global block
+  set drivers [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $paths \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [llength [get_cells -quiet -of_objects $pin]] > 0
+          && [get_property $pin slew_max] > $slew && ![dict exists $drivers [get_full_name $pin]]} {
+        dict set drivers [get_full_name $pin] $endpoint
+      }
+    }
+  }
+  foreach name [eco_load_violators] {
+    if {![dict exists $drivers $name] && [llength [get_pins -quiet $name]] > 0
+        && [[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getMaster] getType] eq "CORE"} {
+      dict set drivers $name ""
+    }
+  }
+  set nets {}
+  set count 0
+  dict for {name endpoint} $drivers {
+    set pin [get_pins $name]
+    set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [get_nets -of_objects $pin]
+    set room [eco_room_beside $cell sg13g2_buf_4]
+    if {$room eq ""} {
+      puts "buffer ECO: $name: no neighbour's site within reach"
+      continue
+    }
+    set before [expr {$endpoint eq "" ? 0.0 : [eco_endpoint_slack [get_pins $endpoint]]}]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $loads \
+      -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -location [list 0 0] \
+      -buffer_name eco_load_buffer[incr ::eco_load_buffers] -net_name eco_load_net$::eco_load_buffers]]
+    $buffer setOrient [$room getOrient]
+    $buffer setLocation {*}[$room getLocation]
+    eco_estimate_inst $buffer
+    eco_estimate_inst $cell
+    set after [expr {$endpoint eq "" ? 0.0 : [eco_endpoint_slack [get_pins $endpoint]]}]
+    if {$endpoint ne "" && $after <= $before + 0.002} {
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      eco_estimate_inst $cell
+      puts [format "buffer ECO: %s: %.3f ns at its endpoint, %.3f ns with a buffer, left as it was" $name $before $after]
+      continue
+    }
+    $buffer setPlacementStatus LOCKED
+    lappend ::eco_room_repeaters [$buffer getName]
+    lappend ::eco_room_cells [$room getName]
+    foreach inst [list $cell $buffer $room] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+    }
+    incr count
+    puts [format "buffer ECO: %s: sg13g2_buf_4 in the site of %s, %.3f -> %.3f ns at its endpoint" \
+      $name [$room getName] $before $after]
+  }
+  puts [format "buffer ECO: %d buffers, worst setup %.3f ns at slow" $count [worst_slack -max -corner slow]]
+  return [lsort -unique $nets]
+}
+set eco_load_buffers 0
+
 # THE CLOCK TRIM, JUDGED ON EXTRACTED PARASITICS
 # Every cell that the trim kept is measured here on the extraction of its
 # routed nets, against the limits that the clock report holds (the trim aims
@@ -193,16 +289,6 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   set setup_slack [worst_slack -max -corner slow]
   if {$setup_slack < 0.0} {
     eco_size_setup $eco_setup_margin 4 50
-    # A register that launches a long wire at drive 1 is sized too, once the
-    # cells after it are at their largest (the build of cd7171f: a transmit
-    # FIFO's read-pointer synchronizer, sg13g2_sdfrbpq_1 into 97 fF, 0.752 ns,
-    # left setup at -0.289 ns after four rounds of logic sizing).
-    if {[worst_slack -max -corner slow] < 0.0} {
-      set logic_only $::eco_fixed_cells
-      set ::eco_fixed_cells {dllrq|dlhq|lgcp|slgcp|RM_IHPSG13|IOPad|dlygate|antenna|tiehi|tielo}
-      eco_size_setup $eco_setup_margin 4 50
-      set ::eco_fixed_cells $logic_only
-    }
     puts [format "setup ECO: worst setup %.3f ns at slow" [worst_slack -max -corner slow]]
   }
   # Every cell whose master changed, against the database as read
@@ -219,6 +305,10 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   remove_fillers
   global_route -start_incremental
   set touched [eco_apply_sizes $sizes final]
+  set buffer_nets {}
+  if {[worst_slack -max -corner slow] < 0.0 || [llength [eco_load_violators]] > 0} {
+    set buffer_nets [eco_buffer_drivers $eco_setup_margin 0.3 50]
+  }
   # Func endpoints and those of the test modes, each at its worst slack
   # and the mode of that slack, for the list of hold-fixing cells
   set worst [dict create]
@@ -258,7 +348,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   }
   set late_nets [eco_apply_sizes $late_sizes final]
   legalize_new_cells $masters
-  eco_free_wires [concat $touched $hold_nets $late_nets]
+  eco_free_wires [concat $touched $buffer_nets $hold_nets $late_nets]
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
   puts [format "after the ECO, before routing: setup %.3f ns at slow, hold %.3f ns" \
     [worst_slack -max -corner slow] [worst_slack -min]]

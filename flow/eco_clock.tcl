@@ -284,9 +284,10 @@ set eco_repeaters 0
 # 0.162 ns at slow before the trim, 0.178 and 0.196 ns after three rounds, with
 # four single-site gaps within 25 um). So the repeater takes the site of the
 # nearest logic cell at least as wide within 20 um, one with setup slack to
-# spare at all its pins and no clock pin or clock net, and that cell moves to
-# the nearest free site and is routed again. The repeater drives only the
-# gate's short net there, so a smaller buffer does.
+# spare at all its pins, no clock pin or clock net and not of a reset tree, and
+# that cell moves to the nearest free site and is routed again. The repeater
+# drives only the gate's short net there, so a smaller buffer does. The ECO
+# puts its buffers after loaded drivers the same way.
 set eco_room_repeater_sizes {sg13g2_buf_4 sg13g2_buf_8}
 set eco_room_slack 1.0
 set eco_room_cells {}
@@ -310,7 +311,7 @@ proc eco_room_beside {gate master_name} {
     if {$distance > $reach || [$box getDX] < $width || ($best ne "" && $distance >= $best_distance)} {
       continue
     }
-    if {[lsearch -exact $::eco_room_cells [$inst getName]] >= 0} {
+    if {[lsearch -exact $::eco_room_cells [$inst getName]] >= 0 || [regexp {^reset[0-9]+_} [$inst getName]]} {
       continue
     }
     set usable 1
