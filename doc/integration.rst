@@ -266,6 +266,25 @@ pinout document. None of them is kept in the repository.
    * - ``lupine_chip_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - the constraints of each mode as the sign-off reads them, with propagated clocks
 
+Known faults of release 1.1
+---------------------------
+
+Three faults of the release 1.1 RTL break rules of the interface specification. The RTL on the main branch mends
+them, and a directed test of the testbench fails on each before its mend, but no layout of the mended RTL is signed
+off yet (run signoff-12 misses setup, see Open items). A chip built from release 1.1
+would show the following:
+
+- Receive. A carrier that ends inside its preamble, before the SFD, leaves the port's SFD search armed, so the next
+  frame is dropped without a record or a count if its preamble starts with 00 di-bits. PHYs that drive 00 until they
+  lock on to the preamble do this. A runt preamble followed by a frame without leading 00s is harmless.
+- Transmit. After a soft reset or ``RST_N`` the next frame can start as few as 29 ``REF_CLK`` cycles after ``TX_EN``
+  fell (48 are specified), when the reset cut a frame or fell in the gap after one. By the RTL's timing (not
+  simulated), the host avoids it by sending the first ``SWAP`` no sooner than 2 us after the soft reset's command
+  or the rise of ``RST_N``.
+- Host-out. When a port is reset while its record waits for its header, host_out may send two answers in a row
+  while another record waits, so an answer can overtake one record more than the specification allows. Packet
+  contents and the order of the answers are not affected.
+
 Open items
 ----------
 
@@ -275,6 +294,9 @@ of our checks stand open, with the figures of signoff-11:
 
 - The sign-off's routing check counts the 81 ports on the bond pads as signal nets above Metal5, a fault of the
   check. Our own layer check finds no signal or clock shape above Metal5 outside the bond pads.
+- The layout of the mended RTL. Run signoff-12 (see the README) ended SIGNOFF FAIL on setup at the slow corner
+  and on two pins over their load limit; release 1.1 stays the current release until a layout of the mended RTL
+  is signed off.
 - Checks of our checks. They pass 28 of 29 of their cases. The planted IR fault that takes out VDD's TopMetal2 straps
   reads 1.74% in shift, under the 2% limit, so it does not fail (the case that also narrows the TopMetal1 straps
   fails as it must). The pending row of this check names this case.

@@ -1,6 +1,22 @@
 Releases
 ========
 
+After release 1.1
+-----------------
+
+Main holds release 1.1's RTL with three mends against the interface specification (commit cfb2af2, run
+function-3): a runt preamble no longer makes a port drop the next frame, ``TX_EN`` stays low 48 ``REF_CLK`` cycles
+after a frame that a reset cut, and a record that a port reset drops before its header no longer lets a second
+answer overtake the next record. Each has a directed test that fails before its mend. The layout of the mended RTL,
+run signoff-12, is **not signed off**: it ends SIGNOFF FAIL on setup at the slow corner (-0.387 ns on 7 endpoints,
+from port 3's transmit FIFO read pointer into the frame encoder) and on two ``cfg_regs`` pins over 300 fF at slow.
+Two own checks fail on it as well: the clock lead of one gate-command macro (0.677 ns at slow, window 0.70 to
+0.90 ns) and the shift simulation, which does not know the two scan flops that its ECO sized. DRC, LVS, IR,
+function and the power goal pass (78.86 mW on the workload). Release 1.1 is still the current release; the
+integration notes list its three faults. The README gives signoff-12's figures, and the record the ECO step that
+main now holds for the next build (buffers after loaded drivers, tried on signoff-12's clock stage: setup +0.082
+ns and no load over its limit on the sign-off's extraction).
+
 Release 1.1
 -----------
 

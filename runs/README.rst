@@ -8,8 +8,8 @@ RTL freeze: the RTL is frozen at commit 8d09ff9, after run signoff-1, with a squ
 from (355.20, 355.32) to (2,304.96, 2,302.02) um (1,949.76 x 1,946.70 um, what the pad ring leaves; 50.5% at the
 floor plan). A later RTL change names the report, review finding or failing test that calls for it.
 
-``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the last full run, signoff-11 (release
-1.1).
+``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the build of the current release,
+signoff-11 (release 1.1). ``signoff-12/signoff.csv`` holds those of run signoff-12, which is not a release.
 
 .. list-table::
    :header-rows: 1
@@ -427,3 +427,13 @@ floor plan). A later RTL change names the report, review finding or failing test
      - --
      - --
      - `function-3 <function-3.rst>`__
+   * - signoff-12
+     - cfb2af2 to 5_3_fill, cd7171f clock stage, 0abf511 ECO and sign-off; empty build folder
+     - sign-off and own checks (SIGNOFF FAIL)
+     - -0.387
+     - -1.165
+     - +0.034
+     - 0
+     - 0
+     - 1,190,392
+     - `signoff-12 <signoff-12.rst>`__

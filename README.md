@@ -103,11 +103,65 @@ Open:
 - 49 clock nets were over twice their half perimeter at the global route of run route-5, mostly tap hops north-south
   in the channels between the SRAM columns.
 
-Since release 1.1, main holds the fix of the clock-tree repair's mirroring (run repeat-1, commit 49a9871; it changes
-the stage's output, so the next build's layout follows the stopped build of 1f41f41 from there, not signoff-11's)
-and the pending row of the own checks' test with signoff-11's figures. A build of df041bf to the ECO at 8 threads (run
-repeat-1) wrote the fixed stage's database again and passed the ECO (+0.051 ns estimated); no GDS, sign-off or own
-checks have run from main since the release.
+## Since release 1.1
+
+Main holds the RTL of release 1.1 with three mends against the interface specification, their tests, and a layout
+of the mended RTL that is **not signed off**: run signoff-12 misses setup at the slow corner. Release 1.1 therefore
+stays the current release, with the three faults listed in `doc/integration.rst` (Known faults of release 1.1).
+
+Closed on main:
+
+- The mends (commit cfb2af2, run function-3): `rmii_rx` clears its SFD search when two low `CRS_DV` samples end a
+  runt preamble, so the next frame's leading 00s are skipped again; `rmii_tx` leaves reset with the full 48-cycle
+  gap; `host_out` passes the turn from the answers to the records only when a record's header goes out, so a record
+  that a port reset drops before its header leaves the turn where it was.
+- Directed tests in the chip testbench, written from the specification: `runt_preamble`, `tx_gap_reset` and
+  `host_out_turn`. Each fails on its unit before the mend and passes after it; `tx_monitor` now checks the 48-cycle
+  gap before every frame in every test. The sign-off admits twelve bench runs, so a run may name several tests, each
+  after an `RST_N` pulse; the workload run is unchanged. Mutants 27 of 30 and 19 of 20 (a new survivor of the
+  turn logic is caught by the tests' event trials). `make ci` passes (5 of 5, 10.6 minutes, on 4f96639).
+- The interface specification states the preamble search, the least gap between received frames, the counts of a
+  frame without a status slot, the missing FCS, the event order and merging, and how long a `CFG_READ` holds the
+  packets behind it; the design specification agrees.
+- The clock stage puts a clock gate's repeater in the site of a nearby logic cell with slack to spare, which moves
+  (commit cd7171f, used by signoff-12).
+
+Run signoff-12 (`runs/signoff-12.rst`), `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on the mended RTL in a new
+worktree with an empty build folder (the stages before the clock stage at cfb2af2, the clock stage at cd7171f and
+the ECO at 0abf511, each rerun after its mend; `make signoff` at 0abf511, which found every stage current):
+
+| Target | Limit | signoff-12 |
+|---|---|---|
+| Power, bench workload (typical) | 85 mW or less | 78.86 mW (release 1.1: 81.07 mW), the goal passes |
+| Core clock setup, func, slow / typical / fast | >= 0 | **-0.387 ns** (7 endpoints, 1.165 ns in all) / +3.093 / +4.953 ns |
+| Hold, all modes, worst | >= 0 | +0.034 ns (shift and capture, fast); func +0.129 / +0.088 / +0.051 ns |
+| Setup, shift and capture, slow | >= 0 | +0.783 ns |
+| RMII output window | 13.0 / -2.0 ns | setup +0.099 ns slow, hold +0.054 ns fast |
+| Load limits (Liberty) | none over | **2 pins over 300 fF at slow** in every mode (311.7 and 304.9 fF, both in `cfg_regs`) |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass; slack and electrical fail; routing is open on its tool row `routing/top_layer` (tried again, same count) |
+| DRC, LVS, IR | clean, <= 1.6% | 0 DRC violations, LVS 20 of 20, IR 0.44% on the workload |
+| Function | bench, gate level, coverage, mutants | 17 of 17 bench items, gate-level 24 of 24, coverage 99.1% lines and 99.0% branches, mutants 27 of 30 and 19 of 20 |
+| Own checks | all pass | **2 fail**: the clock report (the clock lead of port 1's gate-command macro 0.677 ns at slow, window 0.70 to 0.90 ns) and the shift simulation (no chain order: the ECO sized two scan flops into `sg13g2_sdfrbpq_2`, which the chain tracer does not know as scan flops, against the flow's own rule; cause read from the tracer's code); hold-fixing cells 2.15% (1,585 cells), hold buffers 4.89%, IR at 1.25x 0.91% at most, scan enable, reset report, chains, BIST simulation, TopMetal2, signal layers, pinout, latency and the four-state check pass; the test of the own checks fails only its pending IR case (1.52%) |
+
+The worst paths run from port 3's transmit FIFO read-pointer synchronizer, in the full rows between the SRAM
+columns, into the frame encoder's pick logic: the launching register is clocked 0.44 ns after the capturing one
+(a balancing delay cell on its branch), and a `sg13g2_nand3_1`, which has no larger size, drives 74 fF (0.90 ns).
+The ECO's estimate after sizing was -0.026 ns; the sign-off's extraction gives -0.387 ns. A probe on the final
+database (`runs/signoff-12/buffer_probe.tcl`) puts a `sg13g2_buf_4` after that gate and after the `sg13g2_nand2_2`
+that drives the next long wire (82 fF), at the drivers' own places and with the sign-off's parasitics elsewhere:
+the worst setup comes to +0.066 ns, on estimated wires and unlegalized.
+
+Open on main:
+
+- A signed-off layout of the mended RTL. Commit 86427b4 replaces the
+  ECO's register sizing of 0abf511, which broke the shift simulation, by buffers after loaded drivers in a
+  neighbour's site, as the clock stage does for gates. A trial of its first form on signoff-12's clock stage closed
+  setup at +0.082 ns and the load limits on the sign-off's extraction, with the two sized flops still in it; only
+  parasitics, slack and electrical ran on it. The committed form has not run: the next build needs the clock stage,
+  the ECO, GDS, a whole sign-off and the own checks.
+- The clock report's lead of port 1's gate-command macro (0.677 ns at slow in signoff-12); not looked into.
+- The two pending rows of release 1.1 (`routing/top_layer`, the own checks' IR test case) and its thin clock-slew
+  margin.
 
 Release 1.0.1 (run signoff-9, commit 5ce5652, record `runs/signoff-9.rst`, documented in 7d91485) stays buildable
 from its commit, and its figures are in `doc/release.rst`.
@@ -179,3 +233,6 @@ its Python module in `$PYTHON_EXE`) and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `scripts/`, `tests/` | The project's own checks and their test cases |
 | `runs/` | Table and records of the runs that decided something, and the sign-off's recorded figures |
+
+The probe scripts in `runs/eco-clock-5/` and `runs/signoff-8/` belong to those runs and are outside the build and CI;
+they run at the runs' commits (a1dc0c5 and 932b6c1), and the current layout does not need them.
