@@ -119,7 +119,7 @@ Closed on main:
   `host_out_turn`. Each fails on its unit before the mend and passes after it; `tx_monitor` now checks the 48-cycle
   gap before every frame in every test. The sign-off admits twelve bench runs, so a run may name several tests, each
   after an `RST_N` pulse; the workload run is unchanged. Mutants 27 of 30 and 19 of 20 (a new survivor of the
-  turn logic is caught by the tests' event trials). `make ci` passes (5 of 5, 10.6 minutes, on 4f96639).
+  turn logic is caught by the tests' event trials). `make ci` through `.ci/run` on a clean clone with an empty HOME passes (5 of 5, 10.3 minutes, on 86427b4).
 - The interface specification states the preamble search, the least gap between received frames, the counts of a
   frame without a status slot, the missing FCS, the event order and merging, and how long a `CFG_READ` holds the
   packets behind it; the design specification agrees.
