@@ -42,8 +42,7 @@ proc eco_load_violators {} {
   return [lsort -unique $pins]
 }
 
-proc eco_buffer_drivers {margin slew paths} {
-  global block
+proc eco_buffer_drivers {margin slew paths violators} {
   set drivers [dict create]
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $paths \
                   -endpoint_path_count 1 -slack_max $margin] {
@@ -56,7 +55,7 @@ proc eco_buffer_drivers {margin slew paths} {
       }
     }
   }
-  foreach name [eco_load_violators] {
+  foreach name $violators {
     if {![dict exists $drivers $name] && [llength [get_pins -quiet $name]] > 0
         && [[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getMaster] getType] eq "CORE"} {
       dict set drivers $name ""
@@ -68,7 +67,14 @@ proc eco_buffer_drivers {margin slew paths} {
     set pin [get_pins $name]
     set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set net [get_nets -of_objects $pin]
+    # A pin over its load limit may look further for room, since its buffer
+    # takes a wire of hundreds of fF and the short wire to it adds little
+    # (run signoff-12: a cfg_regs register among flops at 304.9 fF had no
+    # neighbour's site within 20 um).
     set room [eco_room_beside $cell sg13g2_buf_4]
+    if {$room eq "" && $endpoint eq ""} {
+      set room [eco_room_beside $cell sg13g2_buf_4 $::eco_load_reach]
+    }
     if {$room eq ""} {
       puts "buffer ECO: $name: no neighbour's site within reach"
       continue
@@ -78,8 +84,7 @@ proc eco_buffer_drivers {margin slew paths} {
     set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $loads \
       -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -location [list 0 0] \
       -buffer_name eco_load_buffer[incr ::eco_load_buffers] -net_name eco_load_net$::eco_load_buffers]]
-    $buffer setOrient [$room getOrient]
-    $buffer setLocation {*}[$room getLocation]
+    eco_move_to_site $buffer $room
     eco_estimate_inst $buffer
     eco_estimate_inst $cell
     set after [expr {$endpoint eq "" ? 0.0 : [eco_endpoint_slack [get_pins $endpoint]]}]
@@ -98,16 +103,7 @@ proc eco_buffer_drivers {margin slew paths} {
       puts [format "buffer ECO: %s: %.3f ns at its endpoint, %.3f ns with a buffer, left as it was" $name $before $after]
       continue
     }
-    $buffer setPlacementStatus LOCKED
-    lappend ::eco_room_repeaters [$buffer getName]
-    lappend ::eco_room_cells [$room getName]
-    foreach inst [list $cell $buffer $room] {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-          lappend nets [[$iterm getNet] getName]
-        }
-      }
-    }
+    lappend nets {*}[eco_hold_site $buffer $room] {*}[eco_signal_nets $cell] {*}[eco_signal_nets $buffer]
     incr count
     puts [format "buffer ECO: %s: sg13g2_buf_4 in the site of %s, %.3f -> %.3f ns at its endpoint" \
       $name [$room getName] $before $after]
@@ -116,6 +112,7 @@ proc eco_buffer_drivers {margin slew paths} {
   return [lsort -unique $nets]
 }
 set eco_load_buffers 0
+set eco_load_reach 40.0
 
 # THE CLOCK TRIM, JUDGED ON EXTRACTED PARASITICS
 # Every cell that the trim kept is measured here on the extraction of its
@@ -306,8 +303,9 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   global_route -start_incremental
   set touched [eco_apply_sizes $sizes final]
   set buffer_nets {}
-  if {[worst_slack -max -corner slow] < 0.0 || [llength [eco_load_violators]] > 0} {
-    set buffer_nets [eco_buffer_drivers $eco_setup_margin 0.3 50]
+  set violators [eco_load_violators]
+  if {[worst_slack -max -corner slow] < 0.0 || [llength $violators] > 0} {
+    set buffer_nets [eco_buffer_drivers $eco_setup_margin 0.3 50 $violators]
   }
   # Func endpoints and those of the test modes, each at its worst slack
   # and the mode of that slack, for the list of hold-fixing cells

@@ -62,6 +62,17 @@ proc eco_iterm_pin {iterm} {
   return [get_pins [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
 }
 
+# Names of the signal nets on an instance's pins
+proc eco_signal_nets {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  return $names
+}
+
 proc eco_estimate_inst {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
@@ -293,13 +304,13 @@ set eco_room_slack 1.0
 set eco_room_cells {}
 set eco_room_repeaters {}
 
-proc eco_room_beside {gate master_name} {
+proc eco_room_beside {gate master_name {reach_um 20.0}} {
   global block
   set width [[[ord::get_db] findMaster $master_name] getWidth]
   set gate_box [$gate getBBox]
   set gate_x [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]
   set gate_y [expr {([$gate_box yMin] + [$gate_box yMax]) / 2}]
-  set reach [ord::microns_to_dbu 20.0]
+  set reach [ord::microns_to_dbu $reach_um]
   set best ""
   set best_distance 0
   foreach inst [$block getInsts] {
@@ -336,6 +347,20 @@ proc eco_room_beside {gate master_name} {
     }
   }
   return $best
+}
+
+# A new cell on a neighbour's site, and later held there through legalization
+# while the neighbour moves; returns the neighbour's nets, to be routed again.
+proc eco_move_to_site {cell room} {
+  $cell setOrient [$room getOrient]
+  $cell setLocation {*}[$room getLocation]
+}
+
+proc eco_hold_site {cell room} {
+  $cell setPlacementStatus LOCKED
+  lappend ::eco_room_repeaters [$cell getName]
+  lappend ::eco_room_cells [$room getName]
+  return [eco_signal_nets $room]
 }
 
 proc eco_clock_trim {plan leaves rx_least window} {
@@ -414,12 +439,7 @@ proc eco_clock_trim {plan leaves rx_least window} {
         eco_swap $driver_inst $candidate
         if {[eco_net_slew $net] <= $exact} {
           set done "driver $ref -> $candidate"
-          lappend nets $name
-          foreach iterm [$driver_inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-              lappend nets [[$iterm getNet] getName]
-            }
-          }
+          lappend nets $name {*}[eco_signal_nets $driver_inst]
           break
         }
       }
@@ -558,8 +578,7 @@ proc eco_clock_trim {plan leaves rx_least window} {
           -buffer_cell [lindex [get_lib_cells */[lindex $::eco_repeater_sizes 0]] 0] -location [list $x $y] \
           -buffer_name $repeater -net_name $repeater]]
         if {$room ne ""} {
-          $cell setOrient [$room getOrient]
-          $cell setLocation {*}[$room getLocation]
+          eco_move_to_site $cell $room
         }
         set fits ""
         set sizes [expr {$room eq "" ? $::eco_repeater_sizes : $::eco_room_repeater_sizes}]
@@ -577,14 +596,7 @@ proc eco_clock_trim {plan leaves rx_least window} {
         if {$fits ne "" && $room ne ""} {
           # The repeater holds the neighbour's site through legalization, and
           # the neighbour moves to the nearest free one.
-          $cell setPlacementStatus LOCKED
-          lappend ::eco_room_repeaters [$cell getName]
-          lappend ::eco_room_cells [$room getName]
-          foreach iterm [$room getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-              lappend nets [[$iterm getNet] getName]
-            }
-          }
+          lappend nets {*}[eco_hold_site $cell $room]
           append fits ", in the site of [$room getName]"
         }
         if {$fits ne ""} {
@@ -610,11 +622,7 @@ proc eco_clock_trim {plan leaves rx_least window} {
         }
       }
       foreach inst_name $changed {
-        foreach iterm [[$block findInst $inst_name] getITerms] {
-          if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-            lappend nets [[$iterm getNet] getName]
-          }
-        }
+        lappend nets {*}[eco_signal_nets [$block findInst $inst_name]]
       }
     }
     set after [eco_net_slew $net]
