@@ -16,7 +16,10 @@
 #   the same way;
 # - each clock net with a load pin over clock_slew_target less
 #   eco_clock_slew_margin at slow gets a larger driver where the driver is a
-#   buffer, else smaller buffers among its loads, else a repeater.
+#   buffer, else smaller buffers among its loads, else a repeater;
+# - each macro whose clock lead lies within clock_trim_tolerance of the edge
+#   of macro_lead_window, or outside it, after those fixes gets the sizes on
+#   its own clock route that come closest to macro_lead_target.
 # No other branch is touched. A resized cell keeps the extracted parasitics of
 # its nets (run eco-clock-5: port 4's transmit leaf net stays annotated with
 # its 41.0 fF of extracted wire through the size change, and its three
@@ -197,6 +200,156 @@ proc eco_net_slew {net} {
   return $worst
 }
 
+# MACRO CLOCK LEAD
+# The clock report holds each macro's lead, the mean arrival of its wrapper's
+# registers less that of its A_CLK pin (slow, no derate), within
+# macro_lead_window. The tree sets it on estimated parasitics, and the
+# extraction moved one outside (run signoff-12: port 1's gate-command macro
+# 0.692 ns at the clock tree, 0.677 ns at sign-off, on a route of a sg13g2_buf_16
+# tap, two delay cells and a sg13g2_buf_2 leaf). A lead that comes within
+# clock_trim_tolerance of the window's edge is set again by the sizes of the
+# cells on the macro's own route below its tap: delay cells among
+# eco_trim_cells and the leaf among clock_leaf_sizes, whichever comes closest
+# to macro_lead_target with the route's nets within the slew limit of a fix.
+# Only sizes change, so the route keeps its extracted wires.
+proc eco_macros {} {
+  set macros {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_master} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+proc eco_inst_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+proc eco_macro_registers {macro} {
+  set prefix [string range [eco_inst_name $macro] 0 end-[string length u_macro]]
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {[string first $prefix [eco_inst_name $inst]] == 0 && $inst ne $macro && [$inst findITerm CLK] ne "NULL"
+        && [[$inst findITerm CLK] getNet] ne "NULL"} {
+      lappend pins [get_pins [eco_inst_name $inst]/CLK]
+    }
+  }
+  return $pins
+}
+
+proc eco_macro_clock {macro} {
+  sta::find_timing
+  return [clock_arrival [get_pins [eco_inst_name $macro]/[lindex $::macro_clock_pins 0]] slow max]
+}
+
+# {lead registers clock}, as the clock report measures it
+proc eco_macro_lead {macro registers} {
+  sta::find_timing
+  set values [lmap pin $registers {clock_arrival $pin slow max}]
+  set mean [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+  set clock [eco_macro_clock $macro]
+  return [list [expr {$mean - $clock}] $mean $clock]
+}
+
+# The cells of the macro's own route, leaf first: each drives a net with one
+# load, the next cell down, and lies in the macro's wrapper.
+proc eco_macro_route {macro} {
+  set prefix [string range [eco_inst_name $macro] 0 end-[string length u_macro]]
+  set net [[$macro findITerm [lindex $::macro_clock_pins 0]] getNet]
+  set cells {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set loads 0
+    foreach iterm [eco_load_iterms $net] {
+      if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        incr loads
+      }
+    }
+    if {[string first $prefix [eco_inst_name $inst]] != 0 || [$inst findITerm A] eq "NULL"
+        || ([llength $cells] > 0 && $loads != 1)} {
+      break
+    }
+    lappend cells $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $cells
+}
+
+proc eco_route_fits {cells} {
+  set limit [expr {$::clock_slew_target - $::eco_clock_fix_margin}]
+  foreach inst $cells {
+    if {[eco_net_slew [[$inst findITerm X] getNet]] > $limit} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Tries every size of the route's cells from the index on; best is a dict
+# with the closest distance to the target and its masters. The registers'
+# mean arrival is not on the route and stays as it was.
+proc eco_lead_search {macro mean cells index choices best_name} {
+  upvar $best_name best
+  if {$index == [llength $cells]} {
+    if {![eco_route_fits $cells]} {
+      return
+    }
+    set distance [expr {abs($mean - [eco_macro_clock $macro] - $::macro_lead_target)}]
+    if {![dict exists $best distance] || $distance < [dict get $best distance] - 0.001} {
+      dict set best distance $distance
+      dict set best masters [lmap inst $cells {[$inst getMaster] getName}]
+    }
+    return
+  }
+  set inst [lindex $cells $index]
+  foreach master [lindex $choices $index] {
+    eco_swap $inst $master
+    eco_lead_search $macro $mean $cells [expr {$index + 1}] $choices best
+  }
+}
+
+proc eco_trim_lead {macro} {
+  set mean [lindex [eco_macro_lead $macro [eco_macro_registers $macro]] 1]
+  set cells [eco_macro_route $macro]
+  set starts [lmap inst $cells {[$inst getMaster] getName}]
+  # The leaf takes the leaf sizes, the delay cells between leaf and tap the
+  # trim cells; the tap, the route's top cell, keeps its size, since it sets
+  # the load on the tree net.
+  set choices {}
+  set index 0
+  foreach master $starts {
+    if {$index == 0} {
+      lappend choices $::clock_leaf_sizes
+    } elseif {$index == [llength $cells] - 1 || [lsearch -exact $::eco_trim_cells $master] < 0} {
+      lappend choices [list $master]
+    } else {
+      lappend choices $::eco_trim_cells
+    }
+    incr index
+  }
+  set best [dict create]
+  eco_lead_search $macro $mean $cells 0 $choices best
+  if {![dict exists $best masters]} {
+    foreach inst $cells master $starts {
+      eco_swap $inst $master
+    }
+    error "ECO clock trim: no sizes of the route of [eco_inst_name $macro] keep its nets within the slew limit"
+  }
+  set changed {}
+  foreach inst $cells master [dict get $best masters] start $starts {
+    eco_swap $inst $master
+    if {$master ne $start} {
+      lappend changed $inst
+    }
+  }
+  return [list $cells $starts $changed]
+}
+
 # Figures before any change, for the report and the ECO's decision. With judge
 # set, the limits that the clock report holds replace the trim's aims: the
 # transmit window at slow, the least delay at fast, the port-register spread
@@ -234,6 +387,17 @@ proc eco_clock_plan {{judge 0}} {
       dict set plan "rx $port" [list $arrival $rx_least]
     }
   }
+  unset_timing_derate
+  lassign $::macro_lead_window lead_low lead_high
+  set lead_margin [expr {$judge ? 0.0 : $clock_trim_tolerance}]
+  foreach macro [eco_macros] {
+    set lead [lindex [eco_macro_lead $macro [eco_macro_registers $macro]] 0]
+    if {$lead < $lead_low + $lead_margin || $lead > $lead_high - $lead_margin} {
+      dict set plan [list lead [eco_inst_name $macro]] $lead
+    }
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
   dict for {name slew} [eco_slew_nets [expr {$judge ? 0.0 : $::eco_clock_slew_margin}]] {
     dict set plan [list slew $name] $slew
   }
@@ -631,5 +795,36 @@ proc eco_clock_trim {plan leaves rx_least window} {
     }
     lappend lines [format "clock net %s: slew %.3f ns -> %s: %.3f ns" $name $slew $done $after]
   }
+  # Leads last: a clock pin's slew fix above moves its registers' arrival
+  # (run signoff-12's filled database: three sample-buffer leads 0.907 to
+  # 1.038 ns behind collar gates at 0.28 to 0.46 ns of slew, in the window
+  # once those were fixed), so each lead is measured again first.
+  unset_timing_derate
+  lassign $::macro_lead_window lead_low lead_high
+  dict for {key lead} $plan {
+    lassign $key kind name
+    if {$kind ne "lead"} {
+      continue
+    }
+    foreach inst [eco_macros] {
+      if {[eco_inst_name $inst] eq $name} {
+        set macro $inst
+      }
+    }
+    set now [lindex [eco_macro_lead $macro [eco_macro_registers $macro]] 0]
+    if {$now >= $lead_low + $::clock_trim_tolerance && $now <= $lead_high - $::clock_trim_tolerance} {
+      lappend lines [format "macro %s: lead %.3f ns -> %.3f ns after the slew fixes, kept" $name $lead $now]
+      continue
+    }
+    lassign [eco_trim_lead $macro] cells starts changed
+    foreach inst $changed {
+      lappend nets {*}[eco_signal_nets $inst]
+    }
+    lappend lines [format "macro %s: lead %.3f ns (%.3f ns after the slew fixes) -> route %s (was %s): %.3f ns" \
+      $name $lead $now [join [lmap inst $cells {[$inst getMaster] getName}] " "] [join $starts " "] \
+      [lindex [eco_macro_lead $macro [eco_macro_registers $macro]] 0]]
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
   return [list $lines [lsort -unique $nets]]
 }

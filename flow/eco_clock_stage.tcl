@@ -74,7 +74,7 @@ if {[dict size $clock_plan] > 0} {
 # their extracted wires, routed and filled, for up to eco_clock_rounds rounds
 # in all. A size change keeps the wires that the extraction read, so it aims
 # within eco_clock_slew_margin of the target; a new repeater keeps the full
-# margin. A transmit or receive item left over is not trimmed twice: the
+# margin. A transmit, receive or lead item left over is not trimmed twice: the
 # ECO's judgement stops the flow on it.
 set eco_clock_rounds 4
 set ::eco_clock_exact_target [expr {$clock_slew_target - $eco_clock_slew_margin}]
