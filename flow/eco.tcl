@@ -30,7 +30,8 @@ source [file join [file dirname [info script]] eco_clock.tcl]
 # into 82 fF, with two cfg_regs pins over 300 fF; a buffer after each of the
 # two gates gave +0.066 ns in a probe. Flops keep their master (fixed_flops),
 # since the scan checks know a scan flop by it. A buffer that does not improve
-# its path's endpoint goes again.
+# its path's endpoint goes again. Paths within eco_buffer_margin of failing are
+# taken, in up to eco_buffer_passes passes.
 proc eco_load_violators {} {
   set pins {}
   foreach line [split [with_output_to_variable text {
@@ -42,77 +43,113 @@ proc eco_load_violators {} {
   return [lsort -unique $pins]
 }
 
-proc eco_buffer_drivers {margin slew paths violators} {
+# Drivers to buffer: output pin -> endpoint of the path it was found on ("" for
+# a load violator), leaving out pins already tried
+proc eco_buffer_candidates {margin slew paths violators tried} {
   set drivers [dict create]
   foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $paths \
                   -endpoint_path_count 1 -slack_max $margin] {
     set endpoint [get_full_name [get_property $path endpoint]]
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output" && [llength [get_cells -quiet -of_objects $pin]] > 0
-          && [get_property $pin slew_max] > $slew && ![dict exists $drivers [get_full_name $pin]]} {
-        dict set drivers [get_full_name $pin] $endpoint
+      set name [get_full_name $pin]
+      # Standard-cell outputs only: not a module's pin, a port or a pad
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]
+          || [get_property $pin is_port] || [llength [get_cells -quiet -of_objects $pin]] == 0
+          || [dict exists $drivers $name] || [dict exists $tried $name]} {
+        continue
+      }
+      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] getType] eq "CORE"
+          && [get_property $pin slew_max] > $slew} {
+        dict set drivers $name $endpoint
       }
     }
   }
   foreach name $violators {
-    if {![dict exists $drivers $name] && [llength [get_pins -quiet $name]] > 0
+    if {![dict exists $drivers $name] && ![dict exists $tried $name] && [llength [get_pins -quiet $name]] > 0
         && [[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getMaster] getType] eq "CORE"} {
       dict set drivers $name ""
     }
   }
+  return $drivers
+}
+
+# Passes: the paths are found again after each pass, since a buffer on one
+# branch leaves an endpoint's next branch as its worst (run signoff-13: the
+# buffers after a read-pointer bit's gates left the endpoint failing through
+# the next bit's, whose flop drives 97 fF at 0.62 ns of slew).
+proc eco_buffer_drivers {margin slew paths violators} {
   set nets {}
   set count 0
-  dict for {name endpoint} $drivers {
-    set pin [get_pins $name]
-    set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set net [get_nets -of_objects $pin]
-    # A pin over its load limit may look further for room, since its buffer
-    # takes a wire of hundreds of fF and the short wire to it adds little
-    # (run signoff-12: a cfg_regs register among flops at 304.9 fF had no
-    # neighbour's site within 20 um).
-    set room [eco_room_beside $cell sg13g2_buf_4]
-    if {$room eq "" && $endpoint eq ""} {
-      set room [eco_room_beside $cell sg13g2_buf_4 $::eco_load_reach]
+  set tried [dict create]
+  for {set pass 1} {$pass <= $::eco_buffer_passes} {incr pass} {
+    set pass_violators {}
+    if {$pass == 1} {
+      set pass_violators $violators
     }
-    if {$room eq ""} {
-      puts "buffer ECO: $name: no neighbour's site within reach"
-      continue
+    set drivers [eco_buffer_candidates $margin $slew $paths $pass_violators $tried]
+    if {[dict size $drivers] == 0} {
+      break
     }
-    set before [expr {$endpoint eq "" ? 0.0 : [eco_endpoint_slack [get_pins $endpoint]]}]
-    set loads [get_pins -of_objects $net -filter "direction==input"]
-    set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $loads \
-      -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -location [list 0 0] \
-      -buffer_name eco_load_buffer[incr ::eco_load_buffers] -net_name eco_load_net$::eco_load_buffers]]
-    eco_move_to_site $buffer $room
-    eco_estimate_inst $buffer
-    eco_estimate_inst $cell
-    set after [expr {$endpoint eq "" ? 0.0 : [eco_endpoint_slack [get_pins $endpoint]]}]
-    if {$endpoint ne "" && $after <= $before + 0.002} {
-      set input [[$buffer findITerm A] getNet]
-      set output [[$buffer findITerm X] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $buffer} {
-          $iterm disconnect
-          $iterm connect $input
-        }
+    puts "buffer ECO pass $pass: [dict size $drivers] drivers"
+    dict for {name endpoint} $drivers {
+      dict set tried $name 1
+      set pin [get_pins $name]
+      set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set net [get_nets -of_objects $pin]
+      # A driver that finds no room within 20 um looks within
+      # eco_load_reach: a buffer that takes a wire of tens or hundreds of fF
+      # gains more than the short wire to it costs, and the endpoint's
+      # estimate below decides (run signoff-12: a cfg_regs register among
+      # flops at 304.9 fF had no neighbour's site within 20 um).
+      set room [eco_room_beside $cell sg13g2_buf_4]
+      if {$room eq ""} {
+        set room [eco_room_beside $cell sg13g2_buf_4 $::eco_load_reach]
       }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
+      if {$room eq ""} {
+        puts "buffer ECO: $name: no neighbour's site within reach"
+        continue
+      }
+      set before [expr {$endpoint eq "" ? 0.0 : [eco_endpoint_slack [get_pins $endpoint]]}]
+      set loads [get_pins -of_objects $net -filter "direction==input"]
+      set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $loads \
+        -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] -location [list 0 0] \
+        -buffer_name eco_load_buffer[incr ::eco_load_buffers] -net_name eco_load_net$::eco_load_buffers]]
+      eco_move_to_site $buffer $room
+      eco_estimate_inst $buffer
       eco_estimate_inst $cell
-      puts [format "buffer ECO: %s: %.3f ns at its endpoint, %.3f ns with a buffer, left as it was" $name $before $after]
-      continue
+      set after [expr {$endpoint eq "" ? 0.0 : [eco_endpoint_slack [get_pins $endpoint]]}]
+      if {$endpoint ne "" && $after <= $before + 0.002} {
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        eco_estimate_inst $cell
+        puts [format "buffer ECO: %s: %.3f ns at its endpoint, %.3f ns with a buffer, left as it was" $name $before $after]
+        continue
+      }
+      lappend nets {*}[eco_hold_site $buffer $room] {*}[eco_signal_nets $cell] {*}[eco_signal_nets $buffer]
+      incr count
+      puts [format "buffer ECO: %s: sg13g2_buf_4 in the site of %s, %.3f -> %.3f ns at its endpoint" \
+        $name [$room getName] $before $after]
     }
-    lappend nets {*}[eco_hold_site $buffer $room] {*}[eco_signal_nets $cell] {*}[eco_signal_nets $buffer]
-    incr count
-    puts [format "buffer ECO: %s: sg13g2_buf_4 in the site of %s, %.3f -> %.3f ns at its endpoint" \
-      $name [$room getName] $before $after]
   }
   puts [format "buffer ECO: %d buffers, worst setup %.3f ns at slow" $count [worst_slack -max -corner slow]]
   return [lsort -unique $nets]
 }
 set eco_load_buffers 0
 set eco_load_reach 40.0
+set eco_buffer_passes 3
+# The buffer step takes every path within this of failing: the extraction
+# of run signoff-13 read its worst path 0.146 ns under the ECO's estimate
+# (0.36 ns in signoff-12), on nets that the ECO changed and routed again.
+set eco_buffer_margin 0.2
 
 # THE CLOCK TRIM, JUDGED ON EXTRACTED PARASITICS
 # Every cell that the trim kept is measured here on the extraction of its
@@ -304,8 +341,8 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   set touched [eco_apply_sizes $sizes final]
   set buffer_nets {}
   set violators [eco_load_violators]
-  if {[worst_slack -max -corner slow] < 0.0 || [llength $violators] > 0} {
-    set buffer_nets [eco_buffer_drivers $eco_setup_margin 0.3 50 $violators]
+  if {[worst_slack -max -corner slow] < $eco_buffer_margin || [llength $violators] > 0} {
+    set buffer_nets [eco_buffer_drivers $eco_buffer_margin 0.3 50 $violators]
   }
   # Func endpoints and those of the test modes, each at its worst slack
   # and the mode of that slack, for the list of hold-fixing cells
