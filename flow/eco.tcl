@@ -414,6 +414,49 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
 
 if {$eco_kind ne "none"} {
   eco_route_and_fill eco
+  # ROUND ON THE ROUTED ECO'S OWN EXTRACTION
+  # The ECO judges setup on estimates for every net that it routes again,
+  # and the sign-off's extraction read its worst path 0.146 ns worse (run
+  # signoff-13: -0.047 ns at slow on one endpoint, estimated at +0.099 ns;
+  # signoff-12: 0.36 ns). So the routed layout is extracted here as the
+  # sign-off extracts it (flow/views.tcl, a session a corner), and where
+  # setup at slow is within eco_setup_margin of failing, the buffer step runs
+  # once more on those extracted wires, where only its own new nets are
+  # estimated, and its nets are routed and filled again. On signoff-13's
+  # final database and sign-off extraction this put the failing endpoint at
+  # +0.151 ns, in memory.
+  if {$eco_kind eq "targeted"} {
+    set round_dir $::env(LUPINE_ECO_DIR)/eco_round2
+    file mkdir $round_dir
+    write_db $round_dir/eco.odb
+    foreach corner {slow fast} {
+      set ::env(LUPINE_VIEW_DB) $round_dir/eco.odb
+      set ::env(LUPINE_VIEW_DIR) $round_dir
+      set ::env(LUPINE_VIEW_CORNER) $corner
+      if {[catch {exec openroad -exit -no_init -threads [ord::thread_count] \
+          [file join [file dirname [info script]] views.tcl] > $round_dir/extract_$corner.log 2>@1} message]} {
+        error "ECO round 2: the extraction at $corner failed ($message), see $round_dir/extract_$corner.log"
+      }
+      read_spef -corner $corner $round_dir/lupine_chip_$corner.spef
+    }
+    file delete $round_dir/eco.odb
+    set round_setup [worst_slack -max -corner slow]
+    set round_violators [eco_load_violators]
+    puts [format "ECO round 2, on the extraction of the routed ECO: setup %.3f ns at slow, hold %.3f ns, %d pins over their load limit" \
+      $round_setup [worst_slack -min] [llength $round_violators]]
+    if {$round_setup < $eco_setup_margin || [llength $round_violators] > 0} {
+      set masters [eco_masters]
+      remove_fillers
+      global_route -start_incremental
+      set round_nets [eco_buffer_drivers $eco_setup_margin 0.3 50 $round_violators]
+      legalize_new_cells $masters
+      eco_free_wires $round_nets
+      global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_2.rpt
+      puts [format "ECO round 2, before routing: setup %.3f ns at slow, hold %.3f ns" \
+        [worst_slack -max -corner slow] [worst_slack -min]]
+      eco_route_and_fill eco_2
+    }
+  }
 } else {
   write_hold_cells eco {}
 }
