@@ -9,7 +9,8 @@ from (355.20, 355.32) to (2,304.96, 2,302.02) um (1,949.76 x 1,946.70 um, what t
 floor plan). A later RTL change names the report, review finding or failing test that calls for it.
 
 ``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the build of the current release,
-signoff-11 (release 1.1). ``signoff-12/signoff.csv`` holds those of run signoff-12, which is not a release.
+signoff-11 (release 1.1). ``signoff-12/signoff.csv`` and ``signoff-13/signoff.csv`` hold those of runs signoff-12 and signoff-13, which are
+not releases.
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +438,13 @@ signoff-11 (release 1.1). ``signoff-12/signoff.csv`` holds those of run signoff-
      - 0
      - 1,190,392
      - `signoff-12 <signoff-12.rst>`__
+   * - signoff-13
+     - e301cf1 (stages to 5_3_fill from signoff-12's build, inputs unchanged)
+     - sign-off and own checks (SIGNOFF FAIL)
+     - -0.047
+     - -0.047
+     - +0.035
+     - 0
+     - 0
+     - 1,190,520
+     - `signoff-13 <signoff-13.rst>`__
