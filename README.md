@@ -105,9 +105,12 @@ Open:
 
 ## Since release 1.1
 
-Main holds the RTL of release 1.1 with three mends against the interface specification, their tests, and a layout
-of the mended RTL that is **not signed off**: run signoff-12 misses setup at the slow corner. Release 1.1 therefore
-stays the current release, with the three faults listed in `doc/integration.rst` (Known faults of release 1.1).
+Main holds the RTL of release 1.1 with three mends against the interface specification and their tests, and the
+layout of the mended RTL, run signoff-14 (`runs/signoff-14.rst`, commit cdc3c89), ends **SIGNOFF OPEN** as release
+1.1 did: 29 checks pass, and only the `routing/top_layer` tool row of the pending list is open; every own check
+passes and the test of the own checks fails only its pending case. It is **not yet a release**: the release
+documents, the pinout copy, the power split and compare tables, the `--release` run and the tag are still to be
+done, so release 1.1 stays the current release, with the three faults listed in `doc/integration.rst`.
 
 Closed on main:
 
@@ -118,50 +121,41 @@ Closed on main:
 - Directed tests in the chip testbench, written from the specification: `runt_preamble`, `tx_gap_reset` and
   `host_out_turn`. Each fails on its unit before the mend and passes after it; `tx_monitor` now checks the 48-cycle
   gap before every frame in every test. The sign-off admits twelve bench runs, so a run may name several tests, each
-  after an `RST_N` pulse; the workload run is unchanged. Mutants 27 of 30 and 19 of 20 (a new survivor of the
-  turn logic is caught by the tests' event trials). `make ci` through `.ci/run` on a clean clone with an empty HOME passes (5 of 5, 10.3 minutes, on 86427b4).
+  after an `RST_N` pulse; the workload run is unchanged. Mutants 27 of 30 and 19 of 20. `make ci` through `.ci/run`
+  on a clean clone with an empty HOME passes (5 of 5 on e301cf1; the commits after it change only `flow/eco.tcl`,
+  which CI does not run, and `runs/`, `doc/` and this README).
 - The interface specification states the preamble search, the least gap between received frames, the counts of a
   frame without a status slot, the missing FCS, the event order and merging, and how long a `CFG_READ` holds the
   packets behind it; the design specification agrees.
-- The clock stage puts a clock gate's repeater in the site of a nearby logic cell with slack to spare, which moves
-  (commit cd7171f, used by signoff-12).
+- Layout closure of the mended RTL (runs signoff-12 to signoff-14): a clock gate's repeater takes a nearby logic
+  cell's site (cd7171f); the clock trim sets a macro's clock lead again by the sizes on its route (e301cf1, port 1's
+  gate-command macro 0.676 to 0.806 ns); the ECO buffers loaded drivers in a neighbour's site, looking within 40 um
+  where 20 um has no room (86427b4, 424b664, ce070b7), and runs its buffer step once more on the routed layout's own
+  extraction (cdc3c89), which took the last failing endpoint from -0.039 to +0.194 ns.
 
-Run signoff-12 (`runs/signoff-12.rst`), `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` on the mended RTL in a new
-worktree with an empty build folder (the stages before the clock stage at cfb2af2, the clock stage at cd7171f and
-the ECO at 0abf511, each rerun after its mend; `make signoff` at 0abf511, which found every stage current):
+Run signoff-14, `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at cdc3c89 (stages to the clock stage taken from
+the builds of signoff-12 and signoff-13, whose inputs are unchanged):
 
-| Target | Limit | signoff-12 |
+| Target | Limit | signoff-14 |
 |---|---|---|
 | Power, bench workload (typical) | 85 mW or less | 78.86 mW (release 1.1: 81.07 mW), the goal passes |
-| Core clock setup, func, slow / typical / fast | >= 0 | **-0.387 ns** (7 endpoints, 1.165 ns in all) / +3.093 / +4.953 ns |
-| Hold, all modes, worst | >= 0 | +0.034 ns (shift and capture, fast); func +0.129 / +0.088 / +0.051 ns |
+| Core clock setup, func, slow / typical / fast | >= 0 | +0.066 / +2.517 / +3.594 ns |
+| Hold, all modes, worst | >= 0 | +0.035 ns (shift and capture, fast); func +0.137 / +0.093 / +0.054 ns |
 | Setup, shift and capture, slow | >= 0 | +0.783 ns |
-| RMII output window | 13.0 / -2.0 ns | setup +0.099 ns slow, hold +0.054 ns fast |
-| Load limits (Liberty) | none over | **2 pins over 300 fF at slow** in every mode (311.7 and 304.9 fF, both in `cfg_regs`) |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass; slack and electrical fail; routing is open on its tool row `routing/top_layer` (tried again, same count) |
-| DRC, LVS, IR | clean, <= 1.6% | 0 DRC violations, LVS 20 of 20, IR 0.44% on the workload |
+| RMII output window | 13.0 / -2.0 ns | setup +0.098 ns slow, hold +0.054 ns fast |
+| Load limits (Liberty) | none over | none over |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks pass; routing is open on its tool row `routing/top_layer` (tried again) |
+| DRC, LVS, IR | clean, <= 1.6% | 0 DRC violations, LVS 20 of 20, IR 0.445% on the workload |
 | Function | bench, gate level, coverage, mutants | 17 of 17 bench items, gate-level 24 of 24, coverage 99.1% lines and 99.0% branches, mutants 27 of 30 and 19 of 20 |
-| Own checks | all pass | **2 fail**: the clock report (the clock lead of port 1's gate-command macro 0.677 ns at slow, window 0.70 to 0.90 ns) and the shift simulation (no chain order: the ECO sized two scan flops into `sg13g2_sdfrbpq_2`, which the chain tracer does not know as scan flops, against the flow's own rule; cause read from the tracer's code); hold-fixing cells 2.15% (1,585 cells), hold buffers 4.89%, IR at 1.25x 0.91% at most, scan enable, reset report, chains, BIST simulation, TopMetal2, signal layers, pinout, latency and the four-state check pass; the test of the own checks fails only its pending IR case (1.52%) |
-
-The worst paths run from port 3's transmit FIFO read-pointer synchronizer, in the full rows between the SRAM
-columns, into the frame encoder's pick logic: the launching register is clocked 0.44 ns after the capturing one
-(a balancing delay cell on its branch), and a `sg13g2_nand3_1`, which has no larger size, drives 74 fF (0.90 ns).
-The ECO's estimate after sizing was -0.026 ns; the sign-off's extraction gives -0.387 ns. A probe on the final
-database (`runs/signoff-12/buffer_probe.tcl`) puts a `sg13g2_buf_4` after that gate and after the `sg13g2_nand2_2`
-that drives the next long wire (82 fF), at the drivers' own places and with the sign-off's parasitics elsewhere:
-the worst setup comes to +0.066 ns, on estimated wires and unlegalized.
+| Own checks | all pass | all pass (clock report, shift and BIST simulations, chains, reset report, hold-fixing cells 2.14%, IR at 1.25x, pinout, latency, four-state); the test of the own checks fails only its pending IR case |
 
 Open on main:
 
-- A signed-off layout of the mended RTL. Commit 86427b4 replaces the
-  ECO's register sizing of 0abf511, which broke the shift simulation, by buffers after loaded drivers in a
-  neighbour's site, as the clock stage does for gates. A trial of its first form on signoff-12's clock stage closed
-  setup at +0.082 ns and the load limits on the sign-off's extraction, with the two sized flops still in it; only
-  parasitics, slack and electrical ran on it. The committed form has not run: the next build needs the clock stage,
-  the ECO, GDS, a whole sign-off and the own checks.
-- The clock report's lead of port 1's gate-command macro (0.677 ns at slow in signoff-12); not looked into.
-- The two pending rows of release 1.1 (`routing/top_layer`, the own checks' IR test case) and its thin clock-slew
-  margin.
+- Release 1.2 from signoff-14: release notes, integration notes (the three faults mended), the pinout from its
+  database, power split and compare tables, `signoff run signoff/lupine.toml --release` and the tag.
+- The ECO's setup estimate reads nets that it routes again as better than the extraction does (0.36 ns in
+  signoff-12, 0.146 ns in signoff-13); the round on its own extraction now stands behind it.
+- The two pending rows of release 1.1 (`routing/top_layer`, the own checks' IR test case).
 
 Release 1.0.1 (run signoff-9, commit 5ce5652, record `runs/signoff-9.rst`, documented in 7d91485) stays buildable
 from its commit, and its figures are in `doc/release.rst`.
