@@ -8,10 +8,11 @@ die edge, and the kit's seal ring surrounds the bond pads. The document "Lupine-
 its side, position, cell, signal, use in each mode and bond-pad centre. It is generated from the final database,
 so it replaces any hand-made list.
 
-**The design is not signed off.** Release 1.1 is the build of run signoff-11 (commit ffc57e8, from an empty build
-folder). Its sign-off ended SIGNOFF OPEN, not SIGNOFF PASS, with one item of the routing check open, as listed
-under Open items below; the project's own checks all pass. The figures in the sections on power, clocks, pin timing,
-test and IR are those of signoff-11 unless another run is named.
+**The design is not signed off.** Release 1.2 is the build of run signoff-14 (commit cdc3c89; its stages up to the
+clock stage come from earlier builds of the same flow inputs, as the release notes say). Its sign-off ended SIGNOFF
+OPEN, not SIGNOFF PASS, with one item of the routing check open, as listed under Open items below; the project's own
+checks all pass. The figures in the sections on power, clocks, pin timing, test and IR are those of signoff-14
+unless another run is named.
 
 Supplies and pads
 -----------------
@@ -43,9 +44,9 @@ alone. The IR analysis feeds the core grid at all ten core supply pads, so each 
      - 4: west 18, south 8, east 14, north 13
      - pad ring only
 
-The sign-off's power analysis of signoff-11, at the typical corner on the bench workload (all six ports at line
-rate in both directions, host streaming), gives 81.1 mW: 62.4 mW in the core and 18.6 mW in the pads (release 1.0.1:
-129.4 mW, before the data registers' clocks were gated). Its activity comes from a simulation without cell delays, so
+The sign-off's power analysis of signoff-14, at the typical corner on the bench workload (all six ports at line
+rate in both directions, host streaming), gives 78.9 mW: 60.2 mW in the core and 18.6 mW in the pads (release 1.1:
+81.1 mW; release 1.0.1: 129.4 mW, before the data registers' clocks were gated). Its activity comes from a simulation without cell delays, so
 glitch power is left out. The static drop of the core grid is given
 under Static IR drop.
 
@@ -59,8 +60,8 @@ Clocks
 
 The three clocks are asynchronous to each other, and the chip assumes nothing about their phase. ``REF_CLK`` times
 the RMII pins of all six ports, so the six PHYs and the chip must share one reference clock. The insertion below
-runs from the clock pin to the register clock pins, with the extracted parasitics of signoff-11 (commit ffc57e8) and
-without derate, as the project's clock report of signoff-11 measured it in func mode.
+runs from the clock pin to the register clock pins, with the extracted parasitics of signoff-14 (commit cdc3c89) and
+without derate, as the project's clock report of signoff-14 measured it in func mode.
 
 .. list-table::
    :header-rows: 1
@@ -73,23 +74,23 @@ without derate, as the project's clock report of signoff-11 measured it in func 
    * - ``CORE_CLK``
      - 120 MHz, 100 MHz test clock in shift and capture
      - oscillator, or the tester
-     - 1.175 to 3.786
-     - 0.507 to 1.618
+     - 1.167 to 3.921
+     - 0.502 to 1.664
    * - ``REF_CLK``
      - 50 MHz
      - the RMII reference clock of the six PHYs
-     - 1.833 to 2.744
-     - 0.777 to 1.183
+     - 1.808 to 2.957
+     - 0.777 to 1.296
    * - ``HOST_CLK``
      - 50 MHz
      - the host, which also times ``HOST_IN_*`` and ``HOST_OUT_*`` on it
-     - 1.846 to 2.315
-     - 0.786 to 0.990
+     - 1.778 to 2.418
+     - 0.754 to 1.023
 
-The board sees the insertion at the port registers. The 18 RMII transmit registers sit 1.498 to 1.562 ns from the
-``REF_CLK`` pad cell's output at the slow corner (0.640 to 0.656 ns fast), inside the report's window of 1.47 to 1.67
-ns (at least 0.62 ns fast), and the 36 RMII registers lie within 0.474 ns of the tree's mean of 2.402 ns. The 43
-host-port registers lie within 0.338 ns of their tree's mean of 2.184 ns. In operation no data pin is timed against
+The board sees the insertion at the port registers. The 18 RMII transmit registers sit 1.476 to 1.539 ns from the
+``REF_CLK`` pad cell's output at the slow corner (0.634 to 0.653 ns fast), inside the report's window of 1.47 to 1.67
+ns (at least 0.62 ns fast), and the 36 RMII registers lie within 0.464 ns of the tree's mean of 2.407 ns. The 43
+host-port registers lie within 0.375 ns of their tree's mean of 2.153 ns. In operation no data pin is timed against
 ``CORE_CLK``, since the BIST pins are asynchronous.
 
 Pin timing at the board
@@ -112,27 +113,27 @@ budgets leave 35% of the period on the chip, because the PHY's timing and the sh
    * - ``RMII<n>_RXD[1:0]``, ``RMII<n>_CRS_DV`` (in)
      - ``REF_CLK``
      - 13.0 ns, 2.0 ns
-     - 6.521 ns (fast)
-     - 0.443 ns (slow)
+     - 6.526 ns (fast)
+     - 0.461 ns (slow)
    * - ``RMII<n>_TXD[1:0]``, ``RMII<n>_TX_EN`` (out)
      - ``REF_CLK``
      - 13.0 ns, -2.0 ns
-     - 0.053 ns (slow)
-     - 0.065 ns (fast)
+     - 0.098 ns (slow)
+     - 0.054 ns (fast)
    * - ``HOST_IN_DATA[15:0]``, ``HOST_IN_VALID``, ``HOST_OUT_READY`` (in)
      - ``HOST_CLK``
      - 8.0 ns, 2.0 ns
-     - 9.600 ns (slow)
-     - 0.531 ns (slow)
+     - 9.728 ns (slow)
+     - 0.635 ns (slow)
    * - ``HOST_OUT_DATA[15:0]``, ``HOST_OUT_VALID``, ``HOST_IN_READY`` (out)
      - ``HOST_CLK``
      - 8.0 ns, 0 ns
-     - 4.228 ns (slow)
-     - 2.011 ns (fast)
+     - 3.963 ns (slow)
+     - 1.985 ns (fast)
 
-The slacks are the worst of the func-mode timing of signoff-11 (commit ffc57e8) over the slow, typical and fast
+The slacks are the worst of the func-mode timing of signoff-14 (commit cdc3c89) over the slow, typical and fast
 corners, with extracted parasitics and 5% OCV. Every port path passes. The RMII outputs have little room either way
-(0.053 ns of setup against 13.0 ns at ``RMII3_TX_EN``, 0.065 ns of hold against -2.0 ns at ``RMII5_TX_EN``), so the
+(0.098 ns of setup against 13.0 ns at ``RMII3_TX_EN``, 0.054 ns of hold against -2.0 ns at ``RMII5_TX_EN``), so the
 board must not add skew between ``REF_CLK`` at the chip and at the PHYs beyond what these budgets already hold.
 
 ``RST_N`` and ``BIST_START`` are asynchronous and reach only synchronizers in operation. ``BIST_DONE`` and
@@ -171,11 +172,11 @@ Test
 
 ``TEST_MODE``, ``SCAN_EN`` and ``RST_N`` are static in the test constraints. The tester changes them only while
 ``CORE_CLK`` is stopped low, and we ask it to keep the clock stopped for at least two test clock periods (20 ns)
-around each change. In the sign-off of signoff-11 (commit ffc57e8), ``RST_N`` reaches the last register input
-8.64 ns after the pin at the slow corner with derate (a data input behind the frame encoder's logic), and meets its
-10 ns bound in shift and capture by 0.963 ns; at the registers' reset pins its recovery passes by 4.479 ns.
+around each change. In the sign-off of signoff-14 (commit cdc3c89), ``RST_N`` reaches the last register input
+8.80 ns after the pin at the slow corner with derate (a data input behind the frame encoder's logic), and meets its
+10 ns bound in shift and capture by 0.857 ns; at the registers' reset pins its recovery passes by 3.274 ns.
 ``TEST_MODE`` and ``SCAN_EN`` are constants in the test constraints, so the sign-off does not time them, and their
-delays to the last register input were not measured on signoff-11. The stopped clock is there to cover them.
+delays to the last register input were not measured on signoff-14. The stopped clock is there to cover them.
 
 Shift. The tester sets ``TEST_MODE`` and ``SCAN_EN`` high, pulses ``RST_N`` low for at least 100 ns and releases
 it, all with the clock stopped. It then runs ``CORE_CLK`` at 100 MHz. The phase counter starts at 0 with ``RST_N``,
@@ -185,7 +186,7 @@ Chain k (group k/4) enters at ``HOST_IN_DATA[k]`` and leaves at ``HOST_OUT_DATA[
 - Each scan input changes between 2 and 8 ns after the rising ``CORE_CLK`` edge of its group's quarter and holds
   for the whole 40 ns shift cycle.
 - Each scan output is strobed in the last 8 ns before its group's next edge.
-- The chains hold 623 to 633 flops, 10,045 in all, so a full load takes 633 shift cycles (25.32 us). The other
+- The chains hold 623 to 633 flops, 10,041 in all, so a full load takes 633 shift cycles (25.32 us). The other
   inputs are held at 0 while shifting.
 
 Capture. With the clock stopped, the tester sets ``SCAN_EN`` low, runs four test clock edges (one capture pulse
@@ -198,7 +199,7 @@ C- on all twelve memories at once. ``BIST_DONE`` and ``BIST_FAIL`` are low while
 once ``BIST_DONE`` is high. Every port, ``host_in`` and ``host_out`` are held in reset meanwhile, so ``TX_EN`` and
 ``HOST_IN_READY`` stay low, and afterwards the memories are empty and the ports unarmed.
 
-Both procedures were simulated on the final netlist of signoff-11 (commit ffc57e8) with the testbenches of that
+Both procedures were simulated on the final netlist of signoff-14 (commit cdc3c89) with the testbenches of that
 commit (``make sim-shift``, ``make sim-bist``):
 
 .. list-table::
@@ -207,7 +208,7 @@ commit (``make sim-shift``, ``make sim-bist``):
    * - Simulation
      - Result
    * - Shift, every chain loaded and unloaded, every flop and lockup latch compared after each shift cycle
-     - 16 chains, 10,045 flops, 24 lockup latches, 1,266 shift cycles, no wrong bit
+     - 16 chains, 10,041 flops, 24 lockup latches, 1,266 shift cycles, no wrong bit
    * - Shift with one chain link broken, and with one lockup latch held open
      - both rejected
    * - BIST from ``BIST_START``
@@ -221,7 +222,7 @@ Static IR drop
 --------------
 
 The limit is 2% of the supply per rail at 1.25 times the power of each of two loads, peak traffic and shift at 50%
-toggle. The project's IR checks of signoff-11 measured, at the typical corner with its extracted parasitics:
+toggle. The project's IR checks of signoff-14 measured, at the typical corner with its extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -231,15 +232,15 @@ toggle. The project's IR checks of signoff-11 measured, at the typical corner wi
      - VDD drop at 1.25 times
      - VSS drop at 1.25 times
    * - Peak traffic (bench workload activity)
-     - 62.9 mW
-     - 9.79 mV (0.82%)
-     - 12.04 mV (1.00%)
+     - 60.6 mW
+     - 9.67 mV (0.81%)
+     - 10.59 mV (0.88%)
    * - Shift, 50% toggle at 25 MHz per group
-     - 68.5 mW
-     - 7.13 mV (0.59%)
-     - 6.75 mV (0.56%)
+     - 68.1 mW
+     - 6.82 mV (0.57%)
+     - 10.87 mV (0.91%)
 
-The sign-off's own IR analysis of signoff-11 found 5.3 mV (0.44%) on VDD and 5.2 mV (0.43%) on VSS at 62.4 mW.
+The sign-off's own IR analysis of signoff-14 found 5.3 mV (0.44%) on VDD and 4.8 mV (0.40%) on VSS at 60.2 mW.
 Both loads pass. The pad ring's own drop on IOVDD and IOVSS was not analysed.
 
 Hand-off views
@@ -266,43 +267,37 @@ pinout document. None of them is kept in the repository.
    * - ``lupine_chip_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - the constraints of each mode as the sign-off reads them, with propagated clocks
 
-Known faults of release 1.1
----------------------------
+Changes from release 1.1
+------------------------
 
-Three faults of the release 1.1 RTL break rules of the interface specification. The RTL on the main branch mends
-them, and a directed test of the testbench fails on each before its mend, but no layout of the mended RTL is signed
-off yet (run signoff-12 misses setup, see Open items). A chip built from release 1.1
-would show the following:
+Release 1.2 keeps release 1.1's pads, clocks, register map and packet formats. Three behaviours now follow the
+interface specification where release 1.1 did not:
 
-- Receive. A carrier that ends inside its preamble, before the SFD, leaves the port's SFD search armed, so the next
-  frame is dropped without a record or a count if its preamble starts with 00 di-bits. PHYs that drive 00 until they
-  lock on to the preamble do this. A runt preamble followed by a frame without leading 00s is harmless.
-- Transmit. After a soft reset or ``RST_N`` the next frame can start as few as 29 ``REF_CLK`` cycles after ``TX_EN``
-  fell (48 are specified), when the reset cut a frame or fell in the gap after one. By the RTL's timing (not
-  simulated), the host avoids it by sending the first ``SWAP`` no sooner than 2 us after the soft reset's command
-  or the rise of ``RST_N``.
-- Host-out. When a port is reset while its record waits for its header, host_out may send two answers in a row
-  while another record waits, so an answer can overtake one record more than the specification allows. Packet
-  contents and the order of the answers are not affected.
+- Receive. A carrier that ends inside its preamble, before the SFD, clears the port's SFD search, so a next frame
+  whose preamble starts with 00 di-bits (as PHYs drive until they lock on to the preamble) is received. Release 1.1
+  dropped such a frame without a record or a count.
+- Transmit. After a soft reset or ``RST_N``, ``TX_EN`` stays low for at least 48 ``REF_CLK`` cycles before the next
+  frame, also when the reset cut a frame or fell in the gap after one. Release 1.1 could start the next frame 29
+  cycles after ``TX_EN`` fell.
+- Host-out. When a port is reset while its record waits for its header, the record is dropped and the turn between
+  answers and records stays where it was, so a waiting answer lets at most one record begin ahead of it. Release
+  1.1 could send two answers in a row while another record waited.
 
 Open items
 ----------
 
-Run signoff-11 (commit ffc57e8), the build of release 1.1, ended SIGNOFF OPEN with 29 checks passed and none
+Run signoff-14 (commit cdc3c89), the build of release 1.2, ended SIGNOFF OPEN with 29 checks passed and none
 failed outside the pending list, and every one of the project's own checks passed. One sign-off item and one test
-of our checks stand open, with the figures of signoff-11:
+of our checks stand open, with the figures of signoff-14:
 
 - The sign-off's routing check counts the 81 ports on the bond pads as signal nets above Metal5, a fault of the
   check. Our own layer check finds no signal or clock shape above Metal5 outside the bond pads.
-- The layout of the mended RTL. Run signoff-12 (see the README) ended SIGNOFF FAIL on setup at the slow corner
-  and on two pins over their load limit; release 1.1 stays the current release until a layout of the mended RTL
-  is signed off.
 - Checks of our checks. They pass 28 of 29 of their cases. The planted IR fault that takes out VDD's TopMetal2 straps
-  reads 1.74% in shift, under the 2% limit, so it does not fail (the case that also narrows the TopMetal1 straps
+  reads 1.52% in shift, under the 2% limit, so it does not fail (the case that also narrows the TopMetal1 straps
   fails as it must). The pending row of this check names this case.
 
-Closed since release 1.0.1: the workload power is 81.1 mW, within the 85 mW target (129.4 mW in 1.0.1), and the
-mutation analysis passes (27 of 30 over all modules, 19 of 20 in the control logic). The worst clock-pin slew at
-slow is 0.140 ns against the clock report's 0.150 ns, a thin margin. The hold-fixing cells are 1.67% of the
+The workload power is 78.9 mW, within the 85 mW target, and the mutation analysis passes (27 of 30 over all
+modules, 19 of 20 in the control logic). The worst clock-pin slew at slow is 0.140 ns against the clock report's
+0.150 ns, and setup at slow passes by 0.066 ns: both margins are thin. The hold-fixing cells are 2.14% of the
 standard-cell area (limit 8%). Slew, load and fanout stay within their limits at every corner. The segment latency
-is held by the internal check (130.2 ns in signoff-11); the 241.3 ns at the pins is an upper bound only.
+is held by the internal check (130.2 ns in signoff-14); the 241.3 ns at the pins is an upper bound only.

@@ -1,21 +1,150 @@
 Releases
 ========
 
-After release 1.1
------------------
+Release 1.2
+-----------
 
-Main holds release 1.1's RTL with three mends against the interface specification (commit cfb2af2, run
-function-3): a runt preamble no longer makes a port drop the next frame, ``TX_EN`` stays low 48 ``REF_CLK`` cycles
-after a frame that a reset cut, and a record that a port reset drops before its header no longer lets a second
-answer overtake the next record. Each has a directed test that fails before its mend. The layout of the mended RTL,
-run signoff-12, is **not signed off**: it ends SIGNOFF FAIL on setup at the slow corner (-0.387 ns on 7 endpoints,
-from port 3's transmit FIFO read pointer into the frame encoder) and on two ``cfg_regs`` pins over 300 fF at slow.
-Two own checks fail on it as well: the clock lead of one gate-command macro (0.677 ns at slow, window 0.70 to
-0.90 ns) and the shift simulation, which does not know the two scan flops that its ECO sized. DRC, LVS, IR,
-function and the power goal pass (78.86 mW on the workload). Release 1.1 is still the current release; the
-integration notes list its three faults. The README gives signoff-12's figures, and the record the ECO step that
-main now holds for the next build (buffers after loaded drivers, tried on signoff-12's clock stage: setup +0.082
-ns and no load over its limit on the sign-off's extraction).
+Release 1.2 is the layout of the release commit cdc3c89, built by run signoff-14 (``runs/signoff-14.rst``): ``make
+signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at that commit in a new worktree. Unlike releases 1.0.1 and 1.1, its
+build folder was not empty: it held the flow folder of run signoff-13, and ``make`` found every stage up to the
+clock stage current by the checksums of its inputs. Those stages come from earlier builds of the same flow inputs:
+synthesis to ``5_3_fill`` from run signoff-12 (an empty build folder at cfb2af2), the clock stage (``6_0_eco_clock``)
+from run signoff-13 at e301cf1. The ECO, the GDS, the views, the sign-off and the own checks ran anew at cdc3c89.
+Commit 0cc1fa7 records the run (``runs/signoff.csv`` as the run wrote it, the pinout from its database, the power
+split and the tables against signoff-11); the commit tagged ``v1.2`` documents the release (this document, the
+integration notes, the specification's measured power and the README). Between cdc3c89 and that commit only
+``runs/``, ``doc/``, the README and the reasons on the pending list change.
+
+It is release 1.1's chip, with the same outline, pads, clock gating and register map, and with three mends of its
+RTL against the interface specification (commit cfb2af2, run function-3), each with a directed test of the chip
+testbench that fails before its mend:
+
+- Receive (``rmii_rx``): two low ``CRS_DV`` samples that end a carrier inside its preamble clear the SFD search, so
+  the next frame's leading 00 di-bits are skipped again and the frame is received (test ``runt_preamble``).
+- Transmit (``rmii_tx``): the gap counter leaves reset at the full gap, so ``TX_EN`` stays low at least 48
+  ``REF_CLK`` cycles after a frame that a soft reset or ``RST_N`` cut, or after a reset in the gap after a frame
+  (test ``tx_gap_reset``; the transmit monitor checks the gap before every frame of every test).
+- Host-out (``host_out``): the turn passes from the answers to the records only when a record's header goes out,
+  so a record that a port reset drops before its header leaves the turn where it was, and a waiting answer lets at
+  most one record begin ahead of it (test ``host_out_turn``).
+
+The flow changes that close the mended RTL's layout (runs signoff-12 to signoff-14): a clock gate's repeater takes a
+nearby logic cell's site (cd7171f); the clock trim sets a macro's clock lead again by the sizes on its route
+(e301cf1); the ECO buffers loaded drivers in a neighbour's site, looking within 40 um where 20 um has no room
+(86427b4, 424b664, ce070b7), and runs its buffer step once more on the routed layout's own extraction (cdc3c89).
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (signoff-11)
+     - 1.2 (signoff-14)
+   * - Power, bench workload at typical
+     - 81.07 mW
+     - 78.86 mW
+   * - of which clock network, sequential cells, pads
+     - 45.75, 14.72, 18.64 mW
+     - 43.57, 14.73, 18.64 mW
+   * - Cells after synthesis (sign-off count), placed cells, cell area
+     - 42,401, 54,480, 1,188,040 um2
+     - 42,211, 54,566, 1,190,689 um2
+   * - Utilization at start and final
+     - 49.5%, 56.5%
+     - 49.5%, 56.6%
+   * - Func setup at slow, registers and ports
+     - +0.049 ns (registers; RMII outputs +0.053 ns)
+     - +0.066 ns (registers; RMII outputs +0.098 ns)
+   * - Worst hold over all modes and corners
+     - +0.046 ns
+     - +0.035 ns
+   * - RMII output window, setup at slow and hold at fast
+     - +0.053 ns, +0.065 ns
+     - +0.098 ns, +0.054 ns
+   * - Clock-pin slew at typical (sign-off)
+     - 96.2 ps
+     - 87.2 ps
+   * - Mean insertion at slow, ref_clk and host_clk
+     - 2.26 ns, 2.06 ns
+     - 2.27 ns, 2.03 ns
+   * - Static IR on the workload (sign-off)
+     - 0.44%
+     - 0.44%
+   * - Hold-fixing cells after the clock-tree repair, final
+     - 1.19%, 1.67% (1,228 cells)
+     - 1.61%, 2.14% (1,584 cells)
+   * - Mutants, all and control logic
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+   * - Coverage, lines and branches
+     - 98.9%, 98.8%
+     - 99.1%, 99.0%
+
+The release is **not signed off**. ``make signoff`` ends SIGNOFF OPEN: 29 checks pass, the goals among them, and
+only the ``routing/top_layer`` item of the routing check is open, a row of the pending list (tried again with the
+sign-off of this machine, version 1.6d). ``signoff run signoff/lupine.toml --release`` on commit 0cc1fa7 ends SIGNOFF FAIL with 30 checks passed; it fails routing alone, on that pending row, since a release admits no open row, and its record check passes (18 of 18 figures against ``runs/signoff.csv``). Every one of the project's own checks passes, and the
+test of the own checks fails only its pending case.
+
+Closed
+~~~~~~
+
+- The three faults of release 1.1 against the interface specification, each with a directed test that fails on the
+  unmended RTL.
+- The power goal: 78.86 mW on the bench workload at typical, within 85 mW.
+- Timing in func, shift and capture at the slow, typical and fast corners on extracted parasitics: core setup
+  +0.066 ns at slow, RMII output setup +0.098 ns at slow and hold +0.054 ns at fast at the pins, worst hold of all
+  modes +0.035 ns (shift and capture, fast), test-mode setup +0.783 ns and recovery from ``RST_N`` +3.274 ns at
+  slow.
+- No slew, load or fanout over its limit at any corner or mode, and no clock pin over 150 ps at typical (87.2 ps at
+  most).
+- DRC with no violation, LVS 20 of 20, antennas, the power grid, static IR 0.44% at 78.9 mW on the bench workload.
+- Function: the bench (100% line rate on six ports both ways, the three new tests among its runs), gate-level
+  simulation of synthesis and the final netlist (24 runs), equivalence, crossings, coverage 99.1% of lines and
+  99.0% of branches, mutants 27 of 30 and 19 of 20, and the eight planted faults.
+- The die-area goal (2,660 um square).
+- Every own check: the clock report in all nine sessions (worst clock-pin slew 0.140 ns at slow; transmit branch
+  1.476 to 1.539 ns at slow and 0.634 to 0.653 ns at fast, receive registers within 0.464 ns of ref_clk's mean,
+  macro leads 0.778 to 0.861 ns), reset trees 5 deep with recovery from ``RST_N`` +3.274 ns in the test modes, the
+  hold-fixing cells 2.14% (1,584 cells) and the hold-buffer units 4.89%, IR at 1.25 times the power (0.91% on VSS
+  at most), TopMetal2 spacing, signal layers, scan enable (10,041 scan flops and 372 data clock gates), scan chains,
+  the shift and BIST simulations of the final netlist, the pinout, the internal latency (130.2 ns) and the
+  four-state check.
+
+Open
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Best figure
+     - Cause
+   * - ``routing/top_layer``
+     - 81 nets above Metal5 as the check counts them
+     - A tool row: the check counts the ports on the bond pads (TopMetal2); ``make check-signal-layers`` finds no
+       signal shape above Metal5
+   * - Own check tests
+     - 28 of 29 planted cases
+     - The IR fault without VDD's TopMetal2 straps reads 1.52% in shift, under the 2% limit (on the pending
+       list); the case that also narrows the TopMetal1 straps fails as it must (3.01%)
+   * - Clock-pin slew margin at slow
+     - 0.140 ns (limit 0.150 ns)
+     - The clock stage's rounds judge against the limit itself; no guard band is kept
+   * - Setup margin at slow
+     - +0.066 ns
+     - The ECO's estimate for the nets that it routes again reads better than the extraction (0.36 ns in
+       signoff-12, 0.146 ns in signoff-13); its round on the routed layout's own extraction stands behind it
+   * - Build provenance
+     - --
+     - The stages up to the clock stage came from earlier builds of the same inputs, not from an empty build folder
+       (see above)
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` builds them from the final database into ``build/flow/views/``: the GDS with seal ring and fill,
+the LEF abstract, Liberty models at the slow, typical and fast corners, the netlist with and without supply pins,
+SPEF at each corner and the SDC of func, shift and capture. ``doc/pinout.rst`` is the pinout and
+``doc/integration.rst`` the integration notes, both with the figures of signoff-14.
 
 Release 1.1
 -----------

@@ -592,11 +592,10 @@ data clock gates of release 1.1 take that part, so the budget is as follows.
      - 129.4
      - 80, within the 85 mW target
 
-Measured: 81.07 mW in run signoff-11, the build of release 1.1 (the sign-off's power check on its extracted
-parasitics; clock network 45.8 mW, sequential cells 14.7 mW, combinational cells 1.8 mW, macros 0.1 mW, pads 18.6
-mW). The project's split of that figure puts 57.9 mW in the clock trees and the register clock pins, against 106.7
-mW in release 1.0.1. The layout of the mended RTL after release 1.1 (run signoff-12, not signed off) draws 78.86
-mW, 55.7 mW of it in the clock trees and the register clock pins.
+Measured: 78.86 mW in run signoff-14, the build of release 1.2 (the sign-off's power check on its extracted
+parasitics; clock network 43.6 mW, sequential cells 14.7 mW, combinational cells 1.8 mW, macros 0.1 mW, pads 18.6
+mW). The project's split of that figure puts 55.7 mW in the clock trees and the register clock pins, against 106.7
+mW in release 1.0.1 and 57.9 mW in release 1.1 (81.07 mW in all, run signoff-11).
 
 Static IR drop is held within 1.6% of the supply per rail at the power of each load, peak traffic and shift at 50%
 toggle (derived below). The chip is one level, so the whole budget belongs to it.

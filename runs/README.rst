@@ -9,8 +9,8 @@ from (355.20, 355.32) to (2,304.96, 2,302.02) um (1,949.76 x 1,946.70 um, what t
 floor plan). A later RTL change names the report, review finding or failing test that calls for it.
 
 ``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the build of the current release,
-signoff-11 (release 1.1). ``signoff-12/``, ``signoff-13/`` and ``signoff-14/signoff.csv`` hold those of runs signoff-12 to signoff-14, which
-are not releases.
+signoff-14 (release 1.2; the same as ``signoff-14/signoff.csv``). ``signoff-12/`` and ``signoff-13/`` hold those of
+runs signoff-12 and signoff-13, which are not releases.
 
 .. list-table::
    :header-rows: 1
@@ -449,12 +449,12 @@ are not releases.
      - 1,190,520
      - `signoff-13 <signoff-13.rst>`__
    * - signoff-14
-     - cdc3c89 (stages to 6_0_eco_clock from signoff-13's build, inputs unchanged)
+     - cdc3c89 (stages to 6_0_eco_clock from signoff-13's build, inputs unchanged); release 1.2
      - sign-off and own checks (SIGNOFF OPEN, routing tool row only)
      - +0.066
      - 0
      - +0.035
      - 0
      - 0
-     - --
+     - 1,190,689
      - `signoff-14 <signoff-14.rst>`__
