@@ -458,3 +458,13 @@ runs signoff-12 and signoff-13, which are not releases.
      - 0
      - 1,190,689
      - `signoff-14 <signoff-14.rst>`__
+   * - signoff-15
+     - 12a2db0 (release 1.2's flow inputs); empty build folder
+     - sign-off and own checks (SIGNOFF OPEN, routing tool row only); every database and the final DEF equal to signoff-14's
+     - +0.066
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1,190,689
+     - `signoff-15 <signoff-15.rst>`__

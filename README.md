@@ -51,16 +51,18 @@ Status). Timing is the sign-off's, on parasitics extracted from the final layout
 The design is **not signed off**. The current release is **1.2**: run signoff-14, `make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record` at the release commit **cdc3c89**, recorded in commits 299bc3c (`runs/signoff-14.rst`, its
 layout picture and recorded figures) and 0cc1fa7 (`runs/signoff.csv` as the run wrote it, the pinout from its
-database, the power split and the tables against signoff-11), and documented in the commit tagged `v1.2`
-(`doc/release.rst`, the integration notes, the specification's measured power and this README). Between cdc3c89
-and that commit only `runs/`, `doc/`, this README and the reasons on the pending list change.
+database, the power split and the tables against signoff-11), and documented in commit e217524, tagged `v1.2`
+(`doc/release.rst`, the integration notes, the specification's measured power and this README); the commit after it
+adds run signoff-15. Between cdc3c89 and these commits only `runs/`, `doc/`, this README and the reasons on the
+pending list change.
 
 Build provenance. Releases 1.0.1 and 1.1 were built from an empty build folder; release 1.2 was not. Run signoff-14
 ran in a build folder that held signoff-13's flow folder, and `make` found every stage up to the clock stage
 current by the checksums of its inputs: synthesis to `5_3_fill` are those of run signoff-12 (an empty build folder
 at cfb2af2), the clock stage that of run signoff-13 (e301cf1). The ECO, the GDS, the views, the sign-off and the own
-checks ran anew at cdc3c89. When the release was documented, no build of its inputs from an empty build folder had
-finished.
+checks ran anew at cdc3c89. Run signoff-15 (`runs/signoff-15.rst`) then built the same flow inputs (commit
+12a2db0) from an empty build folder: every flow database but the global route's, and the final DEF, are signoff-14's
+byte for byte, the GDS differs only in its time stamps, and the sign-off and own checks repeat signoff-14's results.
 
 Release 1.2 is release 1.1's chip, outline, pads and clock gating with three mends of its RTL against the interface
 specification. It draws **78.86 mW** on the bench workload at the typical corner, within the 85 mW goal.
@@ -107,7 +109,6 @@ Open:
 - Thin margins: setup at slow +0.066 ns, and the clock-pin slew at slow 0.140 ns against 0.150 ns in the own clock
   report. The ECO's setup estimate reads nets that it routes again as better than the extraction does (0.36 ns in
   signoff-12, 0.146 ns in signoff-13); its round on the routed layout's own extraction stands behind it.
-- Build provenance, above: release 1.2's stages up to the clock stage come from earlier builds of the same inputs.
 - 49 clock nets were over twice their half perimeter at the global route of run route-5 (release 1.1's clock stage),
   mostly tap hops north-south in the channels between the SRAM columns; not counted again on signoff-14's layout.
 - Left in the flow for a later build, since any flow edit makes signoff-14's stages stale for their commit: the
