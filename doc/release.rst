@@ -9,14 +9,16 @@ signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at that commit in a new worktree. Un
 build folder was not empty: it held the flow folder of run signoff-13, and ``make`` found every stage up to the
 clock stage current by the checksums of its inputs. Those stages come from earlier builds of the same flow inputs:
 synthesis to ``5_3_fill`` from run signoff-12 (an empty build folder at cfb2af2), the clock stage (``6_0_eco_clock``)
-from run signoff-13 at e301cf1. The ECO, the GDS, the views, the sign-off and the own checks ran anew at cdc3c89. Run signoff-15 (``runs/signoff-15.rst``) then built the same
-flow inputs (commit 12a2db0) from an empty build folder: every flow database but the global route's, and the final
-DEF, are signoff-14's byte for byte, the GDS differs only in its time stamps, and its sign-off and own checks repeat
-signoff-14's results.
+from run signoff-13 at e301cf1. The ECO, the GDS, the views, the sign-off and the own checks ran anew at cdc3c89.
 Commit 0cc1fa7 records the run (``runs/signoff.csv`` as the run wrote it, the pinout from its database, the power
 split and the tables against signoff-11); the commit tagged ``v1.2`` documents the release (this document, the
 integration notes, the specification's measured power and the README). Between cdc3c89 and that commit only
 ``runs/``, ``doc/``, the README and the reasons on the pending list change.
+
+Run signoff-15 (``runs/signoff-15.rst``, recorded in the commit after the tag) then built the same flow inputs
+(commit 12a2db0) from an empty build folder: every flow database but the global route's, and the final DEF, are
+signoff-14's byte for byte, the GDS differs only in its time stamps, and its sign-off and own checks repeat
+signoff-14's results.
 
 It is release 1.1's chip, with the same outline, pads, clock gating and register map, and with three mends of its
 RTL against the interface specification (commit cfb2af2, run function-3), each with a directed test of the chip

@@ -96,8 +96,8 @@ Closed in release 1.2:
   gate-command macro 0.676 to 0.806 ns); the ECO buffers loaded drivers in a neighbour's site, looking within 40 um
   where 20 um has no room (86427b4, 424b664, ce070b7), and runs its buffer step once more on the routed layout's own
   extraction (cdc3c89), which took the last failing endpoint from -0.039 to +0.194 ns.
-- `make ci` through `.ci/run` on a clean clone with an empty HOME passes (5 of 5 on e301cf1; the commits after it
-  change only `flow/eco.tcl`, which CI does not run, and `runs/`, `doc/`, this README and the pending list).
+- `make ci` through `.ci/run` on a clean clone with an empty HOME passes (5 of 5 on e217524, the commit tagged
+  `v1.2`; the commit after it changes only `runs/`, `doc/` and this README).
 
 Open:
 
