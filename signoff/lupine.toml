@@ -189,3 +189,18 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/gate_host_in.patch"
 fails = "bench"
+
+# A BIST wait count without its reset fails the bench, where a reset in the
+# first or last eight cycles of BIST shortens the next run, and the
+# four-state check, where BIST never ends after power-up.
+
+[[fault]]
+name = "wait_count_unreset_bench"
+patch = "tests/faults/wait_count_unreset.patch"
+fails = "bench"
+
+[[fault]]
+name = "wait_count_unreset_xcheck"
+patch = "tests/faults/wait_count_unreset.patch"
+command = "scripts/xcheck.sh"
+says = "XCHECK FAIL"

@@ -1195,7 +1195,24 @@ module lupine_tb;
   // TEST: BIST
   localparam longint BIST_CYCLES = 5_138;  // first CORE_CLK edge that samples BIST_START to the edge raising BIST_DONE
 
-  task automatic run_bist(int extra_edge_pct, bit cut_by_reset, bit from_reset, output longint duration);
+  // The sequencer counts eight core cycles from the third edge after the one
+  // that samples BIST_START, and eight more up to the edge raising BIST_DONE.
+  // RST_N must clear a count that it cuts, or the next run comes out short.
+  typedef enum {UNCUT, CUT_IN_ENTER, CUT_IN_MARCH, CUT_IN_LEAVE} bist_cut_t;
+
+  // RST_N falls at a random time between two CORE_CLK edges, at least 500 ps
+  // clear of every CORE_CLK edge and at least one REF_CLK period from now.
+  task automatic reset_between(longint from_ps, longint to_ps);
+    longint t_fall;
+    @(posedge REF_CLK);
+    if (from_ps < ref_edge_ps + REF_PERIOD_PS) from_ps = ref_edge_ps + REF_PERIOD_PS;
+    t_fall = from_ps + 500 + rand_range(0, int'(to_ps - from_ps) - 1_000);
+    if (edge_after(t_fall, core_offset_ps, core_period_ps, 1) < 0) t_fall += 1_000;
+    while (ref_edge_ps + 2 * REF_PERIOD_PS <= t_fall) @(posedge REF_CLK);
+    pulse_reset(t_fall - ref_edge_ps - REF_PERIOD_PS, 100_000);
+  endtask
+
+  task automatic run_bist(int extra_edge_pct, bist_cut_t cut, bit from_reset, output longint duration);
     bit streaming [PORTS];
     longint t_start;
     longint t_done;
@@ -1234,18 +1251,38 @@ module lupine_tb;
     host_queue.delete();
     model.bist_started(t_start);
     forget_recent(t_start);
-    wait_ns(100);
-    BIST_START = 0;
-    wait_ns(200);
-    bist_quiet = 1;
-    if (BIST_DONE !== 1'b0) begin
-      `LUPINE_FAIL(("BENCH FAIL BIST_DONE %b while BIST runs", BIST_DONE))
+    if (cut == CUT_IN_ENTER) begin
+      fork
+        begin
+          wait_ns(100);
+          BIST_START = 0;
+        end
+      join_none
+      reset_between(sample_edge_ps + 3 * core_period_ps, sample_edge_ps + 10 * core_period_ps);
+    end else begin
+      wait_ns(100);
+      BIST_START = 0;
+      wait_ns(200);
+      bist_quiet = 1;
+      if (BIST_DONE !== 1'b0) begin
+        `LUPINE_FAIL(("BENCH FAIL BIST_DONE %b while BIST runs", BIST_DONE))
+      end
     end
-    if (cut_by_reset) begin
+    if (cut == CUT_IN_MARCH) begin
       wait_ns(rand_range(2_000, 20_000));
       bist_quiet = 0;
       pulse_reset(rand_range(0, 19_999), 100_000);
+    end
+    if (cut == CUT_IN_LEAVE) begin
+      reset_between(sample_edge_ps + (BIST_CYCLES - 7) * core_period_ps, sample_edge_ps + BIST_CYCLES * core_period_ps);
+      bist_quiet = 0;
+    end
+    if (cut != UNCUT) begin
       reset_window = 0;
+      if (bist_done_edge_ps > sample_edge_ps) begin
+        `LUPINE_FAIL(("BENCH FAIL BIST_DONE rose %0d core cycles after the first edge that sampled BIST_START, before RST_N",
+          (bist_done_edge_ps - sample_edge_ps) / core_period_ps))
+      end
       wait_ns(100);
       if (BIST_DONE !== 1'b0 || BIST_FAIL !== 1'b0) begin
         `LUPINE_FAIL(("BENCH FAIL BIST_DONE %b BIST_FAIL %b after RST_N stopped BIST", BIST_DONE, BIST_FAIL))
@@ -1312,7 +1349,7 @@ module lupine_tb;
     zero_port = rand_range(0, PORTS - 1);
     quiet_port(zero_port);
     step("BIST mid-traffic");
-    run_bist(0, 0, 0, first);
+    run_bist(0, UNCUT, 0, first);
 
     // configuration and counters are kept, ports are disarmed and empty
     for (int p = 0; p < PORTS; p++)
@@ -1331,7 +1368,7 @@ module lupine_tb;
     gc_stream[zero_port] = 1;
 
     step("BIST with a second start edge");
-    run_bist(100, 0, 0, second);
+    run_bist(100, UNCUT, 0, second);
     if (first > 0 && second > 0 && (second > first + 100_000 || second < first - 100_000)) begin
       `LUPINE_FAIL(("BENCH FAIL BIST with a second start edge took %0.3f us, without it %0.3f us", second / 1.0e6, first / 1.0e6))
     end
@@ -1339,9 +1376,17 @@ module lupine_tb;
     wait_ns(rand_range(6_000, 10_000));
 
     step("RST_N during BIST");
-    run_bist(0, 1, 0, ignored);
+    run_bist(0, CUT_IN_MARCH, 0, ignored);
     step("BIST_START high when RST_N is released");
-    run_bist(0, 0, 1, ignored);
+    run_bist(0, UNCUT, 1, ignored);
+
+    // A count left by either cut shortens the full run that follows.
+    step("RST_N in the first eight cycles of BIST");
+    run_bist(0, CUT_IN_ENTER, 0, ignored);
+    step("RST_N in the last eight cycles of BIST");
+    run_bist(0, CUT_IN_LEAVE, 0, ignored);
+    step("BIST after the cuts");
+    run_bist(0, UNCUT, 0, ignored);
     start_traffic(3, 6, 1, 1);
     wait_ns(8_000);
     step("drain");

@@ -1,4 +1,4 @@
-// Four-state reset check: no control output of the chip is unknown after reset.
+// Four-state reset check: no control output of the chip is unknown after reset, and BIST ends on time.
 `timescale 1ns/1ps
 module xcheck_tb;
 
@@ -6,6 +6,7 @@ module xcheck_tb;
   logic        ref_clk = 1'b0;
   logic        host_clk = 1'b0;
   logic        rst_n = 1'b1;
+  logic        bist_start = 1'b0;
   logic [1:0]  rxd [6];
   logic [5:0]  crs_dv = '0;
   wire  [1:0]  txd [6];
@@ -16,6 +17,10 @@ module xcheck_tb;
   wire         bist_done;
   wire         bist_fail;
   int          errors = 0;
+  int          cycles;
+  string       bist_error = "";
+
+  localparam int BIST_CYCLES = 5_138;  // first CORE_CLK edge that samples BIST_START to the edge raising BIST_DONE
 
   always #4.1665 core_clk = ~core_clk;
   always #10.0 ref_clk = ~ref_clk;
@@ -33,7 +38,7 @@ module xcheck_tb;
     .RST_N          (rst_n),
     .TEST_MODE      (1'b0),
     .SCAN_EN        (1'b0),
-    .BIST_START     (1'b0),
+    .BIST_START     (bist_start),
     .BIST_DONE      (bist_done),
     .BIST_FAIL      (bist_fail),
     .RMII0_RXD      (rxd[0]),
@@ -93,10 +98,36 @@ module xcheck_tb;
       for (int p = 0; p < 6; p++)
         check($sformatf("RMII%0d_TX_EN", p), tx_en[p]);
     end
-    if (errors == 0)
-      $display("XCHECK PASS");
+
+    // BIST FROM A START PULSE
+    // Outputs are sampled on falling edges, half a cycle after the rising
+    // edge that sets them. The next rising edge samples BIST_START first.
+    @(negedge core_clk);
+    bist_start = 1'b1;
+    cycles = -1;
+    while (bist_done !== 1'b1 && cycles < 2 * BIST_CYCLES) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles == 12)
+        bist_start = 1'b0;
+      check("BIST_DONE", bist_done);
+      check("BIST_FAIL", bist_fail);
+    end
+    if (bist_done !== 1'b1)
+      bist_error = $sformatf("BIST_DONE still %b %0d core cycles after the first edge that sampled BIST_START", bist_done, cycles);
+    else if (cycles != BIST_CYCLES)
+      bist_error = $sformatf("BIST_DONE rose %0d core cycles after the first edge that sampled BIST_START, not %0d", cycles, BIST_CYCLES);
+    else if (bist_fail !== 1'b0)
+      bist_error = $sformatf("BIST_FAIL %b at BIST_DONE", bist_fail);
     else
+      $display("XCHECK BIST_DONE %0d core cycles after the first edge that sampled BIST_START", cycles);
+
+    if (errors > 0)
       $display("XCHECK FAIL %0d unknown samples", errors);
+    if (bist_error != "")
+      $display("XCHECK FAIL %s", bist_error);
+    if (errors == 0 && bist_error == "")
+      $display("XCHECK PASS");
     $finish;
   end
 
