@@ -66,7 +66,7 @@ $(SYNTH_DB): $(STAMPS)/synth.sum
 	mkdir -p $(LOGS)
 	/usr/bin/time -f "STAGE synth elapsed %e s peak %M kB" $(ORFS) synth 2>&1 | tee $(LOGS)/synth.log
 
-$(STAMPS)/floorplan.sum: $(SYNTH_DB) flow/floorplan.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
+$(STAMPS)/floorplan.sum: $(SYNTH_DB) flow/floorplan.tcl flow/macro_diodes.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
 	+@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(DB)/2_1_floorplan.odb: $(STAMPS)/floorplan.sum

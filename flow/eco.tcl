@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] queries.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 # The clock trim ran in a stage of its own (eco_clock_stage.tcl), whose
 # routed database was extracted again: this stage times that extraction.
@@ -382,8 +383,9 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
       [llength $late_sizes] [worst_slack -max -corner slow]]
   }
   set late_nets [eco_apply_sizes $late_sizes final]
+  set diode_nets [with_nets_free {macro_pin_diodes}]
   legalize_new_cells $masters
-  eco_free_wires [concat $touched $buffer_nets $hold_nets $late_nets]
+  eco_free_wires [concat $touched $buffer_nets $hold_nets $late_nets $diode_nets]
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
   puts [format "after the ECO, before routing: setup %.3f ns at slow, hold %.3f ns" \
     [worst_slack -max -corner slow] [worst_slack -min]]
@@ -408,6 +410,7 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   record_hold_repair eco func {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
+  with_nets_free {macro_pin_diodes}
   legalize_new_cells $masters
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 }
@@ -449,6 +452,7 @@ if {$eco_kind ne "none"} {
       remove_fillers
       global_route -start_incremental
       set round_nets [eco_buffer_drivers $eco_setup_margin 0.3 50 $round_violators]
+      lappend round_nets {*}[with_nets_free {macro_pin_diodes}]
       legalize_new_cells $masters
       eco_free_wires $round_nets
       global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_2.rpt

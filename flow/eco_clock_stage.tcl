@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] queries.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 load_stage $db_dir/5_3_fill.odb
 set block [ord::get_db_block]
@@ -56,6 +57,7 @@ if {[dict size $clock_plan] > 0} {
     puts "clock trim: $line"
   }
   close $clock_stream
+  lappend nets {*}[with_nets_free {macro_pin_diodes}]
   legalize_new_cells $masters
   eco_free_wires $nets
   global_route -end_incremental -congestion_report_file $report_dir/eco_clock_congestion.rpt
@@ -116,6 +118,7 @@ for {set round 2} {$clock_tree_built && [dict size $clock_plan] > 0 && $round <=
     puts "clock trim round $round: $line"
   }
   close $clock_stream
+  lappend nets {*}[with_nets_free {macro_pin_diodes}]
   legalize_new_cells $masters
   eco_free_wires $nets
   global_route -end_incremental -congestion_report_file $report_dir/eco_clock_congestion_$round.rpt

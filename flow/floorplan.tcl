@@ -210,6 +210,10 @@ foreach {lower upper} {row1 row2 row3 row4} {
     [expr {round($x_last * $dbu)}] [expr {round($y2 * $dbu)}]
 }
 
+# DIODES AT THE MACRO INPUTS
+source [file join [file dirname [info script]] macro_diodes.tcl]
+place_macro_pin_diodes
+
 # UTILIZATION
 # Flops count at the scan flop's area. The figure is kept in the database for
 # the floor-plan check.

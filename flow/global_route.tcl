@@ -13,6 +13,16 @@ if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# MACRO PIN DIODES
+# Before the first route: the clock pins' diodes join the tree's nets, and a
+# diode whose pin has a new buffer ahead of it moves to the pin's new net.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+with_nets_free {
+  macro_pin_diodes
+}
+detailed_placement
+global_connect
+
 # LAYERS
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $route_layer_adjustments {
@@ -119,6 +129,16 @@ if {$clock_tree_built} {
   write_hold_cells global_route {}
 }
 
+# Diodes again after the timing repair's buffers, ahead of the antenna
+# repair, which then counts them, and of the last electrical repair, which
+# sees their load.
+global_route -start_incremental
+with_nets_free {
+  macro_pin_diodes
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_macro_diodes.rpt
+
 # ANTENNAS
 with_nets_free {
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
@@ -152,6 +172,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 global_route -start_incremental
+with_nets_free {
+  macro_pin_diodes
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_macro_inputs.rpt
 

@@ -13,7 +13,7 @@ VIEWS_DIR := $(FLOW_ABS)/views
 export LUPINE_ECO_DIR := $(ECO_DIR)
 
 # ROUTING STAGES
-$(STAMPS)/global_route.sum: $(ROUTE_INPUT) flow/global_route.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
+$(STAMPS)/global_route.sum: $(ROUTE_INPUT) flow/global_route.tcl flow/macro_diodes.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
 	+@STAMP_SETTINGS="$(call stamp_path,$(LUPINE_ROUTE_INPUT)) $(LUPINE_CLOCK_TREE)" flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(DB)/5_1_global_route.odb: $(STAMPS)/global_route.sum
@@ -50,7 +50,7 @@ $(ECO_DIR)/fill/lupine_chip_%.spef: $(STAMPS)/eco_fill_parasitics.sum
 	  $(call VIEW_SESSION,eco_fill_parasitics_$*)
 
 $(STAMPS)/eco_clock_stage.sum: $(DB)/5_3_fill.odb $(ECO_DIR)/fill/lupine_chip_slow.spef $(ECO_DIR)/fill/lupine_chip_fast.spef \
-    flow/eco_clock_stage.tcl flow/eco_clock.tcl flow/eco_targeted.tcl flow/queries.tcl flow/reports.tcl flow/views.tcl \
+    flow/eco_clock_stage.tcl flow/eco_clock.tcl flow/eco_targeted.tcl flow/macro_diodes.tcl flow/queries.tcl flow/reports.tcl flow/views.tcl \
     $(STAGE_TCL) $(SDC_PATH) FORCE
 	+@STAMP_SETTINGS="$(LUPINE_CLOCK_TREE)" flow/stamp.sh $@ $(filter-out FORCE,$^)
 
@@ -82,7 +82,7 @@ $(ECO_TEST_LISTS): $(STAMPS)/eco_endpoints.sum
 
 $(STAMPS)/eco.sum: $(DB)/6_0_eco_clock.odb $(ECO_DIR)/lupine_chip_slow.spef $(ECO_DIR)/lupine_chip_fast.spef \
     $(ECO_TEST_LISTS) \
-    flow/eco.tcl flow/eco_targeted.tcl flow/eco_clock.tcl flow/queries.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
+    flow/eco.tcl flow/eco_targeted.tcl flow/eco_clock.tcl flow/macro_diodes.tcl flow/queries.tcl flow/reports.tcl $(STAGE_TCL) $(SDC_PATH) FORCE
 	+@STAMP_SETTINGS="$(LUPINE_CLOCK_TREE)" flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(DB)/6_1_eco.odb: $(STAMPS)/eco.sum
