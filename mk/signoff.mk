@@ -24,7 +24,7 @@ CHECK_OPENROAD = openroad -exit -no_init -threads $(CHECK_THREADS)
 need_file = test -f "$(1)" || { echo "$(2) FAIL no file '$(1)' (the final files are those of [files] in signoff/lupine.toml)"; exit 1; }
 
 .PHONY: signoff signoff-run test-checks
-.PHONY: check-hold-synth check-hold-final check-hold-fix-cts check-hold-fix-final check-utilization check-sources check-ir-shift check-ir-workload check-tm2 check-signal-layers check-scan-enable
+.PHONY: check-hold-synth check-hold-final check-hold-fix-cts check-hold-fix-final check-utilization check-sources check-ir-shift check-ir-workload check-tm2 check-antenna-gds check-signal-layers check-scan-enable
 
 signoff:
 	MAKE="$(MAKE)" SIGNOFF_STAGES="$(SIGNOFF_STAGES)" SIGNOFF_OUT="$(SIGNOFF_OUT)" scripts/checks/signoff.sh
@@ -90,6 +90,14 @@ check-tm2:
 	@mkdir -p $(CHECKS_DIR)
 	@$(call need_file,$(FINAL_GDS),tm2_spacing)
 	$(PYTHON_EXE) scripts/checks/tm2_spacing.py $(FINAL_GDS) $(DESIGN_NAME) 2>&1 | tee $(CHECKS_DIR)/tm2_spacing.log
+
+# The kit's antenna rules on the GDS, macros' own wires and gates included,
+# with diodes counted only from the metal that joins them: over half an hour
+ANTENNA_THREADS ?= 8
+check-antenna-gds:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call need_file,$(FINAL_GDS),antenna_gds)
+	CHECK_THREADS=$(ANTENNA_THREADS) scripts/checks/antenna_gds.sh $(FINAL_GDS) $(DESIGN_NAME) $(CHECKS_DIR)/antenna_gds 2>&1 | tee $(CHECKS_DIR)/antenna_gds.log
 
 check-signal-layers:
 	@mkdir -p $(CHECKS_DIR)

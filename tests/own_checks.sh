@@ -101,6 +101,14 @@ while read -r verdict gds; do
   expect "TopMetal2 spacing, $(basename "$gds" .gds)" "$verdict" "violations" "${gds%.gds}.log" $status
 done < <("${PYTHON_EXE:-python3}" tests/cases/tm2_spacing_cases.py "$work/tm2")
 
+# ANTENNAS ON THE GDS
+while read -r verdict gds; do
+  name=$(basename "$gds" .gds)
+  scripts/checks/antenna_gds.sh "$gds" "antenna_$name" "$work/antenna/$name" > "${gds%.gds}.log" 2>&1
+  status=$?
+  expect "antenna ratios on the GDS, $name" "$verdict" "metal ratio of 220" "${gds%.gds}.log" $status
+done < <("${PYTHON_EXE:-python3}" tests/cases/antenna_cases.py "$work/antenna")
+
 # SCAN ENABLE (the proof behind the test constraints' multicycle paths)
 openroad_run -db "$layout_db" scripts/checks/scan_enable.tcl > "$work/scan_enable_clean.log" 2>&1
 expect "scan enable, every scan flop on SCAN_EN" PASS "through buffers only" "$work/scan_enable_clean.log" $?

@@ -165,6 +165,7 @@ own_check power_sources check-sources views power_sources
 own_check ir_shift check-ir-shift views ir_shift
 own_check ir_workload check-ir-workload signoff ir_workload
 own_check tm2_spacing check-tm2 gds tm2_spacing
+own_check antenna_gds check-antenna-gds gds antenna_gds
 own_check signal_layers check-signal-layers views signal_layers
 own_check scan_enable check-scan-enable views scan_enable
 own_check clock_report clock-report views clock_report
