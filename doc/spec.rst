@@ -339,8 +339,11 @@ Beside the rows, ports 0 to 2 keep ``rmii_rx``, both FIFOs and ``rmii_tx`` in a 
 receive words reach the upper channel without crossing a macro. ``host_in`` sits in an east band (x above 1,700 um)
 next to its pads. All six gate-command buffers face the encoder in the middle channel.
 
-- Every macro has a 5 um hard halo. Beyond it, a 20 um strip along each pin edge is kept at half density for the
-  read registers, the registers that drive the macro inputs and their hold cells.
+- Every macro has a 5 um hard halo. Beyond it, a 20 um strip along each pin edge is a partial blockage at half
+  density. The detailed placer takes it as a hard blockage, so no cell stands in it after legalization, and the
+  read registers and input drivers stand in the rows beyond it.
+- Every macro input has an antenna diode in the first free row site in front of its pin beyond the strip, and every
+  gate on a macro output has one beside it, because the macro's abstract hides the metal and gates behind its pins.
 - The RMII and host pad registers are placed in the core row nearest their pads.
 - The pads follow the board's order, ports 0 to 2 on the west edge, ports 3 to 5 on the south, host inputs on the
   east and host outputs on the north (table in the integration notes).

@@ -468,3 +468,13 @@ runs signoff-12 and signoff-13, which are not releases.
      - 0
      - 1,190,689
      - `signoff-15 <signoff-15.rst>`__
+   * - diodes-1
+     - 18d0fb1
+     - clock stage (stopped on port 5's gate-command macro lead); ``antenna_gds`` on the filled layout passes (2 gates at 200.1)
+     - -0.026 (global route)
+     -
+     -
+     - 0
+     - 0
+     -
+     - `diodes-1 <diodes-1.rst>`__

@@ -32,7 +32,8 @@ Status). Timing is the sign-off's, on parasitics extracted from the final layout
 | REF_CLK and HOST_CLK insertion | <= 3.5 ns | ref_clk 2.27 ns, host_clk 2.03 ns mean arrival at slow (sign-off) | signoff-14, cdc3c89 |
 | Own clock report (slew at slow, leads, transmit branch, port registers) | windows of the specification | passes in all nine sessions: worst clock-pin slew 0.140 ns at slow; transmit branch 1.476 to 1.539 ns at slow and 0.634 to 0.653 ns at fast, receive registers within 0.464 ns of the mean, macro leads 0.778 to 0.861 ns | signoff-14, cdc3c89 (own check) |
 | Reset trees (own reset report) | depth <= 5, recovery and removal >= 0 | 5 deep; recovery from `RST_N` +3.274 ns in shift and capture at slow, +2.218 ns in func; removal +0.119 ns at fast | signoff-14, cdc3c89 (own check) |
-| DRC, LVS, antennas | clean | 0 DRC violations, LVS 20 of 20, antennas clean | signoff-14, cdc3c89 |
+| DRC, LVS, antennas (sign-off) | clean | 0 DRC violations, LVS 20 of 20, antennas clean | signoff-14, cdc3c89 |
+| Antennas on the GDS, macros' wires and gates included, a diode counted only from the metal that joins it (own check `antenna_gds`) | no metal ratio over 220 (limit 200) | release 1.2's GDS: one net over, `A_ADDR[6]` of port 3's sample buffer, 228 on Metal4. With the macro pin diodes, on the filled layout before the clock stage: none over 220, 2 gates at 200.1; no final GDS yet (see Status) | release 1.2; diodes-1, 18d0fb1 |
 | Static IR, workload (sign-off) | <= 1.6% | 0.44% (5.3 mV) at 78.9 mW | signoff-14, cdc3c89 |
 | Static IR, 1.25x power, per rail | <= 2% | shift: VDD 0.57%, VSS 0.91% at 1.25 x 68.1 mW; workload: VDD 0.81%, VSS 0.88% at 1.25 x 60.6 mW | signoff-14, cdc3c89 (own check) |
 | TopMetal2 5 um rule | 0 | 0 violations | signoff-14, cdc3c89 (own check) |
@@ -48,7 +49,30 @@ Status). Timing is the sign-off's, on parasitics extracted from the final layout
 
 ## Status
 
-The design is **not signed off**. The current release is **1.2**: run signoff-14, `make signoff NUM_CORES=8
+Since release 1.2 (commits 89d5f13 to this one; no layout built to the end):
+
+- Release 1.2's GDS breaks the kit's antenna rule on one net once the SRAM's own wire and gates are counted and a
+  diode counts only from the metal that joins it: `A_ADDR[6]` of port 3's sample buffer, 228 on Metal4 against
+  200. The sign-off's antenna check reads the macro's pins from its abstract and passes it. The flow now gives every
+  SRAM input an antenna diode of its own, placed at the floor plan in front of the pin, and every gate on an SRAM
+  output one beside it (18d0fb1, `flow/macro_diodes.tcl`). The own check `antenna_gds` (1cf68b9) runs the kit's
+  antenna deck on the final GDS with that stricter count; its test plants three one-gate layouts, two of which it
+  must fail.
+- **`make signoff` now stops at the clock stage** (`make eco-clock`): on the layout with the diodes (synthesis to
+  `5_3_fill` built from an empty build folder at 18d0fb1) the clock trim finds no sizes for the clock route of port
+  5's gate-command macro that keep its nets within the slew limit, with its lead at 0.683 ns against the window of
+  0.7 to 0.9 ns. The diodes on that macro's clock pins are not the cause: its clock pins read 0.050 ns of slew. The
+  route through `5_3_fill` met its own limits: no global-route overflow, no routing violation, -0.026 ns of setup
+  at the global route (one endpoint, before the ECO). `antenna_gds` on a GDS streamed from `5_3_fill` passes: no
+  gate over 220, two at 200.1 on Metal3 in the east band, 196 um east of the nearest macro (run diodes-1, `runs/diodes-1.rst`). Until
+  the clock stage passes, no final GDS, sign-off or own check exists for this layout, and release 1.2's figures
+  below are the current ones.
+- A BIST wait count that kept its value through reset passed every test. The bench now cuts a BIST by `RST_N` in its
+  first and in its last eight cycles and checks the full run after them, and the four-state check runs a BIST from
+  power-up (89d5f13). The planted fault (`tests/faults/wait_count_unreset.patch`) fails both; the sign-off's fault
+  check passes 10 of 10.
+
+The current release is **1.2**. The current release is **1.2**: run signoff-14, `make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record` at the release commit **cdc3c89**, recorded in commits 299bc3c (`runs/signoff-14.rst`, its
 layout picture and recorded figures) and 0cc1fa7 (`runs/signoff.csv` as the run wrote it, the pinout from its
 database, the power split and the tables against signoff-11), and documented in commit e217524, tagged `v1.2`
@@ -101,6 +125,13 @@ Closed in release 1.2:
 
 Open:
 
+- The clock stage's stop on port 5's gate-command macro lead (above), and with it the layout with the macro pin
+  diodes: its GDS, the sign-off and every own check after the clock stage, `antenna_gds` among them.
+- The 20 um strip along each macro pin edge is a partial blockage at half density, meant for the hold cells of the
+  macro inputs, but the detailed placer takes it as a hard blockage: no cell stands in it after legalization
+  (checked on the detailed placement of release 1.2's flow), so those cells stand beyond it.
+- The bench's twelve runs took 41 s together in one CI run while a flow ran beside it (23 to 33 s alone), over the
+  sign-off's 40 s guide, which slows gate simulation and mutants but fails nothing.
 - `routing/top_layer`: a tool row. The check counts the 81 ports on the bond pads (TopMetal2) as signal nets above
   Metal5; the project's own check (`make check-signal-layers`) finds no signal shape above Metal5 outside them.
 - The own checks' test: the planted IR fault that takes out VDD's TopMetal2 straps reads 1.52% in shift, under the
@@ -170,7 +201,7 @@ its Python module in `$PYTHON_EXE`) and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make reset-report` | Depth and recovery or removal slack of every reset tree, each mode and corner (on the final layout once it exists, else at detailed placement) |
 | `make route`, `make finish`, `make eco-clock`, `make eco`, `make gds`, `make views` | Routing, fill cells, the clock trim on the filled layout's extracted parasitics (routed), the ECO (the trim judged on a new extraction, then setup and hold repair), GDS with seal ring and fill, hand-off views |
 | `make latency`, `make xcheck` | The internal segment latency check and the four-state reset check |
-| `make check-*`, `make test-checks` | The own checks one at a time (hold-buffer units' share, hold-fixing cells' share after the clock-tree repair and final, utilization, power sources, IR, TopMetal2 spacing, signal layers, scan enable) and each against its planted faults; `make check-pinout` writes the pinout into `build/checks/` |
+| `make check-*`, `make test-checks` | The own checks one at a time (hold-buffer units' share, hold-fixing cells' share after the clock-tree repair and final, utilization, power sources, IR, TopMetal2 spacing, antennas on the GDS, signal layers, scan enable) and each against its planted faults; `make check-pinout` writes the pinout into `build/checks/` |
 | `make pinout`, `make long-nets`, `make rc-correlation` | The generated pinout; nets over 1 mm with driver, load and slack; the resizer's parasitics against the sign-off's extraction |
 
 `build/` holds every result and may be a link to a cache folder. Every product of the flow is remade on the content of its inputs (checksums in `build/flow/stamps/`, paths relative to the checkout), so a moved or new checkout with the same build folder redoes nothing, and `make -n` lists what a build would redo (run stamps-1).
