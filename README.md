@@ -64,15 +64,15 @@ Since release 1.2 (commits 89d5f13 to this one; no layout built to the end):
   0.7 to 0.9 ns. The diodes on that macro's clock pins are not the cause: its clock pins read 0.050 ns of slew. The
   route through `5_3_fill` met its own limits: no global-route overflow, no routing violation, -0.026 ns of setup
   at the global route (one endpoint, before the ECO). `antenna_gds` on a GDS streamed from `5_3_fill` passes: no
-  gate over 220, two at 200.1 on Metal3 in the east band, 196 um east of the nearest macro (run diodes-1, `runs/diodes-1.rst`). Until
-  the clock stage passes, no final GDS, sign-off or own check exists for this layout, and release 1.2's figures
-  below are the current ones.
+  gate over 220, two at 200.1 on Metal3 in the east band, 196 um east of the nearest macro (run diodes-1,
+  `runs/diodes-1.rst`). Until the clock stage passes, no final GDS, sign-off or own check exists for this layout,
+  and release 1.2's figures below are the current ones.
 - A BIST wait count that kept its value through reset passed every test. The bench now cuts a BIST by `RST_N` in its
   first and in its last eight cycles and checks the full run after them, and the four-state check runs a BIST from
   power-up (89d5f13). The planted fault (`tests/faults/wait_count_unreset.patch`) fails both; the sign-off's fault
   check passes 10 of 10.
 
-The current release is **1.2**. The current release is **1.2**: run signoff-14, `make signoff NUM_CORES=8
+The design is **not signed off**. The current release is **1.2**: run signoff-14, `make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record` at the release commit **cdc3c89**, recorded in commits 299bc3c (`runs/signoff-14.rst`, its
 layout picture and recorded figures) and 0cc1fa7 (`runs/signoff.csv` as the run wrote it, the pinout from its
 database, the power split and the tables against signoff-11), and documented in commit e217524, tagged `v1.2`
