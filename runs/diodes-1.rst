@@ -2,13 +2,13 @@ diodes-1: the macro pin diodes, built to the fill and checked on the GDS
 =======================================================================
 
 ``make views NUM_CORES=8`` from an empty build folder at the flow of commit 18d0fb1 (the bench and own-check commits
-around it change no flow input), started at 10:17 on 31 December. It stopped in the clock stage at 12:35. The
+around it change no flow input), started at 10:17 on 31 December. It stopped in the clock stage at 11:46. The
 stages before it ran as usual: clock tree 11 min, its repair 2 min, global route 14 min, detailed route 54 min.
 
 Result: the diodes clear the stricter antenna count, and the clock stage stops on a macro lead.
 
 - The floor plan placed 1,872 input diodes. The global route joined 500 of them to a new net of their pin (476 pins
-  behind a hold buffer of the clock-tree repair, and the 24 clock pins) and added 408 diodes, one beside each gate
+  behind a buffer that a repair at placement or after the clock tree put ahead of them, and the 24 clock pins) and added 408 diodes, one beside each gate
   on a macro output. The global route had no overflow, and setup read -0.026 ns at slow on one endpoint (estimated,
   before the ECO). The detailed route ended with no violation.
 - The clock stage stopped::
@@ -30,4 +30,5 @@ Result: the diodes clear the stricter antenna count, and the clock stage stops o
   ``macro_pin_diodes`` on what they change.
 
 Not run: the clock stage's rounds, the ECO, the final GDS and views, the sign-off and the own checks after them.
-The scratch GDS and its probe scripts were kept outside the repository.
+The scratch GDS and its probe scripts were kept outside the repository, and with no final GDS the run has no
+layout picture; the committed picture stays signoff-14's.
