@@ -211,7 +211,8 @@ proc eco_net_slew {net} {
 # cells on the macro's own route below its tap: delay cells among
 # eco_trim_cells and the leaf among clock_leaf_sizes, whichever comes closest
 # to macro_lead_target with the route's nets within the slew limit of a fix.
-# Only sizes change, so the route keeps its extracted wires.
+# A size change keeps the route's extracted wires; where no sizes bring the
+# lead within the tolerance, a delay cell may be taken out (eco_trim_lead).
 proc eco_macros {} {
   set macros {}
   foreach inst [$::block getInsts] {
@@ -280,12 +281,23 @@ proc eco_macro_route {macro} {
   return $cells
 }
 
-proc eco_route_fits {cells} {
+# The nets that the search can change are held to the limit of a fix: a net
+# whose driver or load (the cell below it, or the macro for the leaf's net)
+# takes more than one size. A net between two cells that keep their size
+# keeps its extracted slew whatever the search tries; the ECO's judgement
+# reads it against the slew target, as it reads every clock net.
+proc eco_route_fits {cells choices} {
   set limit [expr {$::clock_slew_target - $::eco_clock_fix_margin}]
+  set index 0
   foreach inst $cells {
-    if {[eco_net_slew [[$inst findITerm X] getNet]] > $limit} {
+    set sized [expr {[llength [lindex $choices $index]] > 1}]
+    if {$index > 0 && [llength [lindex $choices $index-1]] > 1} {
+      set sized 1
+    }
+    if {$sized && [eco_net_slew [[$inst findITerm X] getNet]] > $limit} {
       return 0
     }
+    incr index
   }
   return 1
 }
@@ -296,7 +308,7 @@ proc eco_route_fits {cells} {
 proc eco_lead_search {macro mean cells index choices best_name} {
   upvar $best_name best
   if {$index == [llength $cells]} {
-    if {![eco_route_fits $cells]} {
+    if {![eco_route_fits $cells $choices]} {
       return
     }
     set distance [expr {abs($mean - [eco_macro_clock $macro] - $::macro_lead_target)}]
@@ -313,41 +325,151 @@ proc eco_lead_search {macro mean cells index choices best_name} {
   }
 }
 
-proc eco_trim_lead {macro} {
-  set mean [lindex [eco_macro_lead $macro [eco_macro_registers $macro]] 1]
-  set cells [eco_macro_route $macro]
-  set starts [lmap inst $cells {[$inst getMaster] getName}]
-  # The leaf takes the leaf sizes, the delay cells between leaf and tap the
-  # trim cells; the tap, the route's top cell, keeps its size, since it sets
-  # the load on the tree net.
+# The leaf takes the leaf sizes, the delay cells between leaf and tap the
+# trim cells; the tap, the route's top cell, keeps its size, since it sets
+# the load on the tree net.
+proc eco_lead_choices {starts} {
   set choices {}
   set index 0
   foreach master $starts {
     if {$index == 0} {
       lappend choices $::clock_leaf_sizes
-    } elseif {$index == [llength $cells] - 1 || [lsearch -exact $::eco_trim_cells $master] < 0} {
+    } elseif {$index == [llength $starts] - 1 || [lsearch -exact $::eco_trim_cells $master] < 0} {
       lappend choices [list $master]
     } else {
       lappend choices $::eco_trim_cells
     }
     incr index
   }
+  return $choices
+}
+
+# The closest sizes of the route's cells, {distance masters} or {} where no
+# sizes fit; the cells keep their sizes.
+proc eco_lead_best {macro mean cells} {
+  set starts [lmap inst $cells {[$inst getMaster] getName}]
   set best [dict create]
-  eco_lead_search $macro $mean $cells 0 $choices best
+  eco_lead_search $macro $mean $cells 0 [eco_lead_choices $starts] best
+  foreach inst $cells master $starts {
+    eco_swap $inst $master
+  }
   if {![dict exists $best masters]} {
-    foreach inst $cells master $starts {
-      eco_swap $inst $master
+    return {}
+  }
+  return [list [dict get $best distance] [dict get $best masters]]
+}
+
+# A delay cell taken out of the route: the cell below it moves onto the
+# delay cell's input net, whose wire is then estimated from placement.
+# Returns the pins moved.
+proc eco_bypass {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set moved [eco_load_iterms $output]
+  # est::estimate_parasitic_net in this OpenROAD crashes (in its average cut
+  # resistance) until a resizer command has given the estimator its block;
+  # a buffer put in before the first moved pin and taken out again does
+  # that, on the net that is estimated next anyway.
+  if {![info exists ::eco_estimator_ready]} {
+    set probe [sta::sta_to_db_inst [insert_buffer -load_pins [eco_iterm_pin [lindex $moved 0]] \
+      -buffer_cell [lindex [get_lib_cells */sg13g2_buf_1] 0] -buffer_name eco_estimator_probe \
+      -net_name eco_estimator_probe]]
+    set probe_net [[$probe findITerm X] getNet]
+    foreach iterm [eco_load_iterms $probe_net] {
+      $iterm disconnect
+      $iterm connect $output
     }
+    odb::dbInst_destroy $probe
+    odb::dbNet_destroy $probe_net
+    set ::eco_estimator_ready 1
+    set moved [eco_load_iterms $output]
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  est::estimate_parasitic_net [get_nets -of_objects [eco_iterm_pin [$inst findITerm A]]]
+  return $moved
+}
+
+proc eco_restore_bypass {inst moved} {
+  set output [[$inst findITerm X] getNet]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  eco_estimate_inst $inst
+}
+
+# Sets the lead by the sizes of the route's cells. Where the closest sizes
+# still leave the lead within the trim's tolerance of the window's edge (or
+# no sizes fit), the route's delay cells are tried out of it one at a time,
+# from the leaf up, with the sizes of the cells left searched again: the
+# first that brings the lead inside the tolerance is kept, else the closest
+# of all, and a delay cell taken out is removed. Taking one out moves the
+# macro's clock earlier, so only a lead too short comes closer that way. The
+# nets of a trial keep placement estimates in this session (the delay cell
+# nearest the leaf has the shortest of them); the stage's own extraction
+# judges what is kept. Returns {cells starts changed removed
+# nets}: the route's cells as kept, their sizes before, the cells whose size
+# changed, the name of the delay cell removed or "", and the nets whose
+# wires change with the removal.
+proc eco_trim_lead {macro} {
+  set mean [lindex [eco_macro_lead $macro [eco_macro_registers $macro]] 1]
+  set cells [eco_macro_route $macro]
+  set starts [lmap inst $cells {[$inst getMaster] getName}]
+  set best [eco_lead_best $macro $mean $cells]
+  set removed ""
+  set reach [expr {$::macro_lead_target - [lindex $::macro_lead_window 0] - $::clock_trim_tolerance}]
+  if {$best eq "" || [lindex $best 0] > $reach} {
+    set choices [eco_lead_choices $starts]
+    set trials {}
+    for {set index 1} {$index < [llength $cells] - 1} {incr index} {
+      if {[llength [lindex $choices $index]] > 1} {
+        lappend trials $index
+      }
+    }
+    foreach index $trials {
+      set inst [lindex $cells $index]
+      set moved [eco_bypass $inst]
+      set left [lreplace $cells $index $index]
+      set trial [eco_lead_best $macro $mean $left]
+      puts [format "clock trim: macro %s without %s: %s" [eco_inst_name $macro] [eco_inst_name $inst] \
+        [expr {$trial eq "" ? "no sizes fit" : "closest sizes [lindex $trial 1], [format %.3f [lindex $trial 0]] ns from the lead target"}]]
+      eco_restore_bypass $inst $moved
+      if {$trial ne "" && ($best eq "" || [lindex $trial 0] < [lindex $best 0] - 0.001)} {
+        set best $trial
+        set removed $index
+      }
+      if {$best ne "" && [lindex $best 0] <= $reach} {
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
     error "ECO clock trim: no sizes of the route of [eco_inst_name $macro] keep its nets within the slew limit"
   }
+  set nets {}
+  set removed_name ""
+  if {$removed ne ""} {
+    set inst [lindex $cells $removed]
+    set removed_name [eco_inst_name $inst]
+    set output [[$inst findITerm X] getNet]
+    eco_bypass $inst
+    lappend nets [[[$inst findITerm A] getNet] getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set cells [lreplace $cells $removed $removed]
+    set starts [lreplace $starts $removed $removed]
+  }
   set changed {}
-  foreach inst $cells master [dict get $best masters] start $starts {
+  foreach inst $cells master [lindex $best 1] start $starts {
     eco_swap $inst $master
     if {$master ne $start} {
       lappend changed $inst
     }
   }
-  return [list $cells $starts $changed]
+  return [list $cells $starts $changed $removed_name $nets]
 }
 
 # Figures before any change, for the report and the ECO's decision. With judge
@@ -816,12 +938,14 @@ proc eco_clock_trim {plan leaves rx_least window} {
       lappend lines [format "macro %s: lead %.3f ns -> %.3f ns after the slew fixes, kept" $name $lead $now]
       continue
     }
-    lassign [eco_trim_lead $macro] cells starts changed
+    lassign [eco_trim_lead $macro] cells starts changed removed removed_nets
     foreach inst $changed {
       lappend nets {*}[eco_signal_nets $inst]
     }
-    lappend lines [format "macro %s: lead %.3f ns (%.3f ns after the slew fixes) -> route %s (was %s): %.3f ns" \
+    lappend nets {*}$removed_nets
+    lappend lines [format "macro %s: lead %.3f ns (%.3f ns after the slew fixes) -> route %s (was %s)%s: %.3f ns" \
       $name $lead $now [join [lmap inst $cells {[$inst getMaster] getName}] " "] [join $starts " "] \
+      [expr {$removed eq "" ? "" : ", delay cell $removed removed"}] \
       [lindex [eco_macro_lead $macro [eco_macro_registers $macro]] 0]]
   }
   read_constraints
