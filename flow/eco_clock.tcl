@@ -303,25 +303,33 @@ proc eco_route_fits {cells choices} {
 }
 
 # Tries every size of the route's cells from the index on; best is a dict
-# with the closest distance to the target and its masters. The registers'
-# mean arrival is not on the route and stays as it was.
-proc eco_lead_search {macro mean cells index choices best_name} {
+# with the closest distance to the target, its masters and its lead. The
+# registers' mean arrival is not on the route and stays as it was. A size
+# change drops the estimate of a net of the cell, so the nets of the pins in
+# estimated (those that a removed or added delay cell changed) are estimated
+# again before each measurement.
+proc eco_lead_search {macro mean cells index choices best_name {estimated {}}} {
   upvar $best_name best
   if {$index == [llength $cells]} {
+    foreach pin $estimated {
+      est::estimate_parasitic_net [get_nets -of_objects $pin]
+    }
     if {![eco_route_fits $cells $choices]} {
       return
     }
-    set distance [expr {abs($mean - [eco_macro_clock $macro] - $::macro_lead_target)}]
+    set lead [expr {$mean - [eco_macro_clock $macro]}]
+    set distance [expr {abs($lead - $::macro_lead_target)}]
     if {![dict exists $best distance] || $distance < [dict get $best distance] - 0.001} {
       dict set best distance $distance
       dict set best masters [lmap inst $cells {[$inst getMaster] getName}]
+      dict set best lead $lead
     }
     return
   }
   set inst [lindex $cells $index]
   foreach master [lindex $choices $index] {
     eco_swap $inst $master
-    eco_lead_search $macro $mean $cells [expr {$index + 1}] $choices best
+    eco_lead_search $macro $mean $cells [expr {$index + 1}] $choices best $estimated
   }
 }
 
@@ -344,24 +352,27 @@ proc eco_lead_choices {starts} {
   return $choices
 }
 
-# The closest sizes of the route's cells, {distance masters} or {} where no
-# sizes fit; the cells keep their sizes.
-proc eco_lead_best {macro mean cells} {
+# The closest sizes of the route's cells, {distance masters lead} or {} where
+# no sizes fit; the cells keep their sizes.
+proc eco_lead_best {macro mean cells {estimated {}}} {
   set starts [lmap inst $cells {[$inst getMaster] getName}]
   set best [dict create]
-  eco_lead_search $macro $mean $cells 0 [eco_lead_choices $starts] best
+  eco_lead_search $macro $mean $cells 0 [eco_lead_choices $starts] best $estimated
   foreach inst $cells master $starts {
     eco_swap $inst $master
+  }
+  foreach pin $estimated {
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
   }
   if {![dict exists $best masters]} {
     return {}
   }
-  return [list [dict get $best distance] [dict get $best masters]]
+  return [list [dict get $best distance] [dict get $best masters] [dict get $best lead]]
 }
 
 # A delay cell taken out of the route: the cell below it moves onto the
-# delay cell's input net, whose wire is then estimated from placement.
-# Returns the pins moved.
+# delay cell's input net, whose wire is then estimated from placement, and
+# the delay cell's input leaves that net. Returns {input_net moved_pins}.
 proc eco_bypass {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm X] getNet]
@@ -388,11 +399,14 @@ proc eco_bypass {inst} {
     $iterm disconnect
     $iterm connect $input
   }
-  est::estimate_parasitic_net [get_nets -of_objects [eco_iterm_pin [$inst findITerm A]]]
-  return $moved
+  [$inst findITerm A] disconnect
+  est::estimate_parasitic_net [get_nets -of_objects [eco_iterm_pin [lindex $moved 0]]]
+  return [list $input $moved]
 }
 
-proc eco_restore_bypass {inst moved} {
+proc eco_restore_bypass {inst bypass} {
+  lassign $bypass input moved
+  [$inst findITerm A] connect $input
   set output [[$inst findITerm X] getNet]
   foreach iterm $moved {
     $iterm disconnect
@@ -403,25 +417,33 @@ proc eco_restore_bypass {inst moved} {
 
 # Sets the lead by the sizes of the route's cells. Where the closest sizes
 # still leave the lead within the trim's tolerance of the window's edge (or
-# no sizes fit), the route's delay cells are tried out of it one at a time,
-# from the leaf up, with the sizes of the cells left searched again: the
-# first that brings the lead inside the tolerance is kept, else the closest
-# of all, and a delay cell taken out is removed. Taking one out moves the
-# macro's clock earlier, so only a lead too short comes closer that way. The
-# nets of a trial keep placement estimates in this session (the delay cell
-# nearest the leaf has the shortest of them); the stage's own extraction
-# judges what is kept. Returns {cells starts changed removed
-# nets}: the route's cells as kept, their sizes before, the cells whose size
-# changed, the name of the delay cell removed or "", and the nets whose
-# wires change with the removal.
+# no sizes fit), the route changes by one delay cell:
+# - a lead too short (the macro's clock too late even with the fastest
+#   sizes): the route's delay cells are tried out of it one at a time, from
+#   the leaf up, with the sizes of the cells left searched again; the first
+#   that brings the lead inside the tolerance is kept, else the closest, and
+#   a delay cell taken out is removed;
+# - a lead too long: a delay cell (eco_trim_cells) goes in front of the leaf,
+#   at the leaf, and the sizes are searched again with it.
+# A change is kept only where it comes closer to the target than the sizes
+# alone. The nets that it changes are estimated from placement in this
+# session (the delay cell nearest the leaf has the shortest of them); the
+# stage's own extraction judges what is kept. Returns {cells starts changed
+# note nets}: the route's cells as kept, their sizes before, the cells whose
+# size changed, a note of the delay cell removed or added ("" for none), and
+# the nets whose wires change with it.
 proc eco_trim_lead {macro} {
   set mean [lindex [eco_macro_lead $macro [eco_macro_registers $macro]] 1]
   set cells [eco_macro_route $macro]
   set starts [lmap inst $cells {[$inst getMaster] getName}]
   set best [eco_lead_best $macro $mean $cells]
-  set removed ""
   set reach [expr {$::macro_lead_target - [lindex $::macro_lead_window 0] - $::clock_trim_tolerance}]
-  if {$best eq "" || [lindex $best 0] > $reach} {
+  set removed ""
+  set added ""
+  set estimated {}
+  set nets {}
+  set note ""
+  if {$best eq "" || ([lindex $best 0] > $reach && [lindex $best 2] < $::macro_lead_target)} {
     set choices [eco_lead_choices $starts]
     set trials {}
     for {set index 1} {$index < [llength $cells] - 1} {incr index} {
@@ -431,12 +453,13 @@ proc eco_trim_lead {macro} {
     }
     foreach index $trials {
       set inst [lindex $cells $index]
-      set moved [eco_bypass $inst]
+      set bypass [eco_bypass $inst]
       set left [lreplace $cells $index $index]
-      set trial [eco_lead_best $macro $mean $left]
+      set pins [list [eco_iterm_pin [[lindex $cells $index-1] findITerm A]]]
+      set trial [eco_lead_best $macro $mean $left $pins]
       puts [format "clock trim: macro %s without %s: %s" [eco_inst_name $macro] [eco_inst_name $inst] \
-        [expr {$trial eq "" ? "no sizes fit" : "closest sizes [lindex $trial 1], [format %.3f [lindex $trial 0]] ns from the lead target"}]]
-      eco_restore_bypass $inst $moved
+        [expr {$trial eq "" ? "no sizes fit" : "closest sizes [lindex $trial 1], lead [format %.3f [lindex $trial 2]] ns"}]]
+      eco_restore_bypass $inst $bypass
       if {$trial ne "" && ($best eq "" || [lindex $trial 0] < [lindex $best 0] - 0.001)} {
         set best $trial
         set removed $index
@@ -445,18 +468,48 @@ proc eco_trim_lead {macro} {
         break
       }
     }
+  } elseif {[lindex $best 0] > $reach} {
+    set leaf [lindex $cells 0]
+    set input [$leaf findITerm A]
+    set prefix [string map {/ _ . _ [ _ ] _ \\ ""} [string range [eco_inst_name $macro] 0 end-[string length /u_macro]]]
+    set cell [sta::sta_to_db_inst [insert_buffer -load_pins [eco_iterm_pin $input] \
+      -buffer_cell [lindex [get_lib_cells */[lindex $::eco_trim_cells 0]] 0] -location [pin_point $input] \
+      -buffer_name ${prefix}_lead_delay -net_name ${prefix}_lead_delay]]
+    set ::eco_estimator_ready 1
+    set pins [list [eco_iterm_pin [$cell findITerm A]] [eco_iterm_pin [$cell findITerm X]]]
+    set trial [eco_lead_best $macro $mean [linsert $cells 1 $cell] $pins]
+    puts [format "clock trim: macro %s with a delay cell in front of its leaf: %s" [eco_inst_name $macro] \
+      [expr {$trial eq "" ? "no sizes fit" : "closest sizes [lindex $trial 1], lead [format %.3f [lindex $trial 2]] ns"}]]
+    if {$trial ne "" && [lindex $trial 0] < [lindex $best 0] - 0.001} {
+      set best $trial
+      set added $cell
+      set estimated $pins
+      set cells [linsert $cells 1 $cell]
+      set starts [linsert $starts 1 [[$cell getMaster] getName]]
+      set note ", delay cell [eco_inst_name $cell] added"
+      lappend nets [[[$cell findITerm A] getNet] getName] [[[$cell findITerm X] getNet] getName]
+    } else {
+      set output [[$cell findITerm X] getNet]
+      set upper [[$cell findITerm A] getNet]
+      $input disconnect
+      $input connect $upper
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+      est::estimate_parasitic_net [get_nets -of_objects [eco_iterm_pin $input]]
+      lappend nets [$upper getName]
+    }
   }
   if {$best eq ""} {
     error "ECO clock trim: no sizes of the route of [eco_inst_name $macro] keep its nets within the slew limit"
   }
-  set nets {}
-  set removed_name ""
   if {$removed ne ""} {
     set inst [lindex $cells $removed]
-    set removed_name [eco_inst_name $inst]
+    set note ", delay cell [eco_inst_name $inst] removed"
     set output [[$inst findITerm X] getNet]
     eco_bypass $inst
-    lappend nets [[[$inst findITerm A] getNet] getName]
+    set below [[lindex $cells $removed-1] findITerm A]
+    lappend nets [[$below getNet] getName]
+    set estimated [list [eco_iterm_pin $below]]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
     set cells [lreplace $cells $removed $removed]
@@ -469,7 +522,10 @@ proc eco_trim_lead {macro} {
       lappend changed $inst
     }
   }
-  return [list $cells $starts $changed $removed_name $nets]
+  foreach pin $estimated {
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+  }
+  return [list $cells $starts $changed $note $nets]
 }
 
 # Figures before any change, for the report and the ECO's decision. With judge
@@ -938,14 +994,13 @@ proc eco_clock_trim {plan leaves rx_least window} {
       lappend lines [format "macro %s: lead %.3f ns -> %.3f ns after the slew fixes, kept" $name $lead $now]
       continue
     }
-    lassign [eco_trim_lead $macro] cells starts changed removed removed_nets
+    lassign [eco_trim_lead $macro] cells starts changed note route_nets
     foreach inst $changed {
       lappend nets {*}[eco_signal_nets $inst]
     }
-    lappend nets {*}$removed_nets
+    lappend nets {*}$route_nets
     lappend lines [format "macro %s: lead %.3f ns (%.3f ns after the slew fixes) -> route %s (was %s)%s: %.3f ns" \
-      $name $lead $now [join [lmap inst $cells {[$inst getMaster] getName}] " "] [join $starts " "] \
-      [expr {$removed eq "" ? "" : ", delay cell $removed removed"}] \
+      $name $lead $now [join [lmap inst $cells {[$inst getMaster] getName}] " "] [join $starts " "] $note \
       [lindex [eco_macro_lead $macro [eco_macro_registers $macro]] 0]]
   }
   read_constraints
