@@ -472,22 +472,44 @@ proc eco_trim_lead {macro} {
     set leaf [lindex $cells 0]
     set input [$leaf findITerm A]
     set prefix [string map {/ _ . _ [ _ ] _ \\ ""} [string range [eco_inst_name $macro] 0 end-[string length /u_macro]]]
-    set cell [sta::sta_to_db_inst [insert_buffer -load_pins [eco_iterm_pin $input] \
-      -buffer_cell [lindex [get_lib_cells */[lindex $::eco_trim_cells 0]] 0] -location [pin_point $input] \
-      -buffer_name ${prefix}_lead_delay -net_name ${prefix}_lead_delay]]
-    set ::eco_estimator_ready 1
-    set pins [list [eco_iterm_pin [$cell findITerm A]] [eco_iterm_pin [$cell findITerm X]]]
-    set trial [eco_lead_best $macro $mean [linsert $cells 1 $cell] $pins]
+    # The delay cell takes the site of a logic cell beside the leaf, which
+    # moves (eco_room_beside), as the repeater of a clock gate does: left to
+    # legalization it can land far from a leaf amid the full rows at a
+    # macro's pin edge, on a long wire that the estimate does not see.
+    set widest [lindex $::eco_trim_cells 0]
+    foreach master $::eco_trim_cells {
+      if {[[[ord::get_db] findMaster $master] getWidth] > [[[ord::get_db] findMaster $widest] getWidth]} {
+        set widest $master
+      }
+    }
+    set room [eco_room_beside $leaf $widest]
+    if {$room eq ""} {
+      set room [eco_room_beside $leaf $widest 40.0]
+    }
+    set trial ""
+    if {$room ne ""} {
+      set cell [sta::sta_to_db_inst [insert_buffer -load_pins [eco_iterm_pin $input] \
+        -buffer_cell [lindex [get_lib_cells */[lindex $::eco_trim_cells 0]] 0] -location [pin_point $input] \
+        -buffer_name ${prefix}_lead_delay -net_name ${prefix}_lead_delay]]
+      set ::eco_estimator_ready 1
+      eco_move_to_site $cell $room
+      set pins [list [eco_iterm_pin [$cell findITerm A]] [eco_iterm_pin [$cell findITerm X]]]
+      set trial [eco_lead_best $macro $mean [linsert $cells 1 $cell] $pins]
+    }
     puts [format "clock trim: macro %s with a delay cell in front of its leaf: %s" [eco_inst_name $macro] \
-      [expr {$trial eq "" ? "no sizes fit" : "closest sizes [lindex $trial 1], lead [format %.3f [lindex $trial 2]] ns"}]]
-    if {$trial ne "" && [lindex $trial 0] < [lindex $best 0] - 0.001} {
+      [expr {$room eq "" ? "no room within 40 um of the leaf" : $trial eq "" ? "no sizes fit"
+             : "closest sizes [lindex $trial 1], lead [format %.3f [lindex $trial 2]] ns, in the site of [$room getName]"}]]
+    if {$room eq ""} {
+      # nothing inserted
+    } elseif {$trial ne "" && [lindex $trial 0] < [lindex $best 0] - 0.001} {
       set best $trial
       set added $cell
       set estimated $pins
       set cells [linsert $cells 1 $cell]
       set starts [linsert $starts 1 [[$cell getMaster] getName]]
-      set note ", delay cell [eco_inst_name $cell] added"
-      lappend nets [[[$cell findITerm A] getNet] getName] [[[$cell findITerm X] getNet] getName]
+      set note ", delay cell [eco_inst_name $cell] added in the site of [$room getName]"
+      lappend nets [[[$cell findITerm A] getNet] getName] [[[$cell findITerm X] getNet] getName] \
+        {*}[eco_hold_site $cell $room]
     } else {
       set output [[$cell findITerm X] getNet]
       set upper [[$cell findITerm A] getNet]
