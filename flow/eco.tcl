@@ -24,7 +24,7 @@ source [file join [file dirname [info script]] eco_clock.tcl]
 
 # BUFFERS AFTER LOADED DRIVERS
 # A driver on a failing setup path whose output slew shows a long wire, or a
-# pin over its load limit, gets a buffer that takes all its loads, in the site
+# pin over its load or slew limit, gets a buffer that takes all its loads, in the site
 # of a neighbour with slack to spare (eco_room_beside). Sizing left -0.387 ns at
 # slow in run signoff-12 behind a scan flop at drive 1 into 103 fF, a
 # sg13g2_nand3_1, which has no larger size, into 74 fF and a sg13g2_nand2_2
@@ -39,6 +39,26 @@ proc eco_load_violators {} {
       report_check_types -max_capacitance -violators -corner slow}; set text] "\n"] {
     if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       lappend pins $name
+    }
+  }
+  # A pin over its slew limit stands for its net's driver, which gets the
+  # buffer. The estimates before routing can put a long wire within the limit
+  # that the extraction puts over it.
+  foreach line [split [with_output_to_variable text {
+      report_check_types -max_slew -violators -corner slow}; set text] "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      lappend pins $name
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+      lappend pins [get_full_name $driver]
     }
   }
   return [lsort -unique $pins]
@@ -445,7 +465,7 @@ if {$eco_kind ne "none"} {
     file delete $round_dir/eco.odb
     set round_setup [worst_slack -max -corner slow]
     set round_violators [eco_load_violators]
-    puts [format "ECO round 2, on the extraction of the routed ECO: setup %.3f ns at slow, hold %.3f ns, %d pins over their load limit" \
+    puts [format "ECO round 2, on the extraction of the routed ECO: setup %.3f ns at slow, hold %.3f ns, %d drivers of pins over their load or slew limit" \
       $round_setup [worst_slack -min] [llength $round_violators]]
     if {$round_setup < $eco_setup_margin || [llength $round_violators] > 0} {
       set masters [eco_masters]
