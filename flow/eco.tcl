@@ -360,6 +360,13 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $test_hold_slack >= 0.0 && [lle
   remove_fillers
   global_route -start_incremental
   set touched [eco_apply_sizes $sizes final]
+  # A cell that the sizing changed still stands at its old origin, at its new
+  # width, until legalization, so its box may overlap a neighbour: it is no
+  # room for a buffer (eco_room_beside leaves out eco_room_cells, and
+  # legalization moves such a cell anyway).
+  foreach entry $sizes {
+    lappend eco_room_cells [lindex $entry 0]
+  }
   set buffer_nets {}
   set violators [eco_load_violators]
   if {[worst_slack -max -corner slow] < $eco_buffer_margin || [llength $violators] > 0} {
