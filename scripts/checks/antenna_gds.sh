@@ -16,6 +16,10 @@ fail() {
 [ -f "$gds" ] || fail "no GDS $gds"
 [ -f "$deck_dir/antenna.drc" ] || fail "no antenna deck in $deck_dir"
 mkdir -p "$work"
+# Absolute paths: klayout's DRC takes a relative report path from the input's
+# folder.
+work=$(cd "$work" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 rm -f "$work/antenna.lyrdb"
 
 # STRICT DECK
