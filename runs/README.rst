@@ -9,8 +9,8 @@ from (355.20, 355.32) to (2,304.96, 2,302.02) um (1,949.76 x 1,946.70 um, what t
 floor plan). A later RTL change names the report, review finding or failing test that calls for it.
 
 ``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the build of the current release,
-signoff-14 (release 1.2; the same as ``signoff-14/signoff.csv``). ``signoff-12/`` and ``signoff-13/`` hold those of
-runs signoff-12 and signoff-13, which are not releases.
+signoff-14 (release 1.2; the same as ``signoff-14/signoff.csv``). ``signoff-12/``, ``signoff-13/`` and ``signoff-16/`` hold those of
+runs signoff-12, signoff-13 and signoff-16, which are not releases.
 
 .. list-table::
    :header-rows: 1
@@ -478,3 +478,14 @@ runs signoff-12 and signoff-13, which are not releases.
      - 0
      -
      - `diodes-1 <diodes-1.rst>`__
+   * - signoff-16
+     - 7f1b9d3; stages to ``5_3_fill`` from diodes-1
+     - sign-off and own checks (SIGNOFF FAIL: electrical, two pins of one net over their slew limit; routing tool row);
+       ``antenna_gds`` passes with 44b0fae's paths (2 gates at 200.1)
+     - +0.093
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 1,200,637
+     - `signoff-16 <signoff-16.rst>`__
