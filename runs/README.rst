@@ -9,8 +9,8 @@ from (355.20, 355.32) to (2,304.96, 2,302.02) um (1,949.76 x 1,946.70 um, what t
 floor plan). A later RTL change names the report, review finding or failing test that calls for it.
 
 ``signoff.csv`` holds the figures that the sign-off recorded (``--record``) in the build of the current release,
-signoff-14 (release 1.2; the same as ``signoff-14/signoff.csv``). ``signoff-12/``, ``signoff-13/`` and ``signoff-16/`` hold those of
-runs signoff-12, signoff-13 and signoff-16, which are not releases.
+signoff-14 (release 1.2; the same as ``signoff-14/signoff.csv``). ``signoff-12/``, ``signoff-13/``, ``signoff-16/`` and ``signoff-17/`` hold those
+of runs signoff-12, signoff-13, signoff-16 and signoff-17, which are not releases.
 
 .. list-table::
    :header-rows: 1
@@ -489,3 +489,13 @@ runs signoff-12, signoff-13 and signoff-16, which are not releases.
      - 0
      - 1,200,637
      - `signoff-16 <signoff-16.rst>`__
+   * - signoff-17
+     - da475e1 (own check script of 44b0fae); stages to the clock stage from signoff-16
+     - sign-off (SIGNOFF OPEN, routing tool row only); own checks by hand, ``antenna_gds`` passes (2 gates at 200.1)
+     - +0.093
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 1,200,652
+     - `signoff-17 <signoff-17.rst>`__

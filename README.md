@@ -33,7 +33,7 @@ Status). Timing is the sign-off's, on parasitics extracted from the final layout
 | Own clock report (slew at slow, leads, transmit branch, port registers) | windows of the specification | passes in all nine sessions: worst clock-pin slew 0.140 ns at slow; transmit branch 1.476 to 1.539 ns at slow and 0.634 to 0.653 ns at fast, receive registers within 0.464 ns of the mean, macro leads 0.778 to 0.861 ns | signoff-14, cdc3c89 (own check) |
 | Reset trees (own reset report) | depth <= 5, recovery and removal >= 0 | 5 deep; recovery from `RST_N` +3.274 ns in shift and capture at slow, +2.218 ns in func; removal +0.119 ns at fast | signoff-14, cdc3c89 (own check) |
 | DRC, LVS, antennas (sign-off) | clean | 0 DRC violations, LVS 20 of 20, antennas clean | signoff-14, cdc3c89 |
-| Antennas on the GDS, macros' wires and gates included, a diode counted only from the metal that joins it (own check `antenna_gds`) | no metal ratio over 220 (limit 200) | release 1.2's GDS: one net over, `A_ADDR[6]` of port 3's sample buffer, 228 on Metal4. With the macro pin diodes, on the filled layout before the clock stage: none over 220, 2 gates at 200.1; no final GDS yet (see Status) | release 1.2; diodes-1, 18d0fb1 |
+| Antennas on the GDS, macros' wires and gates included, a diode counted only from the metal that joins it (own check `antenna_gds`) | no metal ratio over 220 (limit 200) | release 1.2's GDS: one net over, `A_ADDR[6]` of port 3's sample buffer, 228 on Metal4. The layout with the macro pin diodes (signoff-16 and signoff-17, not a release): **none over 220**, 2 gate polygons at 200.1 on Metal3, in a clock buffer 196 um from the nearest SRAM | release 1.2; signoff-17, da475e1 |
 | Static IR, workload (sign-off) | <= 1.6% | 0.44% (5.3 mV) at 78.9 mW | signoff-14, cdc3c89 |
 | Static IR, 1.25x power, per rail | <= 2% | shift: VDD 0.57%, VSS 0.91% at 1.25 x 68.1 mW; workload: VDD 0.81%, VSS 0.88% at 1.25 x 60.6 mW | signoff-14, cdc3c89 (own check) |
 | TopMetal2 5 um rule | 0 | 0 violations | signoff-14, cdc3c89 (own check) |
@@ -49,24 +49,39 @@ Status). Timing is the sign-off's, on parasitics extracted from the final layout
 
 ## Status
 
-Since release 1.2 (commits 89d5f13 to this one; no layout built to the end):
+Since release 1.2 (commits 89d5f13 to this one; the layout with the macro pin diodes built to the sign-off, not a
+release):
 
 - Release 1.2's GDS breaks the kit's antenna rule on one net once the SRAM's own wire and gates are counted and a
   diode counts only from the metal that joins it: `A_ADDR[6]` of port 3's sample buffer, 228 on Metal4 against
   200. The sign-off's antenna check reads the macro's pins from its abstract and passes it. The flow now gives every
   SRAM input an antenna diode of its own, placed at the floor plan in front of the pin, and every gate on an SRAM
-  output one beside it (18d0fb1, `flow/macro_diodes.tcl`). The own check `antenna_gds` (1cf68b9) runs the kit's
-  antenna deck on the final GDS with that stricter count; its test plants three one-gate layouts, two of which it
-  must fail.
-- **`make signoff` now stops at the clock stage** (`make eco-clock`): on the layout with the diodes (synthesis to
-  `5_3_fill` built from an empty build folder at 18d0fb1) the clock trim finds no sizes for the clock route of port
-  5's gate-command macro that keep its nets within the slew limit, with its lead at 0.683 ns against the window of
-  0.7 to 0.9 ns. The diodes on that macro's clock pins are not the cause: its clock pins read 0.050 ns of slew. The
-  route through `5_3_fill` met its own limits: no global-route overflow, no routing violation, -0.026 ns of setup
-  at the global route (one endpoint, before the ECO). `antenna_gds` on a GDS streamed from `5_3_fill` passes: no
-  gate over 220, two at 200.1 on Metal3 in the east band, 196 um east of the nearest macro (run diodes-1,
-  `runs/diodes-1.rst`). Until the clock stage passes, no final GDS, sign-off or own check exists for this layout,
-  and release 1.2's figures below are the current ones.
+  output one beside it (18d0fb1, `flow/macro_diodes.tcl`). The own check `antenna_gds` (1cf68b9, its paths mended
+  in 44b0fae) runs the kit's antenna deck on the final GDS with that stricter count; its test plants three one-gate
+  layouts, two of which it must fail.
+- The layout with the diodes stopped in the clock stage on macro clock leads that the trim could not set by sizes.
+  The trim now takes a delay cell out of a macro's clock route for a lead too short and puts one in, in a
+  neighbour's site beside the leaf, for a lead too long (b918aa6, ff9094c, 7f1b9d3). Run signoff-16 (7f1b9d3, its
+  stages to `5_3_fill` those of run diodes-1, an empty build folder at 18d0fb1; `runs/signoff-16.rst`) then reached
+  the sign-off: **SIGNOFF FAIL**, 28 passed, on two pins of one net over their slew limit at slow (a
+  `sg13g2_nor2_1` of `cfg_regs` 454 um from its load, 2.666 ns against 2.507 ns) and the routing tool row. Setup
+  +0.093 ns, hold +0.022 ns, 81.33 mW, IR 0.43%, DRC 0, LVS 20 of 20; every own check passes but `antenna_gds`,
+  which found no report (a relative path), and the test of the own checks on the same fault. `antenna_gds` with the
+  mended paths on signoff-16's final GDS: **PASS**, no gate over 220; two gate polygons at 200.1 on Metal3, both in
+  the place of a `sg13g2_buf_2` on the clock route of a `cfg_regs` counter gate, 196 um from the nearest SRAM.
+- The ECO now buffers the driver of a pin over its slew limit, and no longer takes a cell that its sizing changed
+  as a buffer's room (d984669, da475e1). **Run signoff-17** (da475e1 with 44b0fae's `antenna_gds`; its stages to the
+  clock stage those of signoff-16; `runs/signoff-17.rst`) ends **SIGNOFF OPEN**: 29 checks pass, and only the
+  `routing/top_layer` tool row is open, as in releases 1.1 and 1.2. Setup +0.093 / +2.518 / +3.669 ns at slow /
+  typical / fast, hold +0.021 ns (capture, fast), 81.32 mW (goal 85 mW), IR 0.43%, DRC 0, LVS 20 of 20, no pin over
+  a slew, load or fanout limit. **`antenna_gds` passes on its final GDS**: no gate over 220, the same two polygons
+  at 200.1. The own checks run by hand on it pass (clock report in all nine sessions, macro leads 0.760 to 0.855 ns,
+  worst clock-pin slew 0.141 ns at slow; reset report, chains, shift and BIST simulations, hold cells 1.60%, IR at
+  1.25 times the power 0.98% at most, and the rest); the test of the own checks fails only its pending IR case and
+  one case that ran before the sign-off's report existed. `make signoff`'s own run of the own checks did not finish
+  before this commit. Signoff-17 is not a release: it has no `--release` run, pinout, power split or release notes.
+- `.ci/run` on a clean clone of db76748 with an empty HOME passes (5 of 5); the commits after it change only
+  `runs/` and this README.
 - A BIST wait count that kept its value through reset passed every test. The bench now cuts a BIST by `RST_N` in its
   first and in its last eight cycles and checks the full run after them, and the four-state check runs a BIST from
   power-up (89d5f13). The planted fault (`tests/faults/wait_count_unreset.patch`) fails both; the sign-off's fault
@@ -125,8 +140,17 @@ Closed in release 1.2:
 
 Open:
 
-- The clock stage's stop on port 5's gate-command macro lead (above), and with it the layout with the macro pin
-  diodes: its GDS, the sign-off and every own check after the clock stage, `antenna_gds` among them.
+- A release with the macro pin diodes: signoff-17's layout has the standing of release 1.2 (SIGNOFF OPEN on the tool
+  row) and passes `antenna_gds`, but no `--release` run, pinout, power split or release notes were made for it.
+- Release 1.2 stays the current release, with its one antenna fault (228 on Metal4). The layout with the diodes
+  draws 81.32 mW (signoff-17), 2.46 mW more than release 1.2, all of it on the clock network; within the 85 mW goal.
+  The cause was not split out.
+- The clock trim of the layout with the diodes had 61 clock nets over the slew target on the extraction of
+  `5_3_fill` (signoff-8 and signoff-9: four), 58 of which took a repeater. 31 clock nets have global-route
+  guides over three times their half perimeter plus 100 um (for example 1,490 um of guides for a 253 um link,
+  0.415 ns at slow); not traced to a cause.
+- A macro lead set by an added or removed delay cell is judged on estimates in the trim and only then on the stage's
+  own extraction; a lead outside its window there stops the flow at the ECO (three starts did so before 7f1b9d3).
 - The 20 um strip along each macro pin edge is a partial blockage at half density, meant for the hold cells of the
   macro inputs, but the detailed placer takes it as a hard blockage: no cell stands in it after legalization
   (checked on the detailed placement of release 1.2's flow), so those cells stand beyond it.
@@ -137,12 +161,12 @@ Open:
 - The own checks' test: the planted IR fault that takes out VDD's TopMetal2 straps reads 1.52% in shift, under the
   2% limit, so it does not fail (the pending row; the case that also narrows the TopMetal1 straps fails as it must,
   3.01%).
-- Thin margins: setup at slow +0.066 ns, and the clock-pin slew at slow 0.140 ns against 0.150 ns in the own clock
-  report. The ECO's setup estimate reads nets that it routes again as better than the extraction does (0.36 ns in
+- Thin margins: setup at slow +0.066 ns (release 1.2; +0.093 ns in signoff-17), and the clock-pin slew at slow
+  0.140 ns (0.141 ns) against 0.150 ns in the own clock report. The ECO's setup estimate reads nets that it routes again as better than the extraction does (0.36 ns in
   signoff-12, 0.146 ns in signoff-13); its round on the routed layout's own extraction stands behind it.
 - 49 clock nets were over twice their half perimeter at the global route of run route-5 (release 1.1's clock stage),
   mostly tap hops north-south in the channels between the SRAM columns; not counted again on signoff-14's layout.
-- Left in the flow for a later build, since any flow edit makes signoff-14's stages stale for their commit: the
+- Left in the flow: the
   ECO's buffer step looks for room at 20 um and again at 40 um where one look at 40 um gives the same cell; its load
   list holds the pad pins, which the buffer step then skips, so its round on its own extraction always starts; that
   round's extraction loop repeats the clock stage's; its search for room walks every instance (about 6 s a driver).
