@@ -158,9 +158,9 @@ Open:
   sign-off's 40 s guide, which slows gate simulation and mutants but fails nothing.
 - `routing/top_layer`: a tool row. The check counts the 81 ports on the bond pads (TopMetal2) as signal nets above
   Metal5; the project's own check (`make check-signal-layers`) finds no signal shape above Metal5 outside them.
-- The own checks' test: the planted IR fault that takes out VDD's TopMetal2 straps reads 1.52% in shift, under the
-  2% limit, so it does not fail (the pending row; the case that also narrows the TopMetal1 straps fails as it must,
-  3.01%).
+- The own checks' test: the planted IR fault that takes out VDD's TopMetal2 straps reads 1.52% in shift on release
+  1.2 and 1.33% on signoff-17, under the 2% limit, so it does not fail (the pending row; the case that also narrows
+  the TopMetal1 straps fails as it must, 3.01% and 2.84%).
 - Thin margins: setup at slow +0.066 ns (release 1.2; +0.093 ns in signoff-17), and the clock-pin slew at slow
   0.140 ns (0.141 ns) against 0.150 ns in the own clock report. The ECO's setup estimate reads nets that it routes again as better than the extraction does (0.36 ns in
   signoff-12, 0.146 ns in signoff-13); its round on the routed layout's own extraction stands behind it.
