@@ -81,7 +81,7 @@ release):
   one case that ran before the sign-off's report existed. `make signoff`'s own run of the own checks did not finish
   before this commit. Signoff-17 is not a release: it has no `--release` run, pinout, power split or release notes.
 - `.ci/run` on a clean clone of db76748 with an empty HOME passes (5 of 5); the commits after it change only
-  `runs/` and this README.
+  `runs/`, this README and a reason on the pending list.
 - A BIST wait count that kept its value through reset passed every test. The bench now cuts a BIST by `RST_N` in its
   first and in its last eight cycles and checks the full run after them, and the four-state check runs a BIST from
   power-up (89d5f13). The planted fault (`tests/faults/wait_count_unreset.patch`) fails both; the sign-off's fault
